@@ -51,14 +51,14 @@ The reference is set to 3 by either event below. In both cases the core edge giv
    * - the first of the three reset inputs that are all low goes high, and is high at core edge m
      - m + 2
 
-A ``div_sync`` pulse only moves the reference, so the divider catches up by holding. The reset release loads the divider and the reference together, while all three domains are still held in reset. Every domain stays in reset until 16 core cycles after edge m, even where its own reset input is already high, so no running logic sees the load.
+A ``div_sync`` pulse only moves the reference, so the divider catches up by holding. The reset release loads the divider and the reference together, while all three domains are still held in reset. That load can give one divided clock a single short cycle (``clk_cfg`` low for one core cycle), which only the held reset synchronizers see. Every domain stays in reset until edge m + 15. The core and link registers leave reset at edge m + 16 and the cfg registers at edge m + 18, the first ``clk_cfg`` rising edge after it, even where a domain's own reset input is already high.
 
 If the divider already agrees with the new reference, the event changes nothing. The chip must send ``div_sync`` pulses that agree with its own divider copies. A reset of one or two domains does not touch the divider.
 
 Phase outputs
 ~~~~~~~~~~~~~
 
-``phase_link`` is high during exactly those core cycles that end on a rising edge of ``clk_link``, and ``phase_cfg`` during those that end on a rising edge of ``clk_cfg``. Both are ``clk_core`` register outputs. While the divider holds during a realignment, they stay low, because no divided edge follows.
+``phase_link`` is high during exactly those core cycles that end on a rising edge of ``clk_link``, and ``phase_cfg`` during those that end on a rising edge of ``clk_cfg``. Both are ``clk_core`` register outputs. While the divider holds during a realignment, they stay low, because no divided edge follows. The release load cannot be seen a cycle ahead, so the outputs may miss the edge at m + 2 and are exact from edge m + 3 on.
 
 Resets
 ------
