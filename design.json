@@ -30,11 +30,23 @@
   ],
   "bench": {
     "top": "fam_tb",
-    "files": ["tb/fam_model.sv", "tb/fam_tb.sv"],
+    "files": ["tb/fam_model.sv", "tb/fam_scoreboard.sv", "tb/fam_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_cfg",
+      "+test=divider",
+      "+test=tables",
+      "+test=credits",
+      "+test=ports",
+      "+test=disable",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/fam_model.sv",

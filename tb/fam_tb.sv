@@ -1,0 +1,2362 @@
+module fam_tb;
+
+  import fam_model_pkg::*;
+  import fam_scoreboard_pkg::*;
+
+  // synchronizer and pipeline allowance after a reset input changes, in cycles of its own clock
+  localparam int RESET_SLACK = 6;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int PROGRESS_CYCLES = 20000;
+
+  class cfg_operation;
+    logic write;
+    logic [15:0] address;
+    logic [31:0] wdata;
+    int expect_err;
+    bit check;
+    logic [31:0] mask;
+    bit seen;
+    bit acked;
+    bit done;
+    bit reset_hit;
+    bit credit_applied;
+    int seen_edge;
+    int ack_edge;
+    int err_floor;
+    logic err;
+    logic [31:0] rdata;
+  endclass
+
+  // queue methods go through a plain handle, because Verilator 5.046 empties a queue whose method is
+  // called through a variable array index
+  class return_list;
+    logic [11:0] items[$];
+  endclass
+
+  typedef struct {
+    int way;
+    int set;
+    logic [27:0] page_tag;
+    logic [7:0] group;
+    logic [23:0] remote_base;
+    logic [2:0] permissions;
+  } page_t;
+
+  // ports
+  logic clk_core;
+  logic div_sync;
+  logic rst_core_n;
+  logic rst_link_n;
+  logic rst_cfg_n;
+  logic noc_req_valid;
+  logic noc_req_ready;
+  logic [95:0] noc_req_hdr;
+  logic noc_rsp_valid;
+  logic noc_rsp_ready;
+  logic [23:0] noc_rsp_data;
+  logic [7:0] lnk_valid;
+  logic [7:0] lnk_ready;
+  logic [71:0] lnk_hdr[LINKS];
+  logic [7:0] lnk_crd_valid;
+  logic [11:0] lnk_crd[LINKS];
+  logic phase_link;
+  logic cfg_req;
+  logic cfg_we;
+  logic [15:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic cfg_ack;
+  logic cfg_err;
+  logic [31:0] cfg_rdata;
+  logic phase_cfg;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  fam dut (
+    .clk_core(clk_core),
+    .div_sync(div_sync),
+    .rst_core_n(rst_core_n),
+    .rst_link_n(rst_link_n),
+    .rst_cfg_n(rst_cfg_n),
+    .noc_req_valid(noc_req_valid),
+    .noc_req_ready(noc_req_ready),
+    .noc_req_hdr(noc_req_hdr),
+    .noc_rsp_valid(noc_rsp_valid),
+    .noc_rsp_ready(noc_rsp_ready),
+    .noc_rsp_data(noc_rsp_data),
+    .lnk0_valid(lnk_valid[0]),
+    .lnk0_ready(lnk_ready[0]),
+    .lnk0_hdr(lnk_hdr[0]),
+    .lnk0_crd_valid(lnk_crd_valid[0]),
+    .lnk0_crd(lnk_crd[0]),
+    .lnk1_valid(lnk_valid[1]),
+    .lnk1_ready(lnk_ready[1]),
+    .lnk1_hdr(lnk_hdr[1]),
+    .lnk1_crd_valid(lnk_crd_valid[1]),
+    .lnk1_crd(lnk_crd[1]),
+    .lnk2_valid(lnk_valid[2]),
+    .lnk2_ready(lnk_ready[2]),
+    .lnk2_hdr(lnk_hdr[2]),
+    .lnk2_crd_valid(lnk_crd_valid[2]),
+    .lnk2_crd(lnk_crd[2]),
+    .lnk3_valid(lnk_valid[3]),
+    .lnk3_ready(lnk_ready[3]),
+    .lnk3_hdr(lnk_hdr[3]),
+    .lnk3_crd_valid(lnk_crd_valid[3]),
+    .lnk3_crd(lnk_crd[3]),
+    .lnk4_valid(lnk_valid[4]),
+    .lnk4_ready(lnk_ready[4]),
+    .lnk4_hdr(lnk_hdr[4]),
+    .lnk4_crd_valid(lnk_crd_valid[4]),
+    .lnk4_crd(lnk_crd[4]),
+    .lnk5_valid(lnk_valid[5]),
+    .lnk5_ready(lnk_ready[5]),
+    .lnk5_hdr(lnk_hdr[5]),
+    .lnk5_crd_valid(lnk_crd_valid[5]),
+    .lnk5_crd(lnk_crd[5]),
+    .lnk6_valid(lnk_valid[6]),
+    .lnk6_ready(lnk_ready[6]),
+    .lnk6_hdr(lnk_hdr[6]),
+    .lnk6_crd_valid(lnk_crd_valid[6]),
+    .lnk6_crd(lnk_crd[6]),
+    .lnk7_valid(lnk_valid[7]),
+    .lnk7_ready(lnk_ready[7]),
+    .lnk7_hdr(lnk_hdr[7]),
+    .lnk7_crd_valid(lnk_crd_valid[7]),
+    .lnk7_crd(lnk_crd[7]),
+    .phase_link(phase_link),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_err(cfg_err),
+    .cfg_rdata(cfg_rdata),
+    .phase_cfg(phase_cfg),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  bit failed;
+  fam_model model;
+  fam_scoreboard board;
+
+  // core cycle bookkeeping
+  int cycle;
+  event cycle_done;
+  int last_progress;
+
+  // outputs sampled just before the coming edge, and the samples of the cycle before
+  logic sampled_noc_req_ready;
+  logic sampled_noc_rsp_valid;
+  logic [23:0] sampled_noc_rsp_data;
+  logic [7:0] sampled_lnk_valid;
+  logic [71:0] sampled_lnk_hdr[LINKS];
+  logic sampled_phase_link;
+  logic sampled_phase_cfg;
+  logic sampled_cfg_ack;
+  logic sampled_cfg_err;
+  logic [31:0] sampled_cfg_rdata;
+  logic [7:0] earlier_lnk_valid;
+  logic [71:0] earlier_lnk_hdr[LINKS];
+  logic earlier_cfg_ack;
+  logic earlier_cfg_err;
+  logic [31:0] earlier_cfg_rdata;
+
+  // bench copy of the divider
+  logic [1:0] divider_count;
+  logic [1:0] divider_reference;
+  bit divider_known;
+  int load_edge;
+  bit all_low_seen;
+  logic sync_previous;
+  bit link_rise;
+  bit cfg_rise;
+  bit previous_link_rise;
+  bit previous_cfg_rise;
+  int last_phase_link;
+  int last_phase_cfg;
+  int stable_from;
+  bit phase_free_link;
+  bit phase_free_cfg;
+  string phase_history[16];
+
+  // reset inputs as the tests want them
+  logic next_rst_core_n;
+  logic next_rst_link_n;
+  logic next_rst_cfg_n;
+  logic next_div_sync;
+  logic core_was_high;
+  logic link_was_high;
+  logic cfg_was_high;
+  int core_fall_edge;
+  int core_rise_edge;
+  int link_fall_edge;
+  int link_rise_edge;
+  int cfg_fall_edge;
+  int cfg_rise_edge;
+  int ready_low_until;
+  int ready_rise_edge;
+  bit waiting_ready_rise;
+
+  // request port
+  logic [95:0] noc_queue[$];
+  bit noc_taken;
+  int noc_gap_percent;
+  int accepted_count;
+  int next_id;
+  int table_event;
+  int disable_event;
+  logic [7:0] disable_to_disabled;
+  logic [7:0] disable_to_enabled;
+
+  // response port
+  int response_ready_percent;
+  logic response_pending;
+  logic [23:0] response_pending_data;
+
+  // link ports
+  int link_ready_percent[LINKS];
+  bit link_hold_low[LINKS];
+  return_list return_queue[LINKS];
+  bit auto_return;
+  bit link_pending[LINKS];
+  logic [71:0] link_pending_hdr[LINKS];
+  bit link_taken[LINKS];
+  bit valid_at_last_link_edge[LINKS];
+  int presented_edge[LINKS];
+  int previous_link_edge;
+  int last_return_edge;
+
+  // latency probe
+  bit latency_probe;
+  int latency_max;
+  int latency_count;
+
+  // register port
+  cfg_operation cfg_queue[$];
+  cfg_operation cfg_current;
+  cfg_operation abandoned_operation;
+  bit cfg_abandon;
+  int last_ack_edge;
+  int last_cfg_edge;
+  int err_count_at_cfg_edge;
+  int err_count_slack;
+  int err_count_window_start;
+  bit overflow_known;
+
+  // traffic
+  page_t pages[$];
+  int hot_pages[$];
+  int hot_percent;
+  int miss_percent;
+  int error_percent;
+  bit feed_on;
+  int feed_limit;
+  int feed_count;
+  int link_avoid;
+
+  // failure reporting
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("outstanding requests:%s", board.dump(12));
+      $display("BENCH FAIL %s (test %s, core edge %0d)", reason, test_name, cycle);
+      $error("%s", reason);
+    end
+    $finish;
+  endfunction
+
+  function automatic void expect_true(bit condition, string reason);
+    if (!condition) begin
+      fail(reason);
+    end
+  endfunction
+
+  // clock
+  initial begin
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // cycle engine: drive after the edge, sample before the next one
+  initial begin
+    init_state();
+    forever begin
+      @(posedge clk_core);
+      #(period_ns * 0.25);
+      drive();
+      #(period_ns * 0.5);
+      sample();
+      evaluate();
+      ->cycle_done;
+    end
+  end
+
+  function automatic void init_state();
+    failed = 0;
+    model = new();
+    board = new();
+    cycle = 0;
+    last_progress = 0;
+    div_sync = 1'b0;
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    next_rst_core_n = 1'b0;
+    next_rst_link_n = 1'b0;
+    next_rst_cfg_n = 1'b0;
+    next_div_sync = 1'b0;
+    core_was_high = 1'b0;
+    link_was_high = 1'b0;
+    cfg_was_high = 1'b0;
+    core_fall_edge = 0;
+    link_fall_edge = 0;
+    cfg_fall_edge = 0;
+    core_rise_edge = -1;
+    link_rise_edge = -1;
+    cfg_rise_edge = -1;
+    ready_low_until = 1 << 30;
+    ready_rise_edge = -1;
+    waiting_ready_rise = 1;
+    noc_req_valid = 1'b0;
+    noc_req_hdr = '0;
+    noc_rsp_ready = 1'b0;
+    lnk_ready = '0;
+    lnk_crd_valid = '0;
+    for (int i = 0; i < LINKS; i++) begin
+      lnk_crd[i] = '0;
+      return_queue[i] = new();
+      link_ready_percent[i] = 100;
+      link_hold_low[i] = 0;
+      link_pending[i] = 0;
+      link_taken[i] = 0;
+      presented_edge[i] = -1;
+      earlier_lnk_hdr[i] = '0;
+      valid_at_last_link_edge[i] = 0;
+    end
+    previous_link_edge = 0;
+    earlier_lnk_valid = '0;
+    earlier_cfg_ack = 1'b0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    divider_known = 0;
+    load_edge = -1;
+    all_low_seen = 0;
+    sync_previous = 1'b0;
+    link_rise = 0;
+    cfg_rise = 0;
+    last_phase_link = -1;
+    last_phase_cfg = -1;
+    stable_from = 1 << 30;
+    noc_taken = 0;
+    noc_gap_percent = 0;
+    accepted_count = 0;
+    next_id = 0;
+    table_event = -1;
+    disable_event = -1;
+    response_ready_percent = 100;
+    response_pending = 0;
+    auto_return = 0;
+    last_return_edge = 0;
+    latency_probe = 0;
+    latency_max = 0;
+    latency_count = 0;
+    cfg_current = null;
+    abandoned_operation = null;
+    cfg_abandon = 0;
+    last_ack_edge = -100;
+    last_cfg_edge = -100;
+    err_count_at_cfg_edge = 0;
+    err_count_slack = 0;
+    overflow_known = 1;
+    hot_percent = 0;
+    miss_percent = 0;
+    error_percent = 0;
+    feed_on = 0;
+    feed_limit = -1;
+    feed_count = 0;
+    link_avoid = -1;
+  endfunction
+
+  // inputs for the cycle after this edge
+  function automatic void drive();
+    rst_core_n = next_rst_core_n;
+    rst_link_n = next_rst_link_n;
+    rst_cfg_n = next_rst_cfg_n;
+    div_sync = next_div_sync;
+    next_div_sync = 1'b0;
+
+    if (!noc_req_valid || noc_taken) begin
+      noc_req_valid = 1'b0;
+      noc_req_hdr = {$urandom, $urandom, $urandom};
+      if (noc_queue.size() != 0 && $urandom_range(99) >= noc_gap_percent) begin
+        noc_req_valid = 1'b1;
+        noc_req_hdr = noc_queue.pop_front();
+      end
+    end
+    noc_taken = 0;
+
+    noc_rsp_ready = $urandom_range(99) < response_ready_percent;
+
+    if (divider_known && link_rise) begin
+      drive_links();
+    end
+    if (divider_known && cfg_rise) begin
+      drive_cfg();
+    end
+  endfunction
+
+  function automatic void drive_links();
+    return_list returns;
+    for (int i = 0; i < LINKS; i++) begin
+      lnk_ready[i] = !link_hold_low[i] && $urandom_range(99) < link_ready_percent[i];
+      returns = return_queue[i];
+      if (returns.items.size() != 0) begin
+        lnk_crd_valid[i] = 1'b1;
+        lnk_crd[i] = returns.items.pop_front();
+      end else begin
+        lnk_crd_valid[i] = 1'b0;
+        lnk_crd[i] = 12'($urandom);
+      end
+    end
+  endfunction
+
+  function automatic void drive_cfg();
+    if (cfg_current != null) begin
+      if (cfg_current.acked || cfg_abandon) begin
+        if (cfg_abandon) begin
+          cfg_current.done = 1;
+          abandoned_operation = cfg_current;
+          close_window(cfg_current);
+        end
+        cfg_current = null;
+      end
+    end
+    cfg_abandon = 0;
+    if (cfg_current == null && cfg_queue.size() != 0 && rst_cfg_n) begin
+      cfg_current = cfg_queue.pop_front();
+      cfg_req = 1'b1;
+      cfg_we = cfg_current.write;
+      cfg_addr = cfg_current.address;
+      cfg_wdata = cfg_current.wdata;
+    end else if (cfg_current == null) begin
+      cfg_req = 1'b0;
+      cfg_we = 1'($urandom);
+      cfg_addr = 16'($urandom);
+      cfg_wdata = $urandom;
+    end
+  endfunction
+
+  function automatic void sample();
+    sampled_noc_req_ready = noc_req_ready;
+    sampled_noc_rsp_valid = noc_rsp_valid;
+    sampled_noc_rsp_data = noc_rsp_data;
+    sampled_lnk_valid = lnk_valid;
+    for (int i = 0; i < LINKS; i++) begin
+      sampled_lnk_hdr[i] = lnk_hdr[i];
+    end
+    sampled_phase_link = phase_link;
+    sampled_phase_cfg = phase_cfg;
+    sampled_cfg_ack = cfg_ack;
+    sampled_cfg_err = cfg_err;
+    sampled_cfg_rdata = cfg_rdata;
+  endfunction
+
+  // everything that happens at the coming edge
+  function automatic void evaluate();
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog: the run did not finish");
+    end
+    if (board.pending() == 0) begin
+      last_progress = cycle;
+    end else if (cycle - last_progress > PROGRESS_CYCLES) begin
+      fail({"no output for a long time, still waiting for ", board.first_pending()});
+    end
+
+    track_resets();
+    step_divider();
+    check_phase();
+    check_outputs();
+
+    noc_request_edge();
+    noc_response_edge();
+    if (divider_known && link_rise) begin
+      link_edge();
+    end
+    if (divider_known && cfg_rise) begin
+      cfg_edge();
+    end
+
+    earlier_lnk_valid = sampled_lnk_valid;
+    for (int i = 0; i < LINKS; i++) begin
+      earlier_lnk_hdr[i] = sampled_lnk_hdr[i];
+    end
+    earlier_cfg_ack = sampled_cfg_ack;
+    earlier_cfg_err = sampled_cfg_err;
+    earlier_cfg_rdata = sampled_cfg_rdata;
+  endfunction
+
+  // reset inputs as seen at this edge
+  function automatic void track_resets();
+    if (!rst_core_n && !rst_link_n && !rst_cfg_n) begin
+      all_low_seen = 1;
+    end else if (all_low_seen) begin
+      all_low_seen = 0;
+      load_edge = cycle + 2;
+      ready_low_until = cycle + 16 + CLEAR_CYCLES;
+      waiting_ready_rise = 1;
+    end
+
+    if (!rst_core_n && core_was_high) begin
+      core_fall_edge = cycle;
+      core_reset_fall();
+    end
+    if (rst_core_n && !core_was_high) begin
+      core_rise_edge = cycle;
+      if (ready_low_until < cycle + CLEAR_CYCLES || ready_low_until == 1 << 30) begin
+        ready_low_until = cycle + CLEAR_CYCLES;
+      end
+      waiting_ready_rise = 1;
+    end
+    if (rst_core_n && core_rise_edge >= 0 && cycle == core_rise_edge + 1) begin
+      board.drop_lost();
+    end
+    if (!rst_link_n && link_was_high) begin
+      link_fall_edge = cycle;
+    end
+    if (rst_link_n && !link_was_high) begin
+      link_rise_edge = cycle;
+    end
+    if (!rst_cfg_n && cfg_was_high) begin
+      cfg_fall_edge = cycle;
+    end
+    if (rst_cfg_n && !cfg_was_high) begin
+      cfg_rise_edge = cycle;
+    end
+    core_was_high = rst_core_n;
+    link_was_high = rst_link_n;
+    cfg_was_high = rst_cfg_n;
+  endfunction
+
+  function automatic void core_reset_fall();
+    board.lose_pending();
+    // a header already presented stays until its link takes it, unless the link is reset too
+    if (rst_link_n) begin
+      for (int i = 0; i < LINKS; i++) begin
+        if (sampled_lnk_valid[i]) begin
+          int id;
+          id = board.front(i);
+          if (id >= 0) begin
+            expected_request entry;
+            entry = board.requests[id];
+            foreach (entry.alternatives[a]) begin
+              if (entry.alternatives[a].port == i && entry.alternatives[a].payload == sampled_lnk_hdr[i]) begin
+                board.keep(id);
+              end
+            end
+          end
+        end
+      end
+    end
+    model.clear_core();
+    table_event = -1;
+    disable_event = -1;
+    err_count_slack = 0;
+    overflow_known = 1;
+    for (int i = 0; i < LINKS; i++) begin
+      return_list returns;
+      returns = return_queue[i];
+      returns.items.delete();
+    end
+    if (cfg_current != null) begin
+      if (cfg_current.seen) begin
+        cfg_current.reset_hit = 1;
+      end
+    end
+  endfunction
+
+  function automatic bit core_in_reset(int edge_number);
+    return core_rise_edge < core_fall_edge || edge_number <= core_rise_edge + RESET_SLACK;
+  endfunction
+
+  // divider copy, as interface.rst "Divider phase" defines it
+  function automatic void step_divider();
+    logic [1:0] next_count;
+    logic [1:0] next_ref;
+    bit was_known;
+    logic [1:0] old_count;
+    previous_link_rise = link_rise;
+    previous_cfg_rise = cfg_rise;
+    was_known = divider_known;
+    old_count = divider_count;
+    if (cycle == load_edge) begin
+      divider_count = 2'd3;
+      divider_reference = 2'd3;
+      divider_known = 1;
+      link_rise = 1;
+      cfg_rise = 1;
+      last_phase_link = -1;
+      last_phase_cfg = -1;
+      stable_from = cycle + 2;
+      // a load onto a clock that is already high gives no edge, so either phase value is taken there
+      phase_free_link = !was_known || old_count[0];
+      phase_free_cfg = !was_known || old_count[1];
+    end else if (divider_known) begin
+      next_count = divider_count == divider_reference ? divider_count - 2'd1 : divider_count;
+      next_ref = sync_previous ? 2'd3 : divider_reference - 2'd1;
+      link_rise = next_count != divider_count && next_count[0];
+      cfg_rise = next_count != divider_count && next_count == 2'd3;
+      divider_count = next_count;
+      divider_reference = next_ref;
+      phase_free_link = 0;
+      phase_free_cfg = 0;
+    end else begin
+      link_rise = 0;
+      cfg_rise = 0;
+    end
+    sync_previous = div_sync;
+  endfunction
+
+  function automatic string phase_trace();
+    string text;
+    text = "";
+    for (int i = 1; i <= 16; i++) begin
+      text = {text, phase_history[(cycle + i) % 16]};
+    end
+    return text;
+  endfunction
+
+  function automatic void check_phase();
+    phase_history[cycle % 16] = $sformatf(
+        "\n  edge %0d: div_sync %0d, count %0d, reference %0d, expected %0d%0d, phase_link %0d, phase_cfg %0d",
+        cycle, sync_previous, divider_count, divider_reference, link_rise, cfg_rise, sampled_phase_link,
+        sampled_phase_cfg);
+    if (!divider_known || cycle < load_edge) begin
+      return;
+    end
+    if ((!phase_free_link && sampled_phase_link != link_rise) || (!phase_free_cfg && sampled_phase_cfg != cfg_rise)) begin
+      $display("divider trace:%s", phase_trace());
+    end
+    if (!phase_free_link && sampled_phase_link != link_rise) begin
+      fail($sformatf("phase_link is %0d before a core edge where the bench divider expects %0d (count %0d)",
+                     sampled_phase_link, link_rise, divider_count));
+    end
+    if (!phase_free_cfg && sampled_phase_cfg != cfg_rise) begin
+      fail($sformatf("phase_cfg is %0d before a core edge where the bench divider expects %0d (count %0d)",
+                     sampled_phase_cfg, cfg_rise, divider_count));
+    end
+    if (sampled_phase_link) begin
+      if (last_phase_link >= 0 && cycle - last_phase_link < 2) begin
+        fail("clk_link period shorter than 2 core cycles");
+      end
+      last_phase_link = cycle;
+    end
+    if (sampled_phase_cfg) begin
+      if (last_phase_cfg >= 0 && cycle - last_phase_cfg < 4) begin
+        fail("clk_cfg period shorter than 4 core cycles");
+      end
+      last_phase_cfg = cycle;
+    end
+  endfunction
+
+  // port rules that need no expected values
+  function automatic void check_outputs();
+    if (divider_known && cycle > stable_from) begin
+      for (int i = 0; i < LINKS; i++) begin
+        if (!previous_link_rise
+            && (sampled_lnk_valid[i] != earlier_lnk_valid[i] || sampled_lnk_hdr[i] != earlier_lnk_hdr[i])) begin
+          fail($sformatf("lnk%0d output changed after a core edge that is not a clk_link edge", i));
+        end
+      end
+      if (!previous_cfg_rise && (sampled_cfg_ack != earlier_cfg_ack || sampled_cfg_err != earlier_cfg_err
+                                 || sampled_cfg_rdata != earlier_cfg_rdata)) begin
+        fail("cfg output changed after a core edge that is not a clk_cfg edge");
+      end
+    end
+
+    if (core_rise_edge < core_fall_edge && cycle >= core_fall_edge + RESET_SLACK) begin
+      expect_true(!sampled_noc_req_ready, "noc_req_ready is high while rst_core_n is low");
+      expect_true(!sampled_noc_rsp_valid, "noc_rsp_valid is high while rst_core_n is low");
+    end
+    if (cycle <= ready_low_until && ready_low_until != 1 << 30) begin
+      expect_true(!sampled_noc_req_ready, "noc_req_ready rose before the table clear can have ended");
+    end
+    if (waiting_ready_rise && sampled_noc_req_ready && rst_core_n && core_rise_edge >= core_fall_edge) begin
+      waiting_ready_rise = 0;
+      ready_rise_edge = cycle;
+    end
+
+    if (link_rise_edge < link_fall_edge && cycle >= link_fall_edge + 2 * RESET_SLACK + 2) begin
+      expect_true(sampled_lnk_valid == '0, "a lnk valid is high while rst_link_n is low");
+    end
+    if (cfg_rise_edge < cfg_fall_edge && cycle >= cfg_fall_edge + 4 * RESET_SLACK + 4) begin
+      expect_true(!sampled_cfg_ack, "cfg_ack is high while rst_cfg_n is low");
+    end
+  endfunction
+
+  // request port
+  function automatic void noc_request_edge();
+    if (noc_req_valid && sampled_noc_req_ready) begin
+      accept(noc_req_hdr);
+      noc_taken = 1;
+    end
+  endfunction
+
+  function automatic void accept(logic [95:0] request);
+    outcome_t old_outcome;
+    outcome_t new_outcome;
+    expected_alternative alternatives[$];
+    expected_alternative changed;
+    int id;
+    id = next_id;
+    next_id++;
+    accepted_count++;
+    old_outcome = model.predict(request);
+    alternatives.push_back(alternative_for(old_outcome, request));
+    if (table_event >= 0) begin
+      model.overlay_active = 1;
+      new_outcome = model.predict(request);
+      model.overlay_active = 0;
+      if (new_outcome != old_outcome) begin
+        alternatives[0].add_tag(table_event, 0);
+        changed = alternative_for(new_outcome, request);
+        changed.add_tag(table_event, 1);
+        alternatives.push_back(changed);
+      end
+    end
+    board.add(id, cycle, request, alternatives);
+    if (disable_event >= 0) begin
+      board.toggle_disable(board.requests[id], disable_event, disable_to_disabled, disable_to_enabled);
+    end
+    if (core_rise_edge < core_fall_edge) begin
+      expected_request entry;
+      entry = board.requests[id];
+      entry.may_lose = 1;
+    end
+  endfunction
+
+  // response port
+  function automatic void noc_response_edge();
+    string problem;
+    if (response_pending && !core_in_reset(cycle)) begin
+      expect_true(sampled_noc_rsp_valid && sampled_noc_rsp_data == response_pending_data,
+                  "noc_rsp_valid or noc_rsp_data changed before the response was taken");
+    end
+    response_pending = 0;
+    if (!sampled_noc_rsp_valid) begin
+      return;
+    end
+    if (!noc_rsp_ready) begin
+      response_pending = 1;
+      response_pending_data = sampled_noc_rsp_data;
+      return;
+    end
+    problem = board.deliver(ERROR_PORT, {48'd0, sampled_noc_rsp_data});
+    if (problem != "") begin
+      fail(problem);
+      return;
+    end
+    last_progress = cycle;
+    if (!core_in_reset(cycle)) begin
+      model.count_error_response();
+    end
+  endfunction
+
+  // link ports at a clk_link edge
+  function automatic void link_edge();
+    string problem;
+    for (int i = 0; i < LINKS; i++) begin
+      bit link_reset_near;
+      link_reset_near = link_rise_edge < link_fall_edge || cycle <= link_rise_edge + 2 * RESET_SLACK + 2;
+      if (link_pending[i] && !link_reset_near) begin
+        expect_true(sampled_lnk_valid[i] && sampled_lnk_hdr[i] == link_pending_hdr[i],
+                    $sformatf("lnk%0d dropped or changed a header that was not taken", i));
+      end
+      link_pending[i] = 0;
+
+      // a new header presented at the last clk_link edge
+      if (sampled_lnk_valid[i] && (!valid_at_last_link_edge[i] || link_taken[i])) begin
+        presented(i);
+      end
+      link_taken[i] = 0;
+      valid_at_last_link_edge[i] = sampled_lnk_valid[i];
+
+      if (sampled_lnk_valid[i] && lnk_ready[i]) begin
+        logic [6:0] destination;
+        bit counted;
+        problem = board.deliver(i, sampled_lnk_hdr[i]);
+        if (problem != "") begin
+          fail(problem);
+          return;
+        end
+        last_progress = cycle;
+        link_taken[i] = 1;
+        destination = sampled_lnk_hdr[i][51:45];
+        // credits of requests from before the last core reset were cleared with the counters
+        counted = !board.last_match.may_lose && board.last_match.accepted > core_fall_edge;
+        if (counted) begin
+          model.credit_take(int'(destination));
+        end
+        if (auto_return && counted) begin
+          push_return(i, {destination, 5'd1});
+        end
+      end else if (sampled_lnk_valid[i]) begin
+        link_pending[i] = 1;
+        link_pending_hdr[i] = sampled_lnk_hdr[i];
+      end
+
+      if (lnk_crd_valid[i]) begin
+        last_return_edge = cycle;
+        if (!core_in_reset(cycle)) begin
+          model.credit_return(int'(lnk_crd[i][11:5]), int'(lnk_crd[i][4:0]));
+        end
+      end
+    end
+    previous_link_edge = cycle;
+  endfunction
+
+  function automatic void presented(int link);
+    int id;
+    presented_edge[link] = previous_link_edge;
+    if (!latency_probe) begin
+      return;
+    end
+    id = board.front(link);
+    if (id >= 0) begin
+      int latency;
+      latency = presented_edge[link] - int'(board.requests[id].accepted);
+      latency_count++;
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      $display("latency: request %0d accepted at edge %0d, lnk%0d valid rose at edge %0d, %0d core cycles",
+               id, board.requests[id].accepted, link, presented_edge[link], latency);
+    end
+  endfunction
+
+  // register port at a clk_cfg edge
+  function automatic void cfg_edge();
+    if (sampled_cfg_ack) begin
+      if (last_ack_edge == last_cfg_edge) begin
+        fail("cfg_ack high for more than one clk_cfg cycle");
+      end
+      if (cfg_current == null) begin
+        // the synchronizer lets an operation finish in the first cfg cycles after rst_cfg_n falls
+        if (abandoned_operation != null) begin
+          if (!abandoned_operation.acked && cycle <= cfg_fall_edge + 4 * RESET_SLACK + 8) begin
+            complete(abandoned_operation);
+            last_ack_edge = cycle;
+            return;
+          end
+        end
+        fail("cfg_ack without an outstanding request");
+        return;
+      end
+      if (!cfg_current.seen || cfg_current.seen_edge >= last_cfg_edge) begin
+        fail("cfg_ack without an outstanding request");
+        return;
+      end
+      complete(cfg_current);
+      last_ack_edge = cycle;
+    end
+    if (cfg_current != null) begin
+      if (cfg_req && !cfg_current.seen) begin
+        cfg_current.seen = 1;
+      cfg_current.seen_edge = cycle;
+      cfg_current.err_floor = err_count_at_cfg_edge;
+      // handed over near the fall of rst_core_n: it may be dropped with cfg_err or answered after the reset
+        if (core_rise_edge < core_fall_edge && cycle <= core_fall_edge + RESET_SLACK) begin
+          cfg_current.reset_hit = 1;
+        end
+        open_window(cfg_current);
+      end
+    end
+    err_count_at_cfg_edge = model.err_count;
+    last_cfg_edge = cycle;
+  endfunction
+
+  function automatic void open_window(cfg_operation operation);
+    logic [7:0] wanted;
+    bit table_write_command;
+    if (!operation.write) begin
+      return;
+    end
+    table_write_command = operation.address == ADDR_CMD && model.cmd_valid(operation.wdata) && operation.wdata[12];
+    if (table_write_command && int'(operation.wdata[11:8]) < TABLE_CREDIT) begin
+      table_event = board.new_event();
+      model.open_overlay(operation.wdata);
+      model.overlay_active = 0;
+    end
+
+    // a credit load replaces the counter before any request that waits for it passes
+    if (table_write_command && int'(operation.wdata[11:8]) == TABLE_CREDIT) begin
+      model.table_write(TABLE_CREDIT, int'(operation.wdata[7:0]), model.staged_entry());
+      operation.credit_applied = 1;
+    end
+    if (operation.address == ADDR_LINK_DISABLE) begin
+      wanted = operation.wdata[7:0];
+      disable_to_disabled = wanted & ~model.link_disable;
+      disable_to_enabled = model.link_disable & ~wanted;
+      if ((disable_to_disabled | disable_to_enabled) != '0) begin
+        disable_event = board.new_event();
+        board.disable_change(disable_event, disable_to_disabled, disable_to_enabled);
+      end
+    end
+    if (operation.address == ADDR_ERR_COUNT) begin
+      err_count_window_start = model.err_count;
+    end
+  endfunction
+
+  // expected clear_done: 0 while the clear surely runs, 1 once ready has risen after it, else free
+  function automatic int expected_clear_done(cfg_operation operation);
+    int clear_floor;
+    clear_floor = core_rise_edge + CLEAR_CYCLES;
+    if (load_edge >= 0 && load_edge - 2 + 16 + CLEAR_CYCLES > clear_floor) begin
+      clear_floor = load_edge - 2 + 16 + CLEAR_CYCLES;
+    end
+    if (cycle < clear_floor) begin
+      return 0;
+    end
+    if (!waiting_ready_rise && operation.seen_edge > ready_rise_edge + 8) begin
+      return 1;
+    end
+    return -1;
+  endfunction
+
+  function automatic void complete(cfg_operation operation);
+    logic expected_err;
+    logic [31:0] expected_rdata;
+    logic [31:0] mask;
+    int clear_done;
+    int loaded_credit;
+    operation.acked = 1;
+    operation.done = 1;
+    operation.ack_edge = cycle;
+    operation.err = sampled_cfg_err;
+    operation.rdata = sampled_cfg_rdata;
+    if (core_rise_edge < core_fall_edge && operation.seen_edge > core_fall_edge + RESET_SLACK) begin
+      fail("cfg_ack for a request presented while rst_core_n is low");
+    end
+
+    // dropped by a core reset
+    if (operation.reset_hit && sampled_cfg_err) begin
+      expect_true(sampled_cfg_rdata == '0, "cfg_rdata not zero for a failed request");
+      close_window(operation);
+      return;
+    end
+    if (operation.expect_err == 1) begin
+      expect_true(sampled_cfg_err == 1'b1,
+                  $sformatf("no cfg_err for the request to %h that the reset dropped", operation.address));
+      expect_true(sampled_cfg_rdata == '0, "cfg_rdata not zero for a failed request");
+      close_window(operation);
+      return;
+    end
+
+    clear_done = expected_clear_done(operation);
+    // responses taken while ERR_COUNT is cleared may or may not be counted after it
+    if (operation.write && operation.address == ADDR_ERR_COUNT) begin
+      err_count_slack = model.err_count - err_count_window_start;
+    end
+    loaded_credit = model.credit[operation.wdata[7:0] & 8'h7f];
+    model.register_access(operation.write, operation.address, operation.wdata, clear_done == 1, expected_err, expected_rdata);
+    if (operation.credit_applied) begin
+      model.credit[operation.wdata[7:0] & 8'h7f] = loaded_credit;
+    end
+    close_window(operation);
+
+    if (sampled_cfg_err != expected_err) begin
+      fail($sformatf("register %s of %h (data %h): cfg_err %0d, expected %0d", operation.write ? "write" : "read",
+                     operation.address, operation.wdata, sampled_cfg_err, expected_err));
+    end
+    if (expected_err || operation.write) begin
+      expect_true(sampled_cfg_rdata == '0, $sformatf("cfg_rdata %h not zero for a write or a failed request to %h",
+                                               sampled_cfg_rdata, operation.address));
+      return;
+    end
+    if (!operation.check) begin
+      return;
+    end
+
+    mask = operation.mask;
+    if (operation.address == ADDR_STATUS) begin
+      if (clear_done < 0) begin
+        mask[0] = 1'b0;
+      end
+      if (!overflow_known) begin
+        mask[1] = 1'b0;
+      end
+    end
+    if (operation.address == ADDR_ERR_COUNT) begin
+      if (sampled_cfg_rdata > 32'(model.err_count + err_count_slack) || sampled_cfg_rdata < 32'(operation.err_floor)) begin
+        fail($sformatf("ERR_COUNT reads %0d, expected %0d to %0d", sampled_cfg_rdata, operation.err_floor,
+                       model.err_count + err_count_slack));
+      end
+      return;
+    end
+    if ((sampled_cfg_rdata & mask) != (expected_rdata & mask)) begin
+      fail($sformatf("register read of %h gave %h, expected %h (mask %h)", operation.address, sampled_cfg_rdata,
+                     expected_rdata, mask));
+    end
+  endfunction
+
+  function automatic void close_window(cfg_operation operation);
+    table_event = -1;
+    disable_event = -1;
+    model.overlay_active = 0;
+  endfunction
+
+  // blocking register access
+  task automatic cfg_access(input logic write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic err, output logic [31:0] rdata,
+                            input bit check = 1, input int expect_err = -1,
+                            input logic [31:0] mask = '1);
+    cfg_operation operation;
+    operation = new();
+    operation.write = write;
+    operation.address = address;
+    operation.wdata = wdata;
+    operation.check = check;
+    operation.expect_err = expect_err;
+    operation.mask = mask;
+    cfg_queue.push_back(operation);
+    while (!operation.done) begin
+      @(cycle_done);
+    end
+    err = operation.err;
+    rdata = operation.rdata;
+  endtask
+
+  task automatic cfg_write(logic [15:0] address, logic [31:0] wdata);
+    logic err;
+    logic [31:0] rdata;
+    cfg_access(1'b1, address, wdata, err, rdata);
+  endtask
+
+  task automatic cfg_read(input logic [15:0] address, output logic [31:0] rdata, input bit check = 1);
+    logic err;
+    cfg_access(1'b0, address, '0, err, rdata, check);
+  endtask
+
+  function automatic cfg_operation cfg_start(logic write, logic [15:0] address, logic [31:0] wdata,
+                                             int expect_err = -1);
+    cfg_operation operation;
+    operation = new();
+    operation.write = write;
+    operation.address = address;
+    operation.wdata = wdata;
+    operation.check = 1;
+    operation.expect_err = expect_err;
+    operation.mask = '1;
+    cfg_queue.push_back(operation);
+    return operation;
+  endfunction
+
+  task automatic cfg_wait(cfg_operation operation);
+    while (!operation.done) begin
+      @(cycle_done);
+    end
+  endtask
+
+  // table and credit operations
+  function automatic int entry_words(int table_code);
+    if (table_code == TABLE_STRIPE) begin
+      return 4;
+    end
+    if (table_code == TABLE_CREDIT) begin
+      return 1;
+    end
+    return 2;
+  endfunction
+
+  task automatic stage(int table_code, logic [127:0] entry);
+    for (int w = 0; w < entry_words(table_code); w++) begin
+      if (model.data[w] != entry[32 * w +: 32]) begin
+        cfg_write(ADDR_DATA0 + 16'(w), entry[32 * w +: 32]);
+      end
+    end
+  endtask
+
+  task automatic table_write(int table_code, int row, logic [127:0] entry);
+    stage(table_code, entry);
+    cfg_write(ADDR_CMD, make_cmd(table_code, row, 1'b1));
+  endtask
+
+  // reads every staging word back against the model
+  task automatic table_read_check(int table_code, int row);
+    logic [31:0] rdata;
+    cfg_write(ADDR_CMD, make_cmd(table_code, row, 1'b0));
+    for (int w = 0; w < 4; w++) begin
+      cfg_read(ADDR_DATA0 + 16'(w), rdata);
+    end
+  endtask
+
+  task automatic credit_load(int destination, int value);
+    table_write(TABLE_CREDIT, destination, 128'(value));
+  endtask
+
+  task automatic credit_read(input int destination, output int value);
+    logic [31:0] rdata;
+    cfg_write(ADDR_CMD, make_cmd(TABLE_CREDIT, destination, 1'b0));
+    cfg_read(ADDR_DATA0, rdata, 0);
+    value = int'(rdata);
+    expect_true(rdata[31:8] == '0, "credit read returned bits above DATA0[7:0]");
+  endtask
+
+  task automatic credit_check(int destination);
+    int value;
+    credit_read(destination, value);
+    if (value != model.credit[destination]) begin
+      fail($sformatf("credit counter %0d reads %0d, expected %0d", destination, value, model.credit[destination]));
+    end
+  endtask
+
+  // waiting
+  task automatic step(int count = 1);
+    repeat (count) begin
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic wait_ready(int limit);
+    int start;
+    start = cycle;
+    while (!sampled_noc_req_ready || !rst_core_n) begin
+      if (cycle - start > limit) begin
+        fail("noc_req_ready did not rise after the reset");
+      end
+      step();
+    end
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    int start;
+    bit returning;
+    start = cycle;
+    forever begin
+      returning = 0;
+      for (int i = 0; i < LINKS; i++) begin
+        returning |= return_queue[i].items.size() != 0;
+      end
+      if (board.pending() == 0 && noc_queue.size() == 0 && !noc_req_valid && !returning && cfg_current == null
+          && cfg_queue.size() == 0 && cycle > last_return_edge + 8 && !sampled_noc_rsp_valid) begin
+        break;
+      end
+      if (cycle - start > limit) begin
+        fail({"outputs missing at the end of a phase: ", board.first_pending()});
+      end
+      step();
+    end
+  endtask
+
+  task automatic wait_count(int value);
+    while (!(divider_known && divider_count == 2'(value))) begin
+      step();
+    end
+  endtask
+
+  // resets
+  task automatic power_up();
+    next_rst_core_n = 1'b0;
+    next_rst_link_n = 1'b0;
+    next_rst_cfg_n = 1'b0;
+    step(30);
+    next_rst_core_n = 1'b1;
+    next_rst_link_n = 1'b1;
+    next_rst_cfg_n = 1'b1;
+    step(2);
+    wait_ready(1000);
+  endtask
+
+  task automatic full_reset(int release_offset);
+    next_rst_core_n = 1'b0;
+    next_rst_link_n = 1'b0;
+    next_rst_cfg_n = 1'b0;
+    step(30);
+    wait_count(3);
+    step(release_offset);
+    next_rst_core_n = 1'b1;
+    next_rst_link_n = 1'b1;
+    next_rst_cfg_n = 1'b1;
+    step(2);
+    wait_ready(1000);
+  endtask
+
+  task automatic core_reset(int length);
+    next_rst_core_n = 1'b0;
+    step(length);
+    next_rst_core_n = 1'b1;
+    step();
+  endtask
+
+  // the requester keeps its request until the port is surely in reset, then drops it
+  task automatic cfg_reset(int length);
+    next_rst_cfg_n = 1'b0;
+    step(4 * RESET_SLACK);
+    cfg_abandon = cfg_current != null;
+    step(length - 4 * RESET_SLACK);
+    next_rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic link_reset(int length);
+    next_rst_link_n = 1'b0;
+    step(length);
+    next_rst_link_n = 1'b1;
+    step();
+  endtask
+
+  // configuration
+  function automatic logic [63:0] standard_link_row();
+    logic [63:0] row;
+    for (int l = 0; l < LINKS; l++) begin
+      row[8 * l +: 8] = make_link_byte(1'b1, 1'b1, 3'((l + 1) % LINKS));
+    end
+    return row;
+  endfunction
+
+  function automatic logic [127:0] random_stripe_row(int invalid_percent = 0);
+    logic [127:0] row;
+    for (int b = 0; b < 8; b++) begin
+      int link;
+      link = $urandom_range(LINKS - 1);
+      if (link == link_avoid) begin
+        link = (link + 1) % LINKS;
+      end
+      row[16 * b +: 16] = make_bucket($urandom_range(99) >= invalid_percent, 3'(link), 7'($urandom_range(127)),
+                                      5'($urandom));
+    end
+    return row;
+  endfunction
+
+  function automatic bit slot_used(int set, int way);
+    foreach (pages[p]) begin
+      if (pages[p].set == set && pages[p].way == way) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic page_t new_page(logic [7:0] group, logic [2:0] permissions = 3'b111);
+    page_t page;
+    do begin
+      page.set = $urandom_range(SETS - 1);
+      page.way = $urandom_range(WAYS - 1);
+    end while (slot_used(page.set, page.way));
+    page.page_tag = 28'($urandom);
+    page.group = group;
+    page.remote_base = 24'($urandom);
+    page.permissions = permissions;
+    return page;
+  endfunction
+
+  task automatic write_page(page_t page, logic valid = 1'b1);
+    table_write(page.way, page.set,
+                128'(make_way_entry(valid, page.permissions, page.page_tag, page.group, page.remote_base)));
+  endtask
+
+  task automatic configure_standard(int page_count, int credits = 200);
+    logic [63:0] link_row;
+    pages.delete();
+    hot_pages.delete();
+    link_row = standard_link_row();
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      table_write(TABLE_LINK_STATE, d, 128'(link_row));
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      credit_load(d, credits);
+    end
+    for (int g = 0; g < 8; g++) begin
+      table_write(TABLE_STRIPE, g, random_stripe_row());
+    end
+    for (int p = 0; p < page_count; p++) begin
+      page_t page;
+      page = new_page(8'($urandom_range(7)), $urandom_range(99) < 90 ? 3'b111 : 3'($urandom_range(6) + 1));
+      pages.push_back(page);
+      write_page(page);
+    end
+  endtask
+
+  // requests
+  function automatic logic [3:0] opcode_for(logic [2:0] permissions);
+    int classes[$];
+    for (int c = 0; c < 3; c++) begin
+      if (permissions[c]) begin
+        classes.push_back(c);
+      end
+    end
+    if (classes.size() == 0) begin
+      return 4'($urandom);
+    end
+    return {2'(classes[$urandom_range(classes.size() - 1)]), 2'($urandom)};
+  endfunction
+
+  function automatic logic [95:0] page_request(int index);
+    page_t page;
+    page = pages[index];
+    return make_request(make_va(page.page_tag, 8'(page.set), 21'($urandom)), opcode_for(page.permissions),
+                        16'($urandom));
+  endfunction
+
+  function automatic logic [95:0] miss_request();
+    logic [95:0] request;
+    do begin
+      request = make_request({25'($urandom), $urandom}, 4'($urandom), 16'($urandom));
+    end while (model.route(request).code != CODE_MISS);
+    return request;
+  endfunction
+
+  function automatic logic [95:0] error_request();
+    logic [95:0] request;
+    case ($urandom_range(3))
+      0: request = make_request({25'($urandom), $urandom}, 4'($urandom), 16'($urandom), 19'($urandom) | 19'd1);
+      1: request = miss_request();
+      default: begin
+        request = page_request($urandom_range(pages.size() - 1));
+        request[60:59] = 2'd3;
+      end
+    endcase
+    return request;
+  endfunction
+
+  function automatic logic [95:0] next_request();
+    int roll;
+    roll = $urandom_range(99);
+    if (roll < miss_percent || pages.size() == 0) begin
+      return miss_request();
+    end
+    if (roll < miss_percent + error_percent) begin
+      return error_request();
+    end
+    if (hot_pages.size() != 0 && $urandom_range(99) < hot_percent) begin
+      return page_request(hot_pages[$urandom_range(hot_pages.size() - 1)]);
+    end
+    return page_request($urandom_range(pages.size() - 1));
+  endfunction
+
+  // a routed request that reaches the given destination, or the given link
+  function automatic logic [95:0] request_to(int destination, int link, int page_index = -1);
+    logic [95:0] request;
+    outcome_t outcome;
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      request = page_request(page_index >= 0 ? page_index : $urandom_range(pages.size() - 1));
+      outcome = model.predict(request);
+      if (outcome.code == CODE_ROUTED && (destination < 0 || int'(outcome.destination) == destination)
+          && (link < 0 || int'(outcome.link) == link)) begin
+        return request;
+      end
+    end
+    fail($sformatf("no request found for destination %0d link %0d", destination, link));
+    return '0;
+  endfunction
+
+  // destinations that no stripe bucket names
+  function automatic int unused_destination(int skip = -1);
+    bit used[DESTINATIONS];
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (model.stripe[g][16 * b + 10]) begin
+          used[model.stripe[g][16 * b +: 7]] = 1;
+        end
+      end
+    end
+    for (int d = DESTINATIONS - 1; d >= 0; d--) begin
+      if (!used[d] && d != skip) begin
+        return d;
+      end
+    end
+    fail("no unused destination");
+    return 0;
+  endfunction
+
+  function automatic void set_ready(int percent);
+    for (int i = 0; i < LINKS; i++) begin
+      link_ready_percent[i] = percent;
+    end
+  endfunction
+
+  // traffic source
+  initial begin
+    forever begin
+      @(cycle_done);
+      while (feed_on && noc_queue.size() < 4 && (feed_limit < 0 || feed_count < feed_limit)) begin
+        noc_queue.push_back(next_request());
+        feed_count++;
+      end
+    end
+  end
+
+  function automatic void push_return(int link, logic [11:0] value);
+    return_list returns;
+    returns = return_queue[link];
+    returns.items.push_back(value);
+  endfunction
+
+  task automatic send(logic [95:0] request);
+    noc_queue.push_back(request);
+  endtask
+
+  task automatic stop_traffic();
+    feed_on = 0;
+    noc_queue.delete();
+  endtask
+
+  // runs
+  initial begin
+    int seed_value;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    seed_value = $urandom(seed);
+    @(cycle_done);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "reset_core": run_reset_core();
+      "reset_link": run_reset_link();
+      "reset_cfg": run_reset_cfg();
+      "divider": run_divider();
+      "tables": run_tables();
+      "credits": run_credits();
+      "ports": run_ports();
+      "disable": run_disable();
+      "random": run_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+    wait_quiet();
+    $display("test %s: %0d requests accepted, %0d responses, %0d core cycles", test_name, accepted_count,
+             board.delivered[ERROR_PORT], cycle);
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  function automatic int total_delivered();
+    int total;
+    total = 0;
+    for (int p = 0; p < LINKS; p++) begin
+      total += board.delivered[p];
+    end
+    return total;
+  endfunction
+
+  task automatic check_err_count();
+    logic [31:0] rdata;
+    cfg_read(ADDR_ERR_COUNT, rdata);
+  endtask
+
+  function automatic logic [63:0] random_link_row();
+    logic [63:0] row;
+    for (int l = 0; l < LINKS; l++) begin
+      row[8 * l +: 8] = make_link_byte($urandom_range(99) < 70, 1'($urandom), 3'($urandom), 3'($urandom));
+    end
+    return row;
+  endfunction
+
+  function automatic int page_slot_free_set();
+    int set;
+    do begin
+      set = $urandom_range(SETS - 1);
+    end while (slot_used(set, 0) || slot_used(set, 1) || slot_used(set, 7));
+    return set;
+  endfunction
+
+  // sustained traffic for throughput and power
+  task automatic run_workload();
+    int window_start;
+    int accepted_start;
+    int throughput;
+    power_up();
+    configure_standard(64);
+    set_ready(100);
+    response_ready_percent = 100;
+    auto_return = 1;
+    miss_percent = 1;
+    error_percent = 1;
+    feed_on = 1;
+    step(200);
+    window_start = cycle;
+    accepted_start = accepted_count;
+    step(10000);
+    throughput = (accepted_count - accepted_start) * 1000 / (cycle - window_start);
+    $display("FIGURE throughput_milli %0d", throughput);
+    stop_traffic();
+    wait_quiet();
+    for (int i = 0; i < 4; i++) begin
+      credit_check($urandom_range(DESTINATIONS - 1));
+    end
+    check_err_count();
+  endtask
+
+  // lone requests at every divider phase
+  task automatic run_latency();
+    power_up();
+    configure_standard(16);
+    set_ready(100);
+    response_ready_percent = 100;
+    auto_return = 1;
+    latency_probe = 1;
+    for (int trial = 0; trial < 16; trial++) begin
+      wait_quiet();
+      step(6);
+      wait_count(3);
+      step(trial % 4);
+      send(request_to(-1, trial % LINKS));
+      step(30);
+    end
+    wait_quiet();
+    latency_probe = 0;
+    expect_true(latency_count == 16, $sformatf("%0d latency probes seen, expected 16", latency_count));
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > 13) begin
+      fail($sformatf("lone-request latency %0d core cycles, limit 13", latency_max));
+    end
+  endtask
+
+  // core reset alone
+  task automatic run_reset_core();
+    cfg_operation status_operation;
+    cfg_operation pending_operation;
+    logic [71:0] held_header;
+    logic [31:0] low;
+    page_t page;
+    int start;
+    power_up();
+    configure_standard(32);
+    set_ready(100);
+    response_ready_percent = 100;
+    auto_return = 1;
+    error_percent = 5;
+    feed_on = 1;
+    step(300);
+
+    // link 2 stops while it presents a header
+    link_hold_low[2] = 1;
+    step(6);
+    start = cycle;
+    while (!sampled_lnk_valid[2]) begin
+      expect_true(cycle - start < 2000, "link 2 never presented a header");
+      step();
+    end
+    step(12);
+    held_header = sampled_lnk_hdr[2];
+    expect_true(sampled_lnk_valid[2], "link 2 dropped its header");
+    cfg_write(ADDR_LINK_DISABLE, 32'h0000_0080);
+    cfg_write(ADDR_ERR_COUNT, 32'h0);
+
+    // reset in mid-traffic, a register read waits for the core
+    next_rst_core_n = 1'b0;
+    stop_traffic();
+    step(8);
+    status_operation = cfg_start(1'b0, ADDR_STATUS, '0);
+    step(40);
+    expect_true(!status_operation.done, "register read answered while rst_core_n is low");
+    next_rst_core_n = 1'b1;
+    send(make_request({25'($urandom), $urandom}, 4'd0, 16'($urandom)));
+    step();
+    expect_true(noc_req_valid, "no request presented in the first core cycle after the reset");
+    cfg_wait(status_operation);
+
+    // a table write waiting for the clear is cut by a second reset
+    page = new_page(8'd3);
+    stage(page.way, 128'(make_way_entry(1'b1, 3'b111, page.page_tag, page.group, page.remote_base)));
+    pending_operation = cfg_start(1'b1, ADDR_CMD, make_cmd(page.way, page.set, 1'b1), 1);
+    while (!pending_operation.seen) begin
+      step();
+    end
+    step(24);
+    expect_true(!pending_operation.done, "table write acknowledged during the table clear");
+    expect_true(cycle < core_rise_edge + 200, "table clear window missed");
+    next_rst_core_n = 1'b0;
+    step(30);
+    start = cycle;
+    while (!pending_operation.done && cycle - start < 100) begin
+      step();
+    end
+    next_rst_core_n = 1'b1;
+    cfg_wait(pending_operation);
+    status_operation = cfg_start(1'b0, ADDR_STATUS, '0);
+    cfg_wait(status_operation);
+    wait_ready(1000);
+
+    // everything the reset clears reads as zero
+    cfg_read(ADDR_LINK_DISABLE, low);
+    cfg_read(ADDR_STATUS, low);
+    table_read_check(pages[0].way, pages[0].set);
+    table_read_check(TABLE_STRIPE, int'(pages[0].group));
+    table_read_check(TABLE_LINK_STATE, 5);
+    credit_check(5);
+    check_err_count();
+
+    // new traffic queues behind the held header of link 2
+    configure_standard(32);
+    for (int i = 0; i < 5; i++) begin
+      send(request_to(-1, 2));
+      send(next_request());
+    end
+    step(200);
+    expect_true(sampled_lnk_valid[2] && sampled_lnk_hdr[2] == held_header, "link 2 lost its held header across the reset");
+    link_hold_low[2] = 0;
+    feed_on = 1;
+    step(500);
+    stop_traffic();
+    wait_quiet();
+    check_err_count();
+  endtask
+
+  // link reset alone
+  task automatic run_reset_link();
+    int destination;
+    power_up();
+    configure_standard(32);
+    set_ready(70);
+    response_ready_percent = 80;
+    auto_return = 1;
+    error_percent = 3;
+    feed_on = 1;
+    step(300);
+
+    // reset in mid-traffic with two links holding ready low
+    link_hold_low[1] = 1;
+    link_hold_low[5] = 1;
+    step(20);
+    next_rst_link_n = 1'b0;
+    step(40);
+    next_rst_link_n = 1'b1;
+    link_hold_low[1] = 0;
+    link_hold_low[5] = 0;
+    set_ready(100);
+    step(400);
+    set_ready(60);
+    step(300);
+    stop_traffic();
+    wait_quiet();
+
+    // credits returned during the reset are applied
+    auto_return = 0;
+    destination = int'(model.predict(request_to(-1, -1)).destination);
+    credit_load(destination, 3);
+    for (int i = 0; i < 3; i++) begin
+      send(request_to(destination, -1));
+    end
+    wait_quiet();
+    credit_check(destination);
+    expect_true(model.credit[destination] == 0, "destination not drained");
+    send(request_to(destination, -1));
+    send(request_to(destination, -1));
+    for (int i = 0; i < 6; i++) begin
+      send(next_request());
+    end
+    step(60);
+    expect_true(board.pending() != 0, "requests without credit left the hold queue");
+    next_rst_link_n = 1'b0;
+    step(6);
+    push_return(6, {7'(destination), 5'd2});
+    step(30);
+    next_rst_link_n = 1'b1;
+    push_return(3, {7'(destination), 5'd1});
+    wait_quiet();
+    credit_check(destination);
+  endtask
+
+  // cfg reset alone
+  task automatic run_reset_cfg();
+    cfg_operation old_operation;
+    cfg_operation new_operation;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] previous_entry;
+    logic [63:0] entry;
+    int set;
+    int way;
+    power_up();
+    configure_standard(32);
+    set_ready(80);
+    response_ready_percent = 90;
+    auto_return = 1;
+    error_percent = 3;
+    feed_on = 1;
+    step(200);
+
+    // an operation just handed over, in mid-traffic
+    cfg_write(ADDR_DATA0 + 16'd3, 32'h5a5a_0003);
+    set = page_slot_free_set();
+    way = 7;
+    previous_entry = model.way[way][set];
+    entry = make_way_entry(1'b0, 3'b101, 28'($urandom), 8'hee, 24'($urandom));
+    stage(way, 128'(entry));
+    old_operation = cfg_start(1'b1, ADDR_CMD, make_cmd(way, set, 1'b1));
+    while (!old_operation.seen) begin
+      step();
+    end
+    cfg_reset(32);
+    new_operation = cfg_start(1'b0, ADDR_DATA0 + 16'd3, '0);
+    cfg_wait(new_operation);
+    expect_true(new_operation.seen_edge <= cfg_rise_edge + 4, "request not presented in the first cfg cycle after the reset");
+
+    // the old write either happened or not, and nothing else
+    cfg_write(ADDR_CMD, make_cmd(way, set, 1'b0));
+    cfg_read(ADDR_DATA0, low, 0);
+    cfg_read(ADDR_DATA0 + 16'd1, high, 0);
+    expect_true({high, low} == entry || {high, low} == previous_entry, "way row is neither the old nor the written entry");
+    model.way[way][set] = {high, low};
+    model.data[0] = low;
+    model.data[1] = high;
+
+    // an operation waiting for the table clear: it completes and the next request waits for it
+    stop_traffic();
+    wait_quiet();
+    core_reset(30);
+    set = page_slot_free_set();
+    way = 6;
+    entry = make_way_entry(1'b1, 3'b011, 28'($urandom), 8'h21, 24'($urandom));
+    stage(way, 128'(entry));
+    old_operation = cfg_start(1'b1, ADDR_CMD, make_cmd(way, set, 1'b1));
+    while (!old_operation.seen) begin
+      step();
+    end
+    step(12);
+    expect_true(!old_operation.done, "table write acknowledged during the table clear");
+    cfg_reset(32);
+    new_operation = cfg_start(1'b0, ADDR_STATUS, '0);
+    new_operation.check = 0;
+    cfg_wait(new_operation);
+    expect_true(new_operation.seen_edge <= cfg_rise_edge + 4, "request not presented in the first cfg cycle after the reset");
+    expect_true(!new_operation.err && new_operation.rdata == 32'h1,
+                $sformatf("STATUS after the cfg reset reads %h (err %0d), expected 1 once the held write is done",
+                          new_operation.rdata, new_operation.err));
+    expect_true(new_operation.ack_edge > core_rise_edge + CLEAR_CYCLES, "request answered before the held write could finish");
+    model.way[way][set] = entry;
+    table_read_check(way, set);
+
+    wait_ready(1000);
+    configure_standard(24);
+    feed_on = 1;
+    step(300);
+    cfg_reset(32);
+    cfg_read(ADDR_LINK_DISABLE, low);
+    step(200);
+    stop_traffic();
+    wait_quiet();
+  endtask
+
+  // divider alignment
+  task automatic run_divider();
+    int spare[4];
+    power_up();
+    configure_standard(32);
+    set_ready(80);
+    response_ready_percent = 100;
+    auto_return = 1;
+    noc_gap_percent = 30;
+    error_percent = 2;
+    for (int k = 0; k < 4; k++) begin
+      spare[k] = unused_destination(k == 0 ? -1 : spare[k - 1]);
+      if (k > 1) begin
+        while (spare[k] == spare[k - 2] || (k > 2 && spare[k] == spare[k - 3])) begin
+          spare[k]--;
+        end
+      end
+      credit_load(spare[k], 10);
+    end
+    feed_on = 1;
+    step(100);
+
+    // a sync pulse at each count, with credit returns across the realignment
+    for (int round = 0; round < 2; round++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        wait_count(3);
+        step(phase);
+        for (int i = 0; i < LINKS; i++) begin
+          push_return(i, {7'(spare[(i + phase) % 4]), 5'(1 + i % 3)});
+          push_return(i, {7'(spare[(i + round) % 4]), 5'(1 + (i + phase) % 2)});
+        end
+        next_div_sync = 1'b1;
+        step(24);
+      end
+    end
+    stop_traffic();
+    wait_quiet();
+    for (int k = 0; k < 4; k++) begin
+      credit_check(spare[k]);
+    end
+
+    // full reset released at each count
+    for (int phase = 0; phase < 4; phase++) begin
+      full_reset(phase);
+      step(20);
+    end
+    configure_standard(8);
+    feed_on = 1;
+    feed_limit = feed_count + 200;
+    step(400);
+    stop_traffic();
+    wait_quiet();
+  endtask
+
+  // table writes and reads
+  task automatic run_tables();
+    cfg_operation operation;
+    page_t page;
+    int set;
+    int destination;
+    int group;
+    next_rst_core_n = 1'b0;
+    next_rst_link_n = 1'b0;
+    next_rst_cfg_n = 1'b0;
+    step(30);
+    next_rst_core_n = 1'b1;
+    next_rst_link_n = 1'b1;
+    next_rst_cfg_n = 1'b1;
+    step(2);
+
+    // register port during the clear after power-up
+    operation = cfg_start(1'b0, ADDR_STATUS, '0);
+    cfg_wait(operation);
+    expect_true(operation.ack_edge - operation.seen_edge <= 40, "STATUS read not answered at once during the table clear");
+    page = new_page(8'd0);
+    operation = cfg_start(1'b1, ADDR_DATA0, 32'(make_way_entry(1'b1, 3'b111, page.page_tag, page.group, page.remote_base)));
+    cfg_wait(operation);
+    expect_true(operation.ack_edge - operation.seen_edge <= 40, "staging write not answered at once during the table clear");
+    stage(page.way, 128'(make_way_entry(1'b1, 3'b111, page.page_tag, page.group, page.remote_base)));
+    operation = cfg_start(1'b1, ADDR_CMD, make_cmd(page.way, page.set, 1'b1));
+    cfg_wait(operation);
+    expect_true(operation.ack_edge > load_edge - 2 + 16 + CLEAR_CYCLES, "table write acknowledged before the clear ended");
+    table_read_check(page.way, page.set);
+    wait_ready(1000);
+
+    configure_standard(24);
+    set_ready(90);
+    response_ready_percent = 100;
+    auto_return = 1;
+    hot_pages = '{0, 1, 2, 3};
+    hot_percent = 60;
+    feed_on = 1;
+    step(100);
+
+    // retarget a busy page
+    page = pages[0];
+    page.remote_base = 24'($urandom);
+    page.group = 8'((page.group + 1) % 8);
+    pages[0] = page;
+    write_page(page);
+    step(60);
+
+    // invalidate a busy page, then bring it back read-only
+    write_page(pages[1], 1'b0);
+    step(100);
+    page = pages[1];
+    page.permissions = 3'b001;
+    pages[1] = page;
+    write_page(page);
+    step(60);
+
+    // two writes to one row
+    page = pages[2];
+    page.remote_base = 24'($urandom);
+    write_page(page);
+    page.remote_base = 24'($urandom);
+    page.permissions = 3'b110;
+    write_page(page);
+    pages[2] = page;
+    table_read_check(page.way, page.set);
+
+    // a write replaces the row
+    set = page_slot_free_set();
+    table_write(7, set, 128'(64'h7fff_ffff_ffff_ffff));
+    table_write(7, set, 128'(64'h0000_0000_0000_0001));
+    table_read_check(7, set);
+    table_write(TABLE_STRIPE, 200, '1);
+    table_write(TABLE_STRIPE, 200, 128'h1);
+    table_read_check(TABLE_STRIPE, 200);
+    table_write(TABLE_LINK_STATE, 120, 128'(64'hffff_ffff_ffff_ffff));
+    table_write(TABLE_LINK_STATE, 120, 128'(standard_link_row()));
+    table_read_check(TABLE_LINK_STATE, 120);
+
+    // striping row of a busy group
+    group = int'(pages[3].group);
+    table_write(TABLE_STRIPE, group, random_stripe_row(25));
+    step(100);
+    table_write(TABLE_STRIPE, group, random_stripe_row(0));
+    table_read_check(TABLE_STRIPE, group);
+    step(60);
+
+    // link state row of a busy destination
+    destination = int'(model.predict(request_to(-1, -1, 3)).destination);
+    table_write(TABLE_LINK_STATE, destination, 128'(random_link_row()));
+    step(100);
+    table_write(TABLE_LINK_STATE, destination, 128'(random_link_row()));
+    table_read_check(TABLE_LINK_STATE, destination);
+    step(60);
+    table_write(TABLE_LINK_STATE, destination, 128'(standard_link_row()));
+
+    // reads of every table under traffic
+    for (int w = 0; w < WAYS; w++) begin
+      table_read_check(w, pages[w].set);
+    end
+    table_read_check(TABLE_STRIPE, 5);
+    table_read_check(TABLE_LINK_STATE, 17);
+    stop_traffic();
+    wait_quiet();
+    credit_check(destination);
+    credit_check(0);
+  endtask
+
+  // credit counters
+  task automatic run_credits();
+    int destination;
+    int crowded;
+    int saturated;
+    int value;
+    int stalled_at;
+    logic [127:0] row;
+    logic [31:0] rdata;
+    page_t page;
+    power_up();
+    configure_standard(32);
+    set_ready(100);
+    response_ready_percent = 100;
+    auto_return = 1;
+
+    // a destination without credit stalls the hold queue until a credit load
+    destination = int'(model.predict(request_to(-1, -1)).destination);
+    credit_load(destination, 0);
+    send(request_to(destination, -1));
+    for (int i = 0; i < 40; i++) begin
+      send(next_request());
+    end
+    step(200);
+    expect_true(noc_req_valid && !sampled_noc_req_ready, "noc_req_ready stayed high behind a destination without credit");
+    expect_true(noc_queue.size() != 0, "all requests accepted behind a stalled head");
+    stalled_at = accepted_count;
+    credit_read(destination, value);
+    expect_true(value == 0, $sformatf("credit of the starved destination reads %0d", value));
+    expect_true(accepted_count == stalled_at, "requests accepted while the head waits for credit");
+    credit_load(destination, 20);
+    wait_quiet();
+    credit_check(destination);
+
+    // all eight links return to one destination in the same link cycle while requests use it
+    auto_return = 0;
+    crowded = unused_destination();
+    for (int b = 0; b < 8; b++) begin
+      row[16 * b +: 16] = make_bucket(1'b1, 3'(b), 7'(crowded));
+    end
+    table_write(TABLE_STRIPE, 100, row);
+    page = new_page(8'd100);
+    pages.push_back(page);
+    write_page(page);
+    credit_load(crowded, 40);
+    for (int i = 0; i < 60; i++) begin
+      send(request_to(crowded, -1, pages.size() - 1));
+    end
+    step(8);
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < LINKS; i++) begin
+        push_return(i, {7'(crowded), 5'd2});
+      end
+      step(6);
+    end
+    wait_quiet();
+    credit_check(crowded);
+
+    // saturation at 255 and the sticky overflow bit
+    saturated = unused_destination(crowded);
+    credit_load(saturated, 250);
+    for (int i = 0; i < LINKS; i++) begin
+      push_return(i, {7'(saturated), 5'd31});
+    end
+    wait_quiet();
+    credit_check(saturated);
+    expect_true(model.credit_overflow, "model did not saturate");
+    cfg_read(ADDR_STATUS, rdata);
+    cfg_write(ADDR_STATUS, 32'h0000_0001);
+    cfg_read(ADDR_STATUS, rdata);
+    cfg_write(ADDR_STATUS, 32'hffff_fffd);
+    cfg_read(ADDR_STATUS, rdata);
+    cfg_write(ADDR_STATUS, 32'h0000_0002);
+    cfg_read(ADDR_STATUS, rdata);
+    expect_true(rdata[1] == 1'b0, "credit_overflow not cleared by writing 1");
+
+    // saturation while the credit stage takes credits from the same counter
+    credit_load(crowded, 200);
+    for (int i = 0; i < 40; i++) begin
+      send(request_to(crowded, -1, pages.size() - 1));
+    end
+    step(12);
+    overflow_known = 0;
+    for (int i = 0; i < LINKS; i++) begin
+      push_return(i, {7'(crowded), 5'd31});
+    end
+    wait_quiet();
+    credit_read(crowded, value);
+    expect_true(value <= 255 && value >= 255 - 40, $sformatf("saturated counter reads %0d", value));
+    model.credit[crowded] = value;
+    overflow_known = 1;
+    model.credit_overflow = 1'b1;
+    cfg_read(ADDR_STATUS, rdata);
+
+    // credit reads
+    for (int i = 0; i < 6; i++) begin
+      credit_check($urandom_range(DESTINATIONS - 1));
+    end
+  endtask
+
+  // output ports and error codes
+  task automatic run_ports();
+    int unreachable;
+    int fallback;
+    int fallback_down;
+    int fallback_invalid;
+    int normal;
+    logic [63:0] row;
+    logic [127:0] stripe;
+    page_t page;
+    page_t twin;
+    logic [95:0] request;
+    logic [31:0] rdata;
+    logic err;
+    int set;
+    logic [15:0] undecoded[8] = '{16'h0003, 16'h000f, 16'h0015, 16'h0017, 16'h0020, 16'h0110, 16'h8000, 16'hffff};
+    power_up();
+    configure_standard(24);
+
+    // destinations for the link decision cases
+    unreachable = unused_destination();
+    fallback = unused_destination(unreachable);
+    fallback_down = fallback - 1;
+    fallback_invalid = fallback - 2;
+    normal = int'(model.predict(request_to(-1, -1)).destination);
+    table_write(TABLE_LINK_STATE, unreachable, '0);
+    row = standard_link_row();
+    row[8 * 2 +: 8] = make_link_byte(1'b0, 1'b1, 3'd5);
+    table_write(TABLE_LINK_STATE, fallback, 128'(row));
+    row = standard_link_row();
+    row[8 * 4 +: 8] = make_link_byte(1'b0, 1'b1, 3'd6);
+    row[8 * 6 +: 8] = make_link_byte(1'b0, 1'b1, 3'd7);
+    table_write(TABLE_LINK_STATE, fallback_down, 128'(row));
+    row = standard_link_row();
+    row[8 * 1 +: 8] = make_link_byte(1'b0, 1'b0, 3'd2);
+    table_write(TABLE_LINK_STATE, fallback_invalid, 128'(row));
+    stripe[15:0] = make_bucket(1'b1, 3'd0, 7'(unreachable));
+    stripe[31:16] = make_bucket(1'b1, 3'd2, 7'(fallback));
+    stripe[47:32] = make_bucket(1'b1, 3'd4, 7'(fallback_down));
+    stripe[63:48] = make_bucket(1'b1, 3'd1, 7'(fallback_invalid));
+    stripe[79:64] = make_bucket(1'b0, 3'd3, 7'(normal));
+    stripe[95:80] = make_bucket(1'b0, 3'd5, 7'(unreachable), 5'h1f);
+    stripe[111:96] = make_bucket(1'b1, 3'd6, 7'(normal));
+    stripe[127:112] = make_bucket(1'b1, 3'd7, 7'(normal), 5'h15);
+    table_write(TABLE_STRIPE, 50, stripe);
+    page = new_page(8'd50);
+    pages.push_back(page);
+    write_page(page);
+    page = new_page(8'd50, 3'b001);
+    pages.push_back(page);
+    write_page(page);
+    page = new_page(8'd50, 3'b000);
+    pages.push_back(page);
+    write_page(page);
+    page = new_page(8'd2, 3'b100);
+    pages.push_back(page);
+    write_page(page);
+
+    // two ways hit: the lower one is used
+    set = page_slot_free_set();
+    twin.set = set;
+    twin.way = 1;
+    twin.page_tag = 28'($urandom);
+    twin.group = 8'd4;
+    twin.remote_base = 24'h00_0111;
+    twin.permissions = 3'b111;
+    page = twin;
+    page.way = 7;
+    page.remote_base = 24'h00_0777;
+    page.group = 8'd50;
+    write_page(page);
+    write_page(twin);
+    pages.push_back(twin);
+
+    // back-to-back traffic with random ready on every output
+    set_ready(50);
+    response_ready_percent = 50;
+    auto_return = 1;
+    miss_percent = 10;
+    error_percent = 20;
+    feed_on = 1;
+    step(1500);
+    cfg_write(ADDR_LINK_DISABLE, 32'h0000_0040);
+    step(400);
+    cfg_write(ADDR_LINK_DISABLE, 32'h0000_0000);
+    step(1500);
+    stop_traffic();
+
+    // several faults in one request
+    send(make_request({25'($urandom), $urandom}, 4'd0, 16'($urandom), 19'h40000));
+    request = page_request(0);
+    request[60:59] = 2'd3;
+    request[95:77] = 19'h00001;
+    send(request);
+    request = miss_request();
+    request[60:59] = 2'd3;
+    send(request);
+    for (int i = 0; i < 40; i++) begin
+      request = page_request(pages.size() - 4 + i % 3);
+      if (i % 4 == 0) begin
+        request[60:59] = 2'd3;
+      end
+      send(request);
+    end
+    set_ready(100);
+    response_ready_percent = 100;
+    wait_quiet();
+
+    // error counter
+    expect_true(model.err_count > 100, "too few error responses");
+    check_err_count();
+    cfg_write(ADDR_ERR_COUNT, 32'hffff_ffff);
+    check_err_count();
+
+    // undecoded addresses and bad commands
+    foreach (undecoded[i]) begin
+      cfg_access(1'b0, undecoded[i], '0, err, rdata);
+      cfg_access(1'b1, undecoded[i], $urandom, err, rdata);
+    end
+    cfg_write(ADDR_DATA0, 32'h1234_5678);
+    cfg_write(ADDR_DATA0 + 16'd1, 32'h9abc_def0);
+    for (int t = 11; t < 16; t++) begin
+      cfg_access(1'b1, ADDR_CMD, make_cmd(t, 3, 1'b1), err, rdata);
+      cfg_access(1'b1, ADDR_CMD, make_cmd(t, 3, 1'b0), err, rdata);
+    end
+    cfg_access(1'b1, ADDR_CMD, make_cmd(TABLE_LINK_STATE, 128, 1'b1), err, rdata);
+    cfg_access(1'b1, ADDR_CMD, make_cmd(TABLE_LINK_STATE, 255, 1'b0), err, rdata);
+    cfg_access(1'b1, ADDR_CMD, make_cmd(TABLE_CREDIT, 128, 1'b1), err, rdata);
+    cfg_access(1'b1, ADDR_CMD, make_cmd(TABLE_CREDIT, 200, 1'b0), err, rdata);
+    cfg_read(ADDR_DATA0, rdata);
+    cfg_read(ADDR_DATA0 + 16'd1, rdata);
+    table_read_check(TABLE_LINK_STATE, 127);
+    credit_check(127);
+
+    // register widths
+    cfg_write(ADDR_LINK_DISABLE, 32'hffff_ff00);
+    cfg_read(ADDR_LINK_DISABLE, rdata);
+    cfg_read(ADDR_CMD, rdata);
+    cfg_read(ADDR_STATUS, rdata);
+    cfg_write(ADDR_DATA0 + 16'd2, 32'hdead_beef);
+    cfg_read(ADDR_DATA0 + 16'd2, rdata);
+
+    // ERR_COUNT holds at 65535
+    cfg_write(ADDR_ERR_COUNT, 32'h0);
+    miss_percent = 100;
+    noc_gap_percent = 0;
+    feed_limit = feed_count + 65540;
+    feed_on = 1;
+    while (feed_count < feed_limit) begin
+      step(100);
+    end
+    wait_quiet();
+    expect_true(model.err_count == 65535, "error counter model not saturated");
+    check_err_count();
+  endtask
+
+  // a stopped link, then LINK_DISABLE
+  task automatic run_disable();
+    int destination;
+    int value;
+    int held_value;
+    int low_cycles;
+    int delivered_before;
+    int accepted_before;
+    logic [127:0] row;
+    page_t page;
+    power_up();
+    link_avoid = 3;
+    configure_standard(32);
+    destination = unused_destination();
+    for (int b = 0; b < 8; b++) begin
+      row[16 * b +: 16] = make_bucket(1'b1, 3'd3, 7'(destination));
+    end
+    table_write(TABLE_STRIPE, 60, row);
+    page = new_page(8'd60);
+    pages.push_back(page);
+    write_page(page);
+    hot_pages = '{pages.size() - 1};
+    hot_percent = 20;
+    credit_load(destination, 100);
+    set_ready(100);
+    response_ready_percent = 100;
+    auto_return = 1;
+
+    // link 3 stops, its queue fills and the hold queue stalls
+    link_hold_low[3] = 1;
+    feed_on = 1;
+    low_cycles = 0;
+    for (int i = 0; i < 4000 && low_cycles < 60; i++) begin
+      low_cycles = sampled_noc_req_ready ? 0 : low_cycles + 1;
+      step();
+    end
+    expect_true(low_cycles >= 60, "the hold queue did not stall behind the stopped link");
+    credit_read(destination, value);
+    expect_true(value == 100 - (EGRESS_DEPTH + 1),
+                $sformatf("%0d headers passed to the stopped link, expected the queue depth %0d and the output register",
+                          100 - value, EGRESS_DEPTH));
+    held_value = value;
+
+    // disabling the link frees the hold queue
+    delivered_before = total_delivered() + board.delivered[ERROR_PORT];
+    accepted_before = accepted_count;
+    cfg_write(ADDR_LINK_DISABLE, 32'h0000_0008);
+    step(400);
+    expect_true(accepted_count > accepted_before + 200, "traffic did not resume after LINK_DISABLE");
+    expect_true(total_delivered() + board.delivered[ERROR_PORT] > delivered_before + 200,
+                "other links did not continue");
+    credit_read(destination, value);
+    expect_true(value == held_value, "a DISABLED request used a credit");
+
+    // the queued headers leave once the link takes them, then the link is enabled again
+    link_hold_low[3] = 0;
+    step(200);
+    cfg_write(ADDR_LINK_DISABLE, 32'h0000_0000);
+    step(300);
+    stop_traffic();
+    wait_quiet();
+    credit_check(destination);
+  endtask
+
+  // a random mix
+  task automatic run_random();
+    logic [31:0] rdata;
+    logic [127:0] entry;
+    page_t page;
+    int index;
+    int destination;
+    bit core_reset_done;
+    power_up();
+    configure_standard(40);
+    auto_return = 1;
+    feed_on = 1;
+    core_reset_done = 0;
+    for (int episode = 0; episode < 300; episode++) begin
+      set_ready($urandom_range(100, 30));
+      response_ready_percent = $urandom_range(100, 30);
+      noc_gap_percent = $urandom_range(40);
+      miss_percent = $urandom_range(5);
+      error_percent = $urandom_range(10);
+      hot_pages = '{$urandom_range(pages.size() - 1), $urandom_range(pages.size() - 1)};
+      hot_percent = $urandom_range(60);
+      case (episode == 150 ? 10 : $urandom_range(11))
+        0: begin
+          index = $urandom_range(pages.size() - 1);
+          page = pages[index];
+          case ($urandom_range(3))
+            0: page.remote_base = 24'($urandom);
+            1: page.group = 8'($urandom_range(7));
+            2: page.permissions = 3'($urandom);
+            default: ;
+          endcase
+          pages[index] = page;
+          write_page(page, $urandom_range(3) != 0);
+        end
+        1: table_write(TABLE_STRIPE, $urandom_range(7), random_stripe_row($urandom_range(20)));
+        2: begin
+          destination = $urandom_range(DESTINATIONS - 1);
+          table_write(TABLE_LINK_STATE, destination,
+                      128'($urandom_range(1) ? random_link_row() : standard_link_row()));
+        end
+        3: cfg_write(ADDR_LINK_DISABLE, 32'($urandom_range(3) == 0 ? (1 << $urandom_range(7)) : 0));
+        4: begin
+          table_read_check($urandom_range(TABLE_LINK_STATE), $urandom_range(127));
+          cfg_read(ADDR_LINK_DISABLE, rdata);
+          cfg_read(ADDR_STATUS, rdata);
+        end
+        5: begin
+          check_err_count();
+          if ($urandom_range(1)) begin
+            cfg_write(ADDR_ERR_COUNT, 32'd0);
+          end
+        end
+        6: begin
+          step($urandom_range(7));
+          next_div_sync = 1'b1;
+        end
+        7: begin
+          for (int i = 0; i < LINKS; i++) begin
+            link_hold_low[i] = $urandom_range(3) == 0;
+          end
+          step($urandom_range(30));
+          link_reset($urandom_range(60, 24));
+          for (int i = 0; i < LINKS; i++) begin
+            link_hold_low[i] = 0;
+          end
+        end
+        8: begin
+          cfg_operation operation;
+          operation = cfg_start(1'b0, ADDR_LINK_DISABLE, '0);
+          while (!operation.seen) begin
+            step();
+          end
+          cfg_reset($urandom_range(60, 24));
+          cfg_read(ADDR_LINK_DISABLE, rdata);
+        end
+        9: begin
+          stop_traffic();
+          wait_quiet();
+          destination = $urandom_range(DESTINATIONS - 1);
+          credit_check(destination);
+          credit_load(destination, $urandom_range(200, 60));
+          feed_on = 1;
+        end
+        10: begin
+          if (!core_reset_done && episode >= 150) begin
+            core_reset_done = 1;
+            set_ready(100);
+            step(20);
+            core_reset($urandom_range(60, 24));
+            wait_ready(1000);
+            configure_standard(40);
+            feed_on = 1;
+          end
+        end
+        default: begin
+          entry = {$urandom, $urandom, $urandom, $urandom};
+          stage(TABLE_STRIPE, entry);
+        end
+      endcase
+      step($urandom_range(200, 20));
+    end
+    stop_traffic();
+    set_ready(100);
+    response_ready_percent = 100;
+    wait_quiet();
+    for (int i = 0; i < 4; i++) begin
+      credit_check($urandom_range(DESTINATIONS - 1));
+    end
+    check_err_count();
+  endtask
+
+endmodule
