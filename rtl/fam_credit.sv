@@ -1,0 +1,160 @@
+module fam_credit (
+  input  logic            clock,
+  input  logic            reset,
+  input  logic            link_strobe,
+  input  logic [7:0]      return_valid,
+  input  logic [7:0][6:0] return_destination,
+  input  logic [7:0][4:0] return_count,
+  input  logic [6:0]      check_destination,
+  output logic            check_nonzero,
+  input  logic            decrement,
+  input  logic            load,
+  input  logic [6:0]      operation_destination,
+  input  logic [7:0]      load_value,
+  output logic [7:0]      read_value,
+  output logic            overflow
+);
+
+  logic [127:0][7:0] count;
+  logic [127:0]      nonzero;
+  logic [127:0]      saturated;
+  logic [15:0]       saturated_group;
+
+  logic [7:0]        arriving;
+  logic [7:0]        returning;
+  logic [7:0]        dropped;
+  logic [7:0][7:0]   arriving_total;
+  logic [7:0]        fold_valid;
+  logic [7:0][7:0]   fold_total;
+  logic [7:0][15:0]  return_high;
+  logic [7:0][7:0]   return_low;
+
+  logic [15:0]       check_high;
+  logic [7:0]        check_low;
+
+  logic [15:0]       operation_high;
+  logic [7:0]        operation_low;
+  logic [7:0]        read_match;
+  logic [7:0]        read_addend;
+  logic [7:0]        read_count;
+  logic [7:0]        read_pending;
+  logic [8:0]        read_sum;
+
+  // returns of this link cycle
+  for (genvar l = 0; l < 8; l++) begin : g_return
+    assign arriving[l] = link_strobe & return_valid[l];
+    assign returning[l] = arriving[l] & (return_count[l] != 5'd0);
+    assign dropped[l] = load & (return_destination[l] == operation_destination);
+    assign return_high[l] = 16'd1 << return_destination[l][6:3];
+    assign return_low[l] = 8'd1 << return_destination[l][2:0];
+    assign read_match[l] = fold_valid[l] & (return_destination[l] == operation_destination);
+
+    // total of all returns to the same destination
+    always_comb begin
+      arriving_total[l] = '0;
+      for (int k = 0; k < 8; k++) begin
+        arriving_total[l] = arriving_total[l]
+                            + 8'(return_count[k] & {5{arriving[k] & (return_destination[k] == return_destination[l])}});
+      end
+    end
+  end
+
+  // returns take two steps. the strobe cycle sets the non-zero flags and registers the totals, and
+  // the next cycle adds the totals to the counts while the return registers still hold the same
+  // destinations. a load drops returns to the loaded destination in the same cycle.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fold_valid <= '0;
+    end else begin
+      fold_valid <= arriving & ~dropped;
+    end
+    fold_total <= arriving_total;
+  end
+
+  // destination decoders
+  assign check_high = 16'd1 << check_destination[6:3];
+  assign check_low = 8'd1 << check_destination[2:0];
+  assign operation_high = 16'd1 << operation_destination[6:3];
+  assign operation_low = 8'd1 << operation_destination[2:0];
+
+  // counters
+  for (genvar i = 0; i < 128; i++) begin : g_counter
+    logic [7:0] named;
+    logic [7:0] addend;
+    logic [8:0] sum;
+    logic [7:0] kept;
+    logic [7:0] taken;
+    logic       arrival;
+    logic       decremented;
+    logic       loaded;
+
+    for (genvar l = 0; l < 8; l++) begin : g_named
+      assign named[l] = return_high[l][i / 8] & return_low[l][i % 8];
+    end
+
+    always_comb begin
+      addend = '0;
+      for (int l = 0; l < 8; l++) begin
+        addend = addend | (fold_total[l] & {8{fold_valid[l] & named[l]}});
+      end
+    end
+
+    assign arrival = |(returning & named);
+    assign sum = {1'b0, count[i]} + {1'b0, addend};
+    assign kept = sum[8] ? 8'd255 : sum[7:0];
+    assign taken = (sum[8] && sum[7:0] != 8'd0) ? 8'd255 : sum[7:0] - 8'd1;
+    assign decremented = decrement & check_high[i / 8] & check_low[i % 8];
+    assign loaded = load & operation_high[i / 8] & operation_low[i % 8];
+    assign saturated[i] = sum[8] & ~loaded & (~decremented | (sum[7:0] != 8'd0));
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        count[i] <= '0;
+        nonzero[i] <= 1'b0;
+      end else if (loaded) begin
+        count[i] <= load_value;
+        nonzero[i] <= load_value != 8'd0;
+      end else if (decremented) begin
+        count[i] <= taken;
+        nonzero[i] <= (taken != 8'd0) | arrival;
+      end else begin
+        count[i] <= kept;
+        nonzero[i] <= (count[i] != 8'd0) | (addend != 8'd0) | arrival;
+      end
+    end
+  end
+
+  // the sticky status bit is set a cycle late through one register per group of eight counters
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      saturated_group <= '0;
+      overflow <= 1'b0;
+    end else begin
+      for (int g = 0; g < 16; g++) begin
+        saturated_group[g] <= |saturated[8 * g +: 8];
+      end
+      overflow <= |saturated_group;
+    end
+  end
+
+  assign check_nonzero = nonzero[check_destination];
+
+  // credit read
+  // count and pending total are registered apart and added in the next cycle, to keep the wide read
+  // mux and the adder out of one path
+  always_comb begin
+    read_addend = '0;
+    for (int l = 0; l < 8; l++) begin
+      read_addend = read_addend | (fold_total[l] & {8{read_match[l]}});
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    read_count <= count[operation_destination];
+    read_pending <= read_addend;
+  end
+
+  assign read_sum = {1'b0, read_count} + {1'b0, read_pending};
+  assign read_value = read_sum[8] ? 8'd255 : read_sum[7:0];
+
+endmodule

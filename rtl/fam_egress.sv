@@ -1,0 +1,137 @@
+module fam_egress #(
+  parameter int DEPTH = 6
+) (
+  input  logic        core_clock,
+  input  logic        link_clock,
+  input  logic        core_reset,
+  input  logic        link_reset,
+  input  logic        scan_enable,
+  input  logic        write,
+  input  logic [71:0] write_header,
+  output logic        room,
+  input  logic        link_ready,
+  output logic        link_valid,
+  output logic [71:0] link_header,
+  input  logic        credit_valid,
+  input  logic [11:0] credit,
+  output logic        return_valid,
+  output logic [6:0]  return_destination,
+  output logic [4:0]  return_count
+);
+
+  logic [DEPTH-1:0][71:0] entry;
+  logic [DEPTH-1:0]       entry_clock;
+  logic [2:0]             write_index;
+  logic                   write_wrap;
+  logic [2:0]             read_index;
+  logic                   read_wrap;
+  logic [2:0]             next_index;
+  logic [3:0]             used;
+  logic                   handshake;
+  logic                   pop;
+  logic                   stale;
+
+  // queue storage, core side
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    fam_clock_gate u_gate (
+      .clock(core_clock),
+      .enable(write & (write_index == 3'(e))),
+      .test_enable(scan_enable),
+      .gated_clock(entry_clock[e])
+    );
+
+    logic [71:0] stored;
+
+    always_ff @(posedge entry_clock[e]) begin
+      stored <= write_header;
+    end
+
+    assign entry[e] = stored;
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (core_reset) begin
+      write_index <= '0;
+      write_wrap <= 1'b0;
+    end else if (write) begin
+      if (write_index == 3'(DEPTH - 1)) begin
+        write_index <= '0;
+        write_wrap <= ~write_wrap;
+      end else begin
+        write_index <= write_index + 3'd1;
+      end
+    end
+  end
+
+  // occupancy, including the header presented at the port
+  always_comb begin
+    if (write_wrap == read_wrap) begin
+      used = {1'b0, write_index} - {1'b0, read_index};
+    end else begin
+      used = 4'(DEPTH) + {1'b0, write_index} - {1'b0, read_index};
+    end
+  end
+
+  // a pop is seen one cycle late, which only delays the room flag
+  always_ff @(posedge core_clock) begin
+    if (core_reset) begin
+      room <= 1'b0;
+    end else if (write) begin
+      room <= used < 4'(DEPTH - 1);
+    end else begin
+      room <= used < 4'(DEPTH);
+    end
+  end
+
+  // link output register
+  assign handshake = link_valid & link_ready;
+  assign pop = handshake & ~stale;
+  assign next_index = (read_index == 3'(DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
+
+  always_ff @(posedge link_clock) begin
+    if (core_reset) begin
+      read_index <= '0;
+      read_wrap <= 1'b0;
+    end else if (pop) begin
+      read_index <= next_index;
+      if (read_index == 3'(DEPTH - 1)) begin
+        read_wrap <= ~read_wrap;
+      end
+    end
+  end
+
+  always_ff @(posedge link_clock) begin
+    if (link_reset) begin
+      link_valid <= 1'b0;
+    end else if (!link_valid || handshake) begin
+      link_valid <= ~core_reset & (used > 4'(pop));
+    end
+  end
+
+  always_ff @(posedge link_clock) begin
+    if (!link_valid || handshake) begin
+      link_header <= entry[pop ? next_index : read_index];
+    end
+  end
+
+  // a header presented across a core reset has no queue entry left, and its handshake pops nothing
+  always_ff @(posedge link_clock) begin
+    if (link_reset || handshake) begin
+      stale <= 1'b0;
+    end else if (core_reset && link_valid) begin
+      stale <= 1'b1;
+    end
+  end
+
+  // credit returns
+  always_ff @(posedge link_clock) begin
+    if (core_reset) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= credit_valid;
+    end
+    return_destination <= credit[11:5];
+    return_count <= credit[4:0];
+  end
+
+endmodule
