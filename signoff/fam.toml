@@ -26,3 +26,36 @@ sdc = ["constraints/fam_func.sdc"]
 [[mode]]
 name = "scan"
 sdc = ["constraints/fam_scan.sdc"]
+
+# budgets that the block sets itself: divider phase and scan pins in mode func, every pin in mode scan
+[[timing.port]]
+name = "phase_*"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# a neighbouring block's output buffer drives every input, and every output sees about 30 um of wire and a flop
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6

@@ -1,0 +1,157 @@
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+# a case under tests/cases edits the design or the settings in memory to show that the check fails
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  source $::env(CASE)
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc expect {condition message} {
+  if {![uplevel 1 [list expr $condition]]} {
+    lappend ::failures [uplevel 1 [list subst $message]]
+  }
+}
+
+# flow settings
+expect {$::env(FLOORPLAN_UTILIZATION) == 53} {FLOORPLAN_UTILIZATION is $::env(FLOORPLAN_UTILIZATION), not 53}
+expect {$::env(FLOORPLAN_ASPECT) == 1.25} {FLOORPLAN_ASPECT is $::env(FLOORPLAN_ASPECT), not 1.25}
+expect {$::env(MAX_ROUTING_LAYER) eq "M7"} {signal routing ends on $::env(MAX_ROUTING_LAYER), not M7}
+expect {$::env(MIN_ROUTING_LAYER) in {M1 M2}} {signal routing starts on $::env(MIN_ROUTING_LAYER)}
+
+# outline: synthesized cells and macros over the core, 53% within one point, 1:1.25 upright
+set synth [odb::dbDatabase_create]
+odb::read_db $synth $::env(SYNTH_ODB)
+set area 0.0
+foreach inst [[[$synth getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set width [um [$core dx]]
+set height [um [$core dy]]
+set utilization [expr {100 * $area / ($width * $height)}]
+expect {abs($utilization - 53) <= 1} {utilization at floorplan is [format %.2f $utilization]%, not 53 +/- 1%}
+expect {abs($height / $width - 1.25) <= 0.02} {core is [format "%.2f x %.2f" $width $height] um, not 1:1.25 with the east and west edges long}
+
+# macros: columns and orientation, halos, and rows kept clear of them
+set ways {}
+set others {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend ways $inst
+  } else {
+    lappend others $inst
+  }
+}
+expect {[llength $ways] == 8 && [llength $others] == 2} {[llength $ways] ways and [llength $others] other macros, not 8 and 2}
+set columns {}
+foreach inst $ways {
+  dict lappend columns [[$inst getBBox] xMin] $inst
+}
+expect {[dict size $columns] == 2} {ways stand in [dict size $columns] columns, not 2}
+set west_x [tcl::mathfunc::min {*}[dict keys $columns]]
+set east_x [tcl::mathfunc::max {*}[dict keys $columns]]
+foreach inst $ways {
+  set wanted [expr {[[$inst getBBox] xMin] == $west_x ? "MY" : "R0"}]
+  expect {[$inst getOrient] eq $wanted} {way [$inst getName] is [$inst getOrient], its column needs $wanted}
+}
+foreach inst $others {
+  expect {[$inst getOrient] eq "R0"} {[$inst getName] is [$inst getOrient], not R0 with its pins west}
+  expect {[[$inst getBBox] xMin] > $east_x} {[$inst getName] is not east of the way columns}
+}
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+foreach inst [concat $ways $others] {
+  expect {[$inst getHalo] ne "NULL"} {macro [$inst getName] has no halo}
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo_x}]
+  set y0 [expr {[$box yMin] - $halo_y}]
+  set x1 [expr {[$box xMax] + $halo_x}]
+  set y1 [expr {[$box yMax] + $halo_y}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $x1 && $x0 < [$row_box xMax] && [$row_box yMin] < $y1 && $y0 < [$row_box yMax]} {
+      lappend failures "row [$row getName] reaches into the keep-out of [$inst getName]"
+      break
+    }
+  }
+}
+expect {[llength [$block getBlockages]] >= [llength [concat $ways $others]]} {[llength [$block getBlockages]] pin-edge blockages for [llength [concat $ways $others]] macros}
+
+# pins: edge and layer per interface
+set die [$block getDieArea]
+proc edge_of {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} {return west}
+  if {[$box xMax] >= [$die xMax]} {return east}
+  if {[$box yMin] <= [$die yMin]} {return south}
+  if {[$box yMax] >= [$die yMax]} {return north}
+  return inside
+}
+set sides {noc_* west lnk* east phase_link east cfg_* north phase_cfg north clk_core south div_sync south rst_* south scan_* south}
+set link_y {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    set layers [lsort -unique [lmap pin [$bterm getBPins] {[[lindex [$pin getBoxes] 0] getTechLayer] getName}]]
+    expect {$layers eq "M7"} {supply pin $name is on [join $layers { and }], not M7}
+    continue
+  }
+  if {![llength [$bterm getBPins]]} {
+    lappend failures "pin $name is not placed"
+    continue
+  }
+  set side ""
+  foreach {pattern wanted} $sides {
+    if {[string match $pattern $name]} {
+      set side $wanted
+      break
+    }
+  }
+  set edge [edge_of $bterm]
+  expect {$edge eq $side} {pin $name is on the $edge edge, not $side}
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  set layers [expr {$edge in {west east} ? {M4 M6} : {M5 M7}}]
+  expect {$layer in $layers} {pin $name is on $layer, not [join $layers { or }]}
+  if {[regexp {^lnk([0-7])_} $name -> link]} {
+    dict lappend link_y $link [um [[[lindex [$bterm getBPins] 0] getBBox] yMin]]
+  }
+}
+for {set link 1} {$link < 8} {incr link} {
+  set previous [tcl::mathfunc::min {*}[dict get $link_y [expr {$link - 1}]]]
+  set this [tcl::mathfunc::max {*}[dict get $link_y $link]]
+  expect {$this < $previous} {link $link pins are not south of link [expr {$link - 1}]}
+}
+set clock [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+expect {abs([$clock xCenter] - $centre) <= 2 * $dbu} {clk_core is [format %.2f [um [expr {[$clock xCenter] - $centre}]]] um from the south centre}
+
+# nothing above M7, the power grid included
+set top_level [[$tech findLayer M7] getRoutingLevel]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getRoutingLevel] > $top_level} {
+        lappend failures "[$net getName] has a wire on [[$wire getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL floorplan: $failure"
+  }
+  exit 1
+}
+puts [format "PASS floorplan: utilization %.2f%%, core %.2f x %.2f um, macros in columns with halos, pins on their edges" \
+  $utilization $width $height]

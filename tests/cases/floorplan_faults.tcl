@@ -1,0 +1,18 @@
+# three faults for scripts/check_floorplan.tcl, each of which it must report:
+# a western way turned to face west, a NoC pin moved to the north edge, and routing allowed up to M8
+set block [ord::get_db_block]
+set west {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"} {
+    set west $inst
+  }
+}
+$west setOrient R0
+
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set location [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {[$die yMax] / double($dbu)}]]
+place_pin -pin_name noc_req_valid -layer M5 -location $location \
+  -pin_size {0.024 0.192} -force_to_die_boundary
+
+set ::env(MAX_ROUTING_LAYER) M8
