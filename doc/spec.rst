@@ -13,7 +13,7 @@ What is seen at the ports and registers, including the formats, the register map
    * - ``fam``
      - top level, pipeline valid chain and stage registers
    * - ``fam_ingress``
-     - skid buffer, admission control, error queue and error response port
+     - request register, admission control, error queue and error response port
    * - ``fam_xlate``
      - way macro wrappers, tag compare, hit select, permission and reserved checks
    * - ``fam_stripe``
@@ -89,6 +89,8 @@ Strobes and phase outputs
 
 Core logic that takes data from a divided domain acts only in the strobe cycle of that domain, which is the core cycle that follows a rising edge of the divided clock. The strobe is decoded from the core-tree copy and qualified by the divider having advanced on that edge. While a realignment holds the divider, the copy can sit at the value that follows a rising edge for several cycles, and an unqualified decode would then apply a credit return twice or repeat a phase pulse.
 
+Data that crosses the other way follows one rule. A link or cfg register that samples a core register on a shared rising edge takes the old value in silicon, where the divided clock reaches it 20 to 60 ps after ``clk_core``, and the new value in a zero-delay simulation, where the divided clock is a flop output. Every core register that link or cfg logic reads, the synchronized core reset included, is therefore loaded only on the edge that ends a strobe cycle of the reader's clock. That edge is never a rising edge of the reader's clock, so silicon and simulation agree. Core registers may read link and cfg registers on any edge, because they take the old value in both.
+
 ``phase_link`` (east) and ``phase_cfg`` (north) are ``clk_core`` flops at their pins. They are decoded one edge ahead from the next-state logic with the same qualifier. Each is then high in the core cycle that ends on a rising edge of its divided clock and stays low while the divider holds.
 
 Modes
@@ -110,7 +112,7 @@ Modes
      - ``scan_clk`` (100 MHz, asynchronous to ``clk_core``) at all three tree roots
      - scan shift only, with the divider bypassed
 
-The three functional clocks are synchronous, and all paths among them are timed in both directions at the slow and fast corners. No false path, asynchronous clock group or multicycle path is set among them. Each crossing is a direct register-to-register path, or a register followed by the egress read mux. A multicycle path added later needs a written reason beside it in the constraints and a testbench assertion that its launching register holds for the cycles allowed, and its hold check is moved with it.
+The three functional clocks are synchronous, and all paths among them are timed in both directions at the slow and fast corners. No false path, asynchronous clock group or multicycle path is set among them. Each crossing is a single-cycle path that starts at a register. Paths into the divided domains pass little logic, the widest being the egress read mux, and paths into the core domain pass the logic of the stage they enter, such as the credit return sums and the egress room check. A multicycle path added later needs a written reason beside it in the constraints and a testbench assertion that its launching register holds for the cycles allowed, and its hold check is moved with it.
 
 Resets
 ------
@@ -121,7 +123,7 @@ A core reset clears the pipeline, queues, counters and registers of the core dom
 
 The minimum reset length of 24 core cycles is six ``clk_cfg`` periods. A reset input held that long is sampled low by its synchronizer on at least three ``clk_cfg`` edges even when a realignment stretches one period by three core cycles. That covers a first sample lost to metastability.
 
-The egress queue pointers, including the read side that advances on link handshakes, and the credit-return registers at the east pins belong to the core reset domain although they act on ``clk_link`` edges. A link reset alone therefore moves no pointer and loses no credit return. The core reset reaches them as an ordinary synchronous path.
+The egress queue pointers, including the read side that advances on link handshakes, and the credit-return registers at the east pins belong to the core reset domain although they act on ``clk_link`` edges. A link reset alone therefore moves no pointer and loses no credit return. They take the core reset, and the link output registers take the restart hold, from copies loaded at the end of each link strobe cycle. A change of the core reset input reaches them one or two core cycles after the core registers, while the restart hold ends for both on the same edge.
 
 A core reset empties the egress queues but leaves the link output registers, which are in the link domain. Each link output has a flag that the core reset sets while its register holds a header. The handshake of that header clears the flag and the register without popping the queue and leaves the pointers of the emptied queue undisturbed.
 
@@ -133,11 +135,7 @@ Stages
 
 The header pipeline runs on ``clk_core``. Edge E1 is the edge that accepts a request at the NoC port, and each later edge registers the work of one stage. Stages up to the link decision do not stall.
 
-The table below is the planned one, with the registered way read-data stage (E3) that the RTL adds. The final stage table is taken from the RTL and replaces these rows.
-
-.. placeholder: stage rows from the RTL
-
-.. list-table:: Pipeline stages (planned)
+.. list-table:: Pipeline stages
    :header-rows: 1
 
    * - Edge
@@ -145,16 +143,16 @@ The table below is the planned one, with the registered way read-data stage (E3)
      - Work
    * - E1
      - Ingress
-     - The header is captured in the two-entry skid buffer at the west pins.
+     - The header is captured in the request register at the west pins.
    * - E2
      - Way read
-     - The set index ``va[28:21]``, or the address of an arbitrated table operation, is captured by the eight way macros.
+     - The set index ``va[28:21]``, or the row of a table operation that takes the slot, is captured by the eight way macros. The XOR hash of the address is registered beside it.
    * - E3
      - Way data
      - The eight 64-bit read words are registered in the compare channel.
    * - E4
      - Compare
-     - Eight 28-bit tag compares, hit select, permission check and reserved-field check. The hit entry's group, remote base and fault code are registered. The XOR hash is computed from the address in parallel.
+     - Eight 28-bit tag compares, hit select, permission check and reserved-field check. The hit entry's group, remote base and fault code are registered.
    * - E5
      - Stripe read
      - The group is captured by the striping macro.
@@ -170,9 +168,12 @@ The table below is the planned one, with the registered way read-data stage (E3)
    * - E9
      - Credit stage
      - The hold queue head is checked against its credit counter, ``LINK_DISABLE`` and its egress queue. On a pass the counter is decremented and the header written to the egress queue.
+   * - E9 or E10
+     - Pointer publish
+     - The egress write pointer is copied for the link side on the first edge from E9 on that ends a ``clk_link`` strobe cycle.
    * - E10 or E11
      - Link output
-     - The first ``clk_link`` edge after E9 loads the link output register at the east pins.
+     - The next ``clk_link`` edge loads the link output register at the east pins.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -181,23 +182,39 @@ A core stage has 970 ps for clock-to-output, logic, wire and setup once the 30 p
 
 The west budget of 650 ps each way leaves 350 ps inside the block, or 320 ps after the uncertainty. That leaves room for the clock-to-output or setup of a flop and the wire between it and the pin, with little logic beside them. The west inputs are therefore captured and the west outputs launched by flops at the pins, and admission control reserves hold queue slots ahead so that ``noc_req_ready`` can be a register output. The ready inputs of the two output ports are the exception, as given in Cowra-FAM interface, Ports. ``noc_rsp_ready`` drives the response register's load enable and the error queue pop directly and must reach them within the 320 ps. A registered ready would present a response twice or halve the rate.
 
-.. list-table:: Longest stages (estimates at SS)
+.. list-table:: Longest stages (synthesized netlist, SS, ideal clocks, no wire)
    :header-rows: 1
 
    * - Stage
      - Path
-     - Estimate
+     - Delay (ps)
+     - Slack (ps)
+   * - E9 egress room
+     - link read pointer, full test, pass decision, decrement enables, counter update
+     - 814
+     - 147
+   * - E9 head flag
+     - counter next flags, AND-OR with the decoded destination, head flag register
+     - 787
+     - 175
+   * - E9 credit load
+     - operation row, decode into the 128 counters, counter update
+     - 736
+     - 225
+   * - E9 credit stage
+     - head register, pass decision, decrement enables, counter update and egress write
+     - 703
+     - 258
    * - E4 compare
      - registered read words, eight 28-bit compares, hit select of the entry fields, permission and reserved checks
-     - about 0.9 ns with low-threshold cells
-   * - E9 credit stage
-     - head destination, 128-to-1 counter select, zero and queue-full checks, decrement and return sum into the counter
-     - about 0.9 ns with low-threshold cells
+     - 394
+     - 567
    * - E3 way data
-     - macro clock-to-output (240 ps after the macro derate), wire across the compare channel
-     - well inside 970 ps
+     - macro clock-to-output with its derate
+     - 240
+     - 715
 
-Both long stages miss with regular-threshold cells. They take the SLVT share first. If one of them misses at the slow corner, a spare latency cycle goes to the compare first.
+The figures come from the project flow's synthesis, which maps to LVT, RVT and SLVT cells, timed by OpenSTA at the slow corner with ideal clocks and no wire load. The egress room path starts at a link register, which the divided clock reaches 20 to 60 ps late, so it loses that much more once the clock trees are built. The three spare latency cycles are kept, and placement timing decides whether one of them is needed.
 
 Hold queue depth
 ~~~~~~~~~~~~~~~~
@@ -211,7 +228,7 @@ Table operations do not enter the hold queue. Order is kept from ingress into ea
 Latency
 ~~~~~~~
 
-A lone request accepted at E1 is written to its egress queue at E9 and appears at the link pin on the first ``clk_link`` edge after that, at E10 or E11 depending on the link clock phase. The latency is 9 or 10 core cycles against the limit of 13, which leaves three cycles for registers that timing may still need.
+A lone request accepted at E1 is written to its egress queue at E9. When E9 ends a link strobe cycle, the write pointer is published on that edge and the header appears at the link pin at E10. When E9 is itself a ``clk_link`` edge, the pointer is published at E10 and the header appears at E11. The latency is 9 or 10 core cycles against the limit of 13, which leaves three cycles for registers that timing may still need. A zero-delay simulation gives the same figures, because the link side never reads the pointer on an edge that changes it.
 
 Tables and translation
 ----------------------
@@ -253,7 +270,7 @@ The macro Liberty files have a single typical view, used at all corners (218 ps 
 Credits
 -------
 
-Each of the 128 destinations has an 8-bit counter in flops. The credit stage selects the counter of the head, checks that it is not zero and that the egress queue has room, and on a pass decrements it in the same cycle, so a request to the same destination on the next edge sees the new value. This one-cycle loop is fixed and is not pipelined.
+Each of the 128 destinations has an 8-bit counter in flops. The credit stage selects the counter of the head, checks that it is not zero and that the egress queue has room, and on a pass decrements it in the same cycle, so a request to the same destination on the next edge sees the new value. This one-cycle loop is fixed and is not pipelined. The head register holds its destination decoded as well, one bit per counter, and the non-zero flag of that counter in a register beside it. The flag is loaded from the counters' next flags through an AND-OR with the decoded destination of the head, or of the entry that replaces it, and it takes the decremented value when that entry has the destination of a head that issues. The pass decision then reads only registers and the egress room, and each counter's decrement enable is that decision and its own select bit.
 
 Each link returns at most one credit message per link cycle, without back-pressure. The return is captured at the east pins on ``clk_link`` and registered again on the core side in the strobe cycle of ``clk_link``, so each return is applied in exactly one core cycle. In that update the counter adds all eight links' returns that name it and subtracts the decrement. The largest sum of returns, eight times 31, fits in the 8-bit range, and a result above 255 saturates and sets ``STATUS.credit_overflow``.
 
@@ -262,24 +279,24 @@ Credit loads and reads travel the pipeline as table operations and act at the co
 Register port and table operations
 ----------------------------------
 
-The register port runs on ``clk_cfg`` and hands each request to the core domain by a four-phase handshake. The cfg side raises a request level with the operation. The core side samples it in the strobe cycle of ``clk_cfg``, performs the operation and raises a done level with the result. The cfg side acknowledges on the port, drops its request, and the core side then drops done. Both directions are single-cycle timed paths between synchronous clocks, and the strobe makes the core side see each cfg state once.
+The register port runs on ``clk_cfg`` and hands each request to the core domain by a four-phase handshake. The cfg side raises a request level with the operation. The core side samples it in the strobe cycle of ``clk_cfg``, performs the operation and raises a done level with the result. The cfg side acknowledges on the port, drops its request, and the core side then drops done. Both directions are single-cycle timed paths between synchronous clocks, and the strobe makes the core side see each cfg state once. Done, the result and the busy level change only at the end of a cfg strobe cycle, and an operation that completes at another core edge raises done at the end of the next one.
 
 A table operation written to ``CMD`` takes the place of a request at E2 and uses one lookup slot. It performs its macro access when it reaches that macro's stage. Lookups ahead of it see the old row and lookups behind it the new row. Wide entries are staged in ``DATA0`` to ``DATA3``. Status and counters live in the core domain.
 
-An operation that a core reset drops is answered with ``cfg_err``. The cfg side sees the core domain's reset state, acknowledges its pending request with an error, and hands over no new request until the core domain is out of reset. After a cfg reset the cfg side waits until the core side has dropped done before it takes a new request. This keeps the late completion of an older operation from being taken as the answer to a new one.
+An operation that a core reset drops is answered with ``cfg_err``. The cfg side sees the core domain's reset state through a copy loaded at the end of each cfg strobe cycle, acknowledges its pending request with an error, and hands over no new request until the core domain is out of reset. After a cfg reset the cfg side waits until the core side has dropped done before it takes a new request. This keeps the late completion of an older operation from being taken as the answer to a new one.
 
 ``LINK_DISABLE`` is applied at the credit stage. A head whose link is disabled leaves as a ``DISABLED`` error and uses no credit. A link that has stopped taking headers, and has stalled the hold queue behind a full egress queue, can therefore be drained as errors by setting its bit, without a core reset. Headers already in its queue stay there.
 
 Egress queues
 -------------
 
-Each link has one queue of ``EGRESS_DEPTH`` headers, written by the credit stage on ``clk_core`` and read through a mux into the link output register on ``clk_link``. The eight links together drain up to four headers per core cycle, and the credit stage writes at most one, so the queues do not limit throughput while the links are ready. The depth sets how long a link can hold ready low before the hold queue stalls on a request for it.
+Each link has one queue of ``EGRESS_DEPTH`` headers, written by the credit stage on ``clk_core`` and read through a mux into the link output register on ``clk_link``. The eight links together drain up to four headers per core cycle, and the credit stage writes at most one. A burst to one link still fills its queue at twice the rate at which the link drains it, and the depth sets how long such a burst, or a link holding ready low, can last before the hold queue stalls on a request for it.
 
-``EGRESS_DEPTH`` may be 4 to 8 and is planned at 6, which gives 3,456 storage flops. Each step of one entry adds 576 storage flops with their muxes, about 1,500 cells, and is the largest single lever on block size.
+The link side reads the write pointer from a copy loaded at the end of each link strobe cycle, and it reads an entry only once that copy covers it, so no entry is read on the edge that writes it. The core side reads the read pointer directly, and a pop at a link edge frees its entry for a write on the next core edge. With the link ready, an entry is therefore busy for four or five core cycles per header.
 
-.. placeholder: egress depth chosen after the first synthesis
+``EGRESS_DEPTH`` may be 4 to 8. Each entry adds 576 storage flops with their read mux inputs over the eight queues, and is the largest single lever on block size.
 
-The planned depth of 6 stands until the first synthesis sets the final value.
+The first synthesis at the planned depth of 6 gave 53,844 cells, of which the 128 credit counters with their return adders took 32,817 and each egress queue 1,523. At a depth of 4 synthesis gave 52,143 cells, and placement, with its tap cells left out and its repair buffers counted, 56,693. The count is therefore above the estimate of about 50,000 placed cells at every accepted depth, and the smallest depth comes nearest. At a depth of 4, however, bursts to one link stall the hold queue often enough that the workload run accepts 999 requests per 1000 cycles against the throughput limit of 1000, while a depth of 5 accepts 1000. The depth is set to 5, the smallest that holds the throughput limit. The figures and runs are in the run record ``egress-depth``.
 
 Floorplan
 ---------

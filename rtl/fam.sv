@@ -1,5 +1,5 @@
 module fam #(
-  parameter int EGRESS_DEPTH = 6
+  parameter int EGRESS_DEPTH = 5
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -79,6 +79,8 @@ module fam #(
   logic core_reset;
   logic link_reset;
   logic cfg_reset;
+  logic link_core_reset;
+  logic cfg_core_reset;
   logic link_strobe;
   logic cfg_strobe;
 
@@ -152,6 +154,8 @@ module fam #(
   logic [3:0]   table_select;
   logic         table_write;
   logic [7:0]   table_row;
+  logic [6:0]   credit_row;
+  logic [7:0]   credit_value;
   logic [127:0] table_data;
   logic [63:0]  way_read_data;
   logic [127:0] stripe_read_data;
@@ -161,8 +165,11 @@ module fam #(
   logic [7:0]   link_disable;
   logic         credit_overflow;
 
-  logic [6:0]   head_destination;
-  logic         destination_nonzero;
+  logic [127:0] head_select;
+  logic [127:0] next_select;
+  logic         head_kept;
+  logic         head_taken;
+  logic         next_kept;
   logic         issue;
   logic [7:0]   egress_write;
   logic [71:0]  egress_header;
@@ -196,6 +203,8 @@ module fam #(
     .core_reset(core_reset),
     .link_reset(link_reset),
     .cfg_reset(cfg_reset),
+    .link_core_reset(link_core_reset),
+    .cfg_core_reset(cfg_core_reset),
     .link_strobe(link_strobe),
     .cfg_strobe(cfg_strobe),
     .phase_link(phase_link),
@@ -399,8 +408,11 @@ module fam #(
     .link_disable(link_disable),
     .egress_room(egress_room),
     .credit_load(credit_load),
-    .head_destination(head_destination),
-    .destination_nonzero(destination_nonzero),
+    .head_select(head_select),
+    .next_select(next_select),
+    .head_kept(head_kept),
+    .head_taken(head_taken),
+    .next_kept(next_kept),
     .issue(issue),
     .egress_write(egress_write),
     .egress_header(egress_header),
@@ -417,12 +429,15 @@ module fam #(
     .return_valid(return_valid),
     .return_destination(return_destination),
     .return_count(return_count),
-    .check_destination(head_destination),
-    .check_nonzero(destination_nonzero),
+    .head_select(head_select),
+    .next_select(next_select),
+    .head_kept(head_kept),
+    .head_taken(head_taken),
+    .next_kept(next_kept),
     .decrement(issue),
     .load(credit_load),
-    .operation_destination(table_row[6:0]),
-    .load_value(table_data[7:0]),
+    .operation_destination(credit_row),
+    .load_value(credit_value),
     .read_value(credit_read_value),
     .overflow(credit_overflow)
   );
@@ -440,7 +455,9 @@ module fam #(
       .core_clock(core_clock),
       .link_clock(link_clock),
       .core_reset(core_reset),
+      .link_core_reset(link_core_reset),
       .link_reset(link_reset),
+      .link_strobe(link_strobe),
       .scan_enable(scan_en),
       .write(egress_write[l]),
       .write_header(egress_header),
@@ -478,6 +495,7 @@ module fam #(
     .core_clock(core_clock),
     .cfg_clock(cfg_clock),
     .core_reset(core_reset),
+    .cfg_core_reset(cfg_core_reset),
     .cfg_reset(cfg_reset),
     .cfg_strobe(cfg_strobe),
     .scan_enable(scan_en),
@@ -494,6 +512,8 @@ module fam #(
     .table_select(table_select),
     .table_write(table_write),
     .table_row(table_row),
+    .credit_row(credit_row),
+    .credit_value(credit_value),
     .table_data(table_data),
     .way_operation(s3_operation),
     .stripe_operation(s5_operation),

@@ -12,6 +12,8 @@ module fam_clocks (
   output logic core_reset,
   output logic link_reset,
   output logic cfg_reset,
+  output logic link_core_reset,
+  output logic cfg_core_reset,
   output logic link_strobe,
   output logic cfg_strobe,
   output logic phase_link,
@@ -38,6 +40,11 @@ module fam_clocks (
   logic restart;
   logic [3:0] hold_count;
   logic hold;
+  logic hold_next;
+  logic link_hold;
+  logic cfg_hold;
+  logic link_core_release;
+  logic cfg_core_release;
 
   logic sync_input;
   logic [1:0] count;
@@ -142,8 +149,10 @@ module fam_clocks (
   assign restart = last_all_low & ~all_low;
 
   // The hold falls at core edge m + 15, where m is the edge that first sees one of the three
-  // inputs high, so every domain runs from edge m + 16. Neither divided clock rises at m + 15,
-  // which keeps a zero-delay simulation from letting the link and cfg registers see it fall early.
+  // inputs high, so every domain runs from edge m + 16. Edge m + 15 ends a strobe cycle of both
+  // divided clocks, so the published copies below fall on it too.
+  assign hold_next = all_low | (hold_count != 4'd0);
+
   always_ff @(posedge core_clock) begin
     last_all_low <= all_low;
     if (all_low) begin
@@ -151,12 +160,30 @@ module fam_clocks (
     end else if (hold_count != 4'd0) begin
       hold_count <= hold_count - 4'd1;
     end
-    hold <= all_low | (hold_count != 4'd0);
+    hold <= hold_next;
   end
 
   assign core_reset = ~core_release | hold;
-  assign link_reset = ~link_release | hold;
-  assign cfg_reset = ~cfg_release | hold;
+
+  // resets published to the divided domains
+  // On a shared edge a link or cfg register takes the new value of a core register in simulation
+  // and the old one in silicon. These copies change only at the end of a strobe cycle, which is
+  // never a rising edge of the reader's clock, so both see the same value.
+  always_ff @(posedge core_clock) begin
+    if (link_strobe) begin
+      link_hold <= hold_next;
+      link_core_release <= core_release;
+    end
+    if (cfg_strobe) begin
+      cfg_hold <= hold_next;
+      cfg_core_release <= core_release;
+    end
+  end
+
+  assign link_reset = ~link_release | link_hold;
+  assign cfg_reset = ~cfg_release | cfg_hold;
+  assign link_core_reset = ~link_core_release | link_hold;
+  assign cfg_core_reset = ~cfg_core_release | cfg_hold;
 
   // count and reference
   // A full release loads both at edge m + 2 and is the only load of the count, which also clears

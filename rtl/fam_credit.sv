@@ -5,8 +5,11 @@ module fam_credit (
   input  logic [7:0]      return_valid,
   input  logic [7:0][6:0] return_destination,
   input  logic [7:0][4:0] return_count,
-  input  logic [6:0]      check_destination,
-  output logic            check_nonzero,
+  input  logic [127:0]    head_select,
+  input  logic [127:0]    next_select,
+  output logic            head_kept,
+  output logic            head_taken,
+  output logic            next_kept,
   input  logic            decrement,
   input  logic            load,
   input  logic [6:0]      operation_destination,
@@ -17,6 +20,8 @@ module fam_credit (
 
   logic [127:0][7:0] count;
   logic [127:0]      nonzero;
+  logic [127:0]      flag_kept;
+  logic [127:0]      flag_taken;
   logic [127:0]      saturated;
   logic [15:0]       saturated_group;
 
@@ -28,9 +33,6 @@ module fam_credit (
   logic [7:0][7:0]   fold_total;
   logic [7:0][15:0]  return_high;
   logic [7:0][7:0]   return_low;
-
-  logic [15:0]       check_high;
-  logic [7:0]        check_low;
 
   logic [15:0]       operation_high;
   logic [7:0]        operation_low;
@@ -71,9 +73,7 @@ module fam_credit (
     fold_total <= arriving_total;
   end
 
-  // destination decoders
-  assign check_high = 16'd1 << check_destination[6:3];
-  assign check_low = 8'd1 << check_destination[2:0];
+  // operation decoder
   assign operation_high = 16'd1 << operation_destination[6:3];
   assign operation_low = 8'd1 << operation_destination[2:0];
 
@@ -103,9 +103,13 @@ module fam_credit (
     assign sum = {1'b0, count[i]} + {1'b0, addend};
     assign kept = sum[8] ? 8'd255 : sum[7:0];
     assign taken = (sum[8] && sum[7:0] != 8'd0) ? 8'd255 : sum[7:0] - 8'd1;
-    assign decremented = decrement & check_high[i / 8] & check_low[i % 8];
+    assign decremented = decrement & head_select[i];
     assign loaded = load & operation_high[i / 8] & operation_low[i % 8];
     assign saturated[i] = sum[8] & ~loaded & (~decremented | (sum[7:0] != 8'd0));
+
+    // next non-zero flag without and with a decrement, which never meets a load
+    assign flag_kept[i] = loaded ? (load_value != 8'd0) : ((count[i] != 8'd0) | (addend != 8'd0) | arrival);
+    assign flag_taken[i] = (taken != 8'd0) | arrival;
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -113,13 +117,13 @@ module fam_credit (
         nonzero[i] <= 1'b0;
       end else if (loaded) begin
         count[i] <= load_value;
-        nonzero[i] <= load_value != 8'd0;
+        nonzero[i] <= flag_kept[i];
       end else if (decremented) begin
         count[i] <= taken;
-        nonzero[i] <= (taken != 8'd0) | arrival;
+        nonzero[i] <= flag_taken[i];
       end else begin
         count[i] <= kept;
-        nonzero[i] <= (count[i] != 8'd0) | (addend != 8'd0) | arrival;
+        nonzero[i] <= flag_kept[i];
       end
     end
   end
@@ -137,7 +141,11 @@ module fam_credit (
     end
   end
 
-  assign check_nonzero = nonzero[check_destination];
+  // next flags of the head's counter and of the entry behind it, for the registered check in the
+  // hold queue
+  assign head_kept = |(flag_kept & head_select);
+  assign head_taken = |(flag_taken & head_select);
+  assign next_kept = |(flag_kept & next_select);
 
   // credit read
   // count and pending total are registered apart and added in the next cycle, to keep the wide read

@@ -4,7 +4,9 @@ module fam_egress #(
   input  logic        core_clock,
   input  logic        link_clock,
   input  logic        core_reset,
+  input  logic        link_core_reset,
   input  logic        link_reset,
+  input  logic        link_strobe,
   input  logic        scan_enable,
   input  logic        write,
   input  logic [71:0] write_header,
@@ -23,12 +25,19 @@ module fam_egress #(
   logic [DEPTH-1:0]       entry_clock;
   logic [2:0]             write_index;
   logic                   write_wrap;
+  logic [2:0]             write_index_next;
+  logic                   write_wrap_next;
+  logic [2:0]             published_index;
+  logic                   published_wrap;
   logic [2:0]             read_index;
   logic                   read_wrap;
   logic [2:0]             next_index;
-  logic [3:0]             used;
+  logic                   next_wrap;
+  logic                   covers_head;
+  logic                   covers_next;
   logic                   handshake;
   logic                   pop;
+  logic                   present;
   logic                   stale;
 
   // queue storage, core side
@@ -49,47 +58,55 @@ module fam_egress #(
     assign entry[e] = stored;
   end
 
-  always_ff @(posedge core_clock) begin
+  // write pointer
+  always_comb begin
+    write_index_next = write_index;
+    write_wrap_next = write_wrap;
     if (core_reset) begin
-      write_index <= '0;
-      write_wrap <= 1'b0;
+      write_index_next = '0;
+      write_wrap_next = 1'b0;
     end else if (write) begin
       if (write_index == 3'(DEPTH - 1)) begin
-        write_index <= '0;
-        write_wrap <= ~write_wrap;
+        write_index_next = '0;
+        write_wrap_next = ~write_wrap;
       end else begin
-        write_index <= write_index + 3'd1;
+        write_index_next = write_index + 3'd1;
       end
     end
   end
 
-  // occupancy, including the header presented at the port
-  always_comb begin
-    if (write_wrap == read_wrap) begin
-      used = {1'b0, write_index} - {1'b0, read_index};
-    end else begin
-      used = 4'(DEPTH) + {1'b0, write_index} - {1'b0, read_index};
+  always_ff @(posedge core_clock) begin
+    write_index <= write_index_next;
+    write_wrap <= write_wrap_next;
+  end
+
+  // The link side takes the write pointer from this copy, which changes only at the end of a link
+  // strobe cycle. An entry is read only once the copy covers it, so no entry is read on the edge
+  // that writes it.
+  always_ff @(posedge core_clock) begin
+    if (link_strobe) begin
+      published_index <= write_index_next;
+      published_wrap <= write_wrap_next;
     end
   end
 
-  // a pop is seen one cycle late, which only delays the room flag
-  always_ff @(posedge core_clock) begin
-    if (core_reset) begin
-      room <= 1'b0;
-    end else if (write) begin
-      room <= used < 4'(DEPTH - 1);
-    end else begin
-      room <= used < 4'(DEPTH);
-    end
-  end
+  // room reads the link's read pointer directly, so a pop frees its entry for the next core edge. the
+  // full test is an equality, to keep this path into the credit decision short
+  assign room = (write_index != read_index) | (write_wrap == read_wrap);
 
   // link output register
   assign handshake = link_valid & link_ready;
   assign pop = handshake & ~stale;
   assign next_index = (read_index == 3'(DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
+  assign next_wrap = (read_index == 3'(DEPTH - 1)) ? ~read_wrap : read_wrap;
+
+  // whether the published pointer covers the head entry and the one after it
+  assign covers_head = {published_wrap, published_index} != {read_wrap, read_index};
+  assign covers_next = covers_head & ({published_wrap, published_index} != {next_wrap, next_index});
+  assign present = ~link_core_reset & (pop ? covers_next : covers_head);
 
   always_ff @(posedge link_clock) begin
-    if (core_reset) begin
+    if (link_core_reset) begin
       read_index <= '0;
       read_wrap <= 1'b0;
     end else if (pop) begin
@@ -104,12 +121,12 @@ module fam_egress #(
     if (link_reset) begin
       link_valid <= 1'b0;
     end else if (!link_valid || handshake) begin
-      link_valid <= ~core_reset & (used > 4'(pop));
+      link_valid <= present;
     end
   end
 
   always_ff @(posedge link_clock) begin
-    if (!link_valid || handshake) begin
+    if ((!link_valid || handshake) && present) begin
       link_header <= entry[pop ? next_index : read_index];
     end
   end
@@ -118,14 +135,14 @@ module fam_egress #(
   always_ff @(posedge link_clock) begin
     if (link_reset || handshake) begin
       stale <= 1'b0;
-    end else if (core_reset && link_valid) begin
+    end else if (link_core_reset && link_valid) begin
       stale <= 1'b1;
     end
   end
 
   // credit returns
   always_ff @(posedge link_clock) begin
-    if (core_reset) begin
+    if (link_core_reset) begin
       return_valid <= 1'b0;
     end else begin
       return_valid <= credit_valid;

@@ -2,25 +2,28 @@ module fam_hold #(
   parameter int DEPTH = 10,
   parameter int ERROR_DEPTH = 4
 ) (
-  input  logic        clock,
-  input  logic        reset,
-  input  logic        scan_enable,
-  input  logic        push,
-  input  logic [2:0]  push_code,
-  input  logic [2:0]  push_link,
-  input  logic [71:0] push_header,
-  input  logic [7:0]  link_disable,
-  input  logic [7:0]  egress_room,
-  input  logic        credit_load,
-  output logic [6:0]  head_destination,
-  input  logic        destination_nonzero,
-  output logic        issue,
-  output logic [7:0]  egress_write,
-  output logic [71:0] egress_header,
-  output logic        error_push,
-  output logic [23:0] error_response,
-  input  logic        error_taken,
-  output logic        release_slot
+  input  logic         clock,
+  input  logic         reset,
+  input  logic         scan_enable,
+  input  logic         push,
+  input  logic [2:0]   push_code,
+  input  logic [2:0]   push_link,
+  input  logic [71:0]  push_header,
+  input  logic [7:0]   link_disable,
+  input  logic [7:0]   egress_room,
+  input  logic         credit_load,
+  output logic [127:0] head_select,
+  output logic [127:0] next_select,
+  input  logic         head_kept,
+  input  logic         head_taken,
+  input  logic         next_kept,
+  output logic         issue,
+  output logic [7:0]   egress_write,
+  output logic [71:0]  egress_header,
+  output logic         error_push,
+  output logic [23:0]  error_response,
+  input  logic         error_taken,
+  output logic         release_slot
 );
 
   localparam int STORE = DEPTH - 1;
@@ -32,8 +35,11 @@ module fam_hold #(
   logic [3:0]             read_index;
   logic                   store_empty;
   logic [77:0]            push_entry;
+  logic [77:0]            next_entry;
+  logic                   same_destination;
 
   logic                   head_valid;
+  logic                   head_nonzero;
   logic [2:0]             head_code;
   logic [2:0]             head_link;
   logic [71:0]            head_header;
@@ -84,13 +90,28 @@ module fam_hold #(
     end
   end
 
+  assign next_entry = store_empty ? push_entry : store[read_index];
+  assign next_select = 128'd1 << next_entry[51:45];
+  assign same_destination = next_entry[51:45] == head_header[51:45];
+
+  // the destination is also held decoded, one bit per credit counter
   always_ff @(posedge clock) begin
     if (head_free) begin
-      if (store_empty) begin
-        {head_code, head_link, head_header} <= push_entry;
-      end else begin
-        {head_code, head_link, head_header} <= store[read_index];
-      end
+      {head_code, head_link, head_header} <= next_entry;
+      head_select <= next_select;
+    end
+  end
+
+  // The non-zero flag of the head's counter is registered with the head, so the pass decision
+  // needs no 128-way check. Its next value is the counter's own next flag, taken after the
+  // decrement when the entry behind has the same destination as a head that issues.
+  always_ff @(posedge clock) begin
+    if (!head_free) begin
+      head_nonzero <= head_kept;
+    end else if (issue && same_destination) begin
+      head_nonzero <= head_taken;
+    end else begin
+      head_nonzero <= next_kept;
     end
   end
 
@@ -111,9 +132,8 @@ module fam_hold #(
   end
 
   // credit stage
-  assign head_destination = head_header[51:45];
   assign as_error = (head_code != 3'd0) | link_disable[head_link];
-  assign credit_ready = destination_nonzero & egress_room[head_link];
+  assign credit_ready = head_nonzero & egress_room[head_link];
   assign error_room = error_credit != 3'd0;
   assign leave = head_valid & ~credit_load & (as_error ? error_room : credit_ready);
   assign issue = leave & ~as_error;

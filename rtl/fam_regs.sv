@@ -2,6 +2,7 @@ module fam_regs (
   input  logic         core_clock,
   input  logic         cfg_clock,
   input  logic         core_reset,
+  input  logic         cfg_core_reset,
   input  logic         cfg_reset,
   input  logic         cfg_strobe,
   input  logic         scan_enable,
@@ -18,6 +19,8 @@ module fam_regs (
   output logic [3:0]   table_select,
   output logic         table_write,
   output logic [7:0]   table_row,
+  output logic [6:0]   credit_row,
+  output logic [7:0]   credit_value,
   output logic [127:0] table_data,
   input  logic         way_operation,
   input  logic         stripe_operation,
@@ -52,10 +55,13 @@ module fam_regs (
   logic               result_error;
   logic [31:0]        result_data;
   logic               active;
+  logic               finished;
+  logic               complete;
   logic               operation_done;
   logic               pending;
   logic               core_busy;
   logic               begin_access;
+  logic               begin_operation;
   logic               command_valid;
 
   logic [7:0]         clear_row;
@@ -87,8 +93,8 @@ module fam_regs (
 
   // cfg side of the handover
   // the request pin shows the acknowledged request for two more cycles, and no request starts in them
-  assign start = request_pin & ~handover & ~core_busy & ~core_reset & ~cfg_ack & ~ack_delay;
-  assign finish = handover & (handback | core_reset);
+  assign start = request_pin & ~handover & ~core_busy & ~cfg_core_reset & ~cfg_ack & ~ack_delay;
+  assign finish = handover & (handback | cfg_core_reset);
 
   always_ff @(posedge cfg_clock) begin
     if (cfg_reset) begin
@@ -102,8 +108,8 @@ module fam_regs (
       cfg_ack <= finish;
       if (finish) begin
         handover <= 1'b0;
-        cfg_err <= core_reset | result_error;
-        cfg_rdata <= core_reset ? 32'd0 : result_data;
+        cfg_err <= cfg_core_reset | result_error;
+        cfg_rdata <= cfg_core_reset ? 32'd0 : result_data;
       end else if (start) begin
         handover <= 1'b1;
       end
@@ -111,33 +117,51 @@ module fam_regs (
   end
 
   // core side of the handover
+  // Every level that the cfg side reads changes only at the end of a cfg strobe cycle. An operation
+  // that ends at another edge waits in finished until then, and the core reset takes effect there too.
   assign core_busy = active | handback;
   assign begin_access = cfg_strobe & handover & ~handback & ~active;
   assign command_valid = (data_pin[11:8] < 4'd9) | ((data_pin[11:8] < 4'd11) & ~data_pin[7]);
+  assign begin_operation = begin_access & (address_pin == CMD) & write_pin & command_valid;
+  assign complete = active & (finished | operation_done);
 
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
-      handback <= 1'b0;
-      active <= 1'b0;
       pending <= 1'b0;
+      finished <= 1'b0;
     end else begin
-      if (cfg_strobe && !handover) begin
-        handback <= 1'b0;
-      end
-      if (begin_access) begin
-        if (address_pin == CMD && write_pin && command_valid) begin
-          active <= 1'b1;
-          pending <= 1'b1;
-        end else begin
-          handback <= 1'b1;
-        end
+      if (begin_operation) begin
+        pending <= 1'b1;
       end
       if (operation_issue) begin
         pending <= 1'b0;
       end
-      if (operation_done) begin
+      if (cfg_strobe) begin
+        finished <= 1'b0;
+      end else if (operation_done) begin
+        finished <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (cfg_strobe) begin
+      if (core_reset) begin
+        handback <= 1'b0;
         active <= 1'b0;
-        handback <= 1'b1;
+      end else begin
+        if (!handover) begin
+          handback <= 1'b0;
+        end
+        if (begin_operation) begin
+          active <= 1'b1;
+        end else if (begin_access) begin
+          handback <= 1'b1;
+        end
+        if (complete) begin
+          active <= 1'b0;
+          handback <= 1'b1;
+        end
       end
     end
   end
@@ -183,9 +207,6 @@ module fam_regs (
           end
         end
       endcase
-    end else if (operation_done) begin
-      result_error <= 1'b0;
-      result_data <= '0;
     end
   end
 
@@ -215,6 +236,10 @@ module fam_regs (
   end
 
   assign table_row = clearing ? clear_row : operation_row;
+
+  // credit operations never run during the clear, so the counters skip the clear muxes
+  assign credit_row = operation_row[6:0];
+  assign credit_value = data[0][7:0];
   assign table_data = clearing ? 128'd0 : data;
 
   // status and counters

@@ -5,7 +5,7 @@ package fam_model_pkg;
   localparam int SETS = 256;
   localparam int GROUPS = 256;
   localparam int DESTINATIONS = 128;
-  localparam int EGRESS_DEPTH = 6;
+  localparam int EGRESS_DEPTH = 5;
   localparam int ERROR_PORT = 8;
   localparam int CLEAR_CYCLES = 256;
 

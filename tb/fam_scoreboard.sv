@@ -115,6 +115,7 @@ package fam_scoreboard_pkg;
     int event_first_new[int];
     int next_event;
     int delivered[PORTS];
+    int delivered_port[int];
     expected_request last_match;
 
     function new();
@@ -266,6 +267,7 @@ package fam_scoreboard_pkg;
             end
             requests.delete(id);
             delivered[port]++;
+            delivered_port[id] = port;
             last_match = entry;
             problem = record_tags(entry, chosen);
             return problem;
@@ -318,6 +320,18 @@ package fam_scoreboard_pkg;
       end
       foreach (lost[i]) begin
         requests.delete(lost[i]);
+      end
+    endfunction
+
+    // outstanding requests that can still leave on this port, oldest first
+    function void waiting_for(int port, ref int ids[$]);
+      id_list queue;
+      queue = port_queue[port];
+      ids.delete();
+      foreach (queue.ids[i]) begin
+        if (requests.exists(queue.ids[i]) && requests[queue.ids[i]].has_port(port)) begin
+          ids.push_back(queue.ids[i]);
+        end
       end
     endfunction
 

@@ -33,6 +33,10 @@ module fam_tb;
     logic [11:0] items[$];
   endclass
 
+  class header_list;
+    logic [71:0] items[$];
+  endclass
+
   typedef struct {
     int way;
     int set;
@@ -186,8 +190,8 @@ module fam_tb;
   int last_phase_link;
   int last_phase_cfg;
   int stable_from;
-  bit phase_free_link;
-  bit phase_free_cfg;
+  bit phase_may_miss;
+  int hold_cycles;
   string phase_history[16];
 
   // reset inputs as the tests want them
@@ -236,6 +240,8 @@ module fam_tb;
   int presented_edge[LINKS];
   int previous_link_edge;
   int last_return_edge;
+  bit logging;
+  header_list link_log[LINKS];
 
   // latency probe
   bit latency_probe;
@@ -342,6 +348,7 @@ module fam_tb;
     for (int i = 0; i < LINKS; i++) begin
       lnk_crd[i] = '0;
       return_queue[i] = new();
+      link_log[i] = new();
       link_ready_percent[i] = 100;
       link_hold_low[i] = 0;
       link_pending[i] = 0;
@@ -351,6 +358,7 @@ module fam_tb;
       valid_at_last_link_edge[i] = 0;
     end
     previous_link_edge = 0;
+    logging = 0;
     earlier_lnk_valid = '0;
     earlier_cfg_ack = 1'b0;
     cfg_req = 1'b0;
@@ -370,6 +378,7 @@ module fam_tb;
     last_phase_link = -1;
     last_phase_cfg = -1;
     stable_from = 1 << 30;
+    hold_cycles = 0;
     noc_taken = 0;
     noc_gap_percent = 0;
     accepted_count = 0;
@@ -541,7 +550,9 @@ module fam_tb;
       end
       waiting_ready_rise = 1;
     end
+    // the reset reaches the queues through a synchronizer, so a header may still be loaded after the fall
     if (rst_core_n && core_rise_edge >= 0 && cycle == core_rise_edge + 1) begin
+      keep_presented();
       board.drop_lost();
     end
     if (!rst_link_n && link_was_high) begin
@@ -561,26 +572,31 @@ module fam_tb;
     cfg_was_high = rst_cfg_n;
   endfunction
 
-  function automatic void core_reset_fall();
-    board.lose_pending();
-    // a header already presented stays until its link takes it, unless the link is reset too
-    if (rst_link_n) begin
-      for (int i = 0; i < LINKS; i++) begin
-        if (sampled_lnk_valid[i]) begin
-          int id;
-          id = board.front(i);
-          if (id >= 0) begin
-            expected_request entry;
-            entry = board.requests[id];
-            foreach (entry.alternatives[a]) begin
-              if (entry.alternatives[a].port == i && entry.alternatives[a].payload == sampled_lnk_hdr[i]) begin
-                board.keep(id);
-              end
+  // a header presented at a link port stays until its link takes it, unless the link is reset too
+  function automatic void keep_presented();
+    if (!rst_link_n) begin
+      return;
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      if (sampled_lnk_valid[i]) begin
+        int id;
+        id = board.front(i);
+        if (id >= 0) begin
+          expected_request entry;
+          entry = board.requests[id];
+          foreach (entry.alternatives[a]) begin
+            if (entry.alternatives[a].port == i && entry.alternatives[a].payload == sampled_lnk_hdr[i]) begin
+              board.keep(id);
             end
           end
         end
       end
     end
+  endfunction
+
+  function automatic void core_reset_fall();
+    board.lose_pending();
+    keep_presented();
     model.clear_core();
     table_event = -1;
     disable_event = -1;
@@ -616,23 +632,25 @@ module fam_tb;
       divider_count = 2'd3;
       divider_reference = 2'd3;
       divider_known = 1;
-      link_rise = 1;
-      cfg_rise = 1;
+      // a load onto a clock that is already high gives it no edge
+      link_rise = !was_known || !old_count[0];
+      cfg_rise = !was_known || !old_count[1];
       last_phase_link = -1;
       last_phase_cfg = -1;
       stable_from = cycle + 2;
-      // a load onto a clock that is already high gives no edge, so either phase value is taken there
-      phase_free_link = !was_known || old_count[0];
-      phase_free_cfg = !was_known || old_count[1];
+      // the phase outputs cannot see the load a cycle ahead and may stay low at this edge
+      phase_may_miss = 1;
     end else if (divider_known) begin
       next_count = divider_count == divider_reference ? divider_count - 2'd1 : divider_count;
       next_ref = sync_previous ? 2'd3 : divider_reference - 2'd1;
+      if (next_count == divider_count) begin
+        hold_cycles++;
+      end
       link_rise = next_count != divider_count && next_count[0];
       cfg_rise = next_count != divider_count && next_count == 2'd3;
       divider_count = next_count;
       divider_reference = next_ref;
-      phase_free_link = 0;
-      phase_free_cfg = 0;
+      phase_may_miss = 0;
     end else begin
       link_rise = 0;
       cfg_rise = 0;
@@ -650,6 +668,8 @@ module fam_tb;
   endfunction
 
   function automatic void check_phase();
+    bit link_wrong;
+    bit cfg_wrong;
     phase_history[cycle % 16] = $sformatf(
         "\n  edge %0d: div_sync %0d, count %0d, reference %0d, expected %0d%0d, phase_link %0d, phase_cfg %0d",
         cycle, sync_previous, divider_count, divider_reference, link_rise, cfg_rise, sampled_phase_link,
@@ -657,14 +677,16 @@ module fam_tb;
     if (!divider_known || cycle < load_edge) begin
       return;
     end
-    if ((!phase_free_link && sampled_phase_link != link_rise) || (!phase_free_cfg && sampled_phase_cfg != cfg_rise)) begin
+    link_wrong = sampled_phase_link !== link_rise && !(phase_may_miss && sampled_phase_link === 1'b0);
+    cfg_wrong = sampled_phase_cfg !== cfg_rise && !(phase_may_miss && sampled_phase_cfg === 1'b0);
+    if (link_wrong || cfg_wrong) begin
       $display("divider trace:%s", phase_trace());
     end
-    if (!phase_free_link && sampled_phase_link != link_rise) begin
+    if (link_wrong) begin
       fail($sformatf("phase_link is %0d before a core edge where the bench divider expects %0d (count %0d)",
                      sampled_phase_link, link_rise, divider_count));
     end
-    if (!phase_free_cfg && sampled_phase_cfg != cfg_rise) begin
+    if (cfg_wrong) begin
       fail($sformatf("phase_cfg is %0d before a core edge where the bench divider expects %0d (count %0d)",
                      sampled_phase_cfg, cfg_rise, divider_count));
     end
@@ -814,6 +836,11 @@ module fam_tb;
         end
         last_progress = cycle;
         link_taken[i] = 1;
+        if (logging) begin
+          header_list log;
+          log = link_log[i];
+          log.items.push_back(sampled_lnk_hdr[i]);
+        end
         destination = sampled_lnk_hdr[i][51:45];
         // credits of requests from before the last core reset were cleared with the counters
         counted = !board.last_match.may_lose && board.last_match.accepted > core_fall_edge;
@@ -1104,6 +1131,13 @@ module fam_tb;
     cfg_write(ADDR_CMD, make_cmd(table_code, row, 1'b1));
   endtask
 
+  task automatic staging_check();
+    logic [31:0] rdata;
+    for (int w = 0; w < 4; w++) begin
+      cfg_read(ADDR_DATA0 + 16'(w), rdata);
+    end
+  endtask
+
   // reads every staging word back against the model
   task automatic table_read_check(int table_code, int row);
     logic [31:0] rdata;
@@ -1372,6 +1406,16 @@ module fam_tb;
     return '0;
   endfunction
 
+  function automatic logic [95:0] request_avoiding(int destination);
+    logic [95:0] request;
+    outcome_t outcome;
+    do begin
+      request = next_request();
+      outcome = model.predict(request);
+    end while (outcome.code == CODE_ROUTED && int'(outcome.destination) == destination);
+    return request;
+  endfunction
+
   // destinations that no stripe bucket names
   function automatic int unused_destination(int skip = -1);
     bit used[DESTINATIONS];
@@ -1540,99 +1584,168 @@ module fam_tb;
   endtask
 
   // core reset alone
+  // a stripe row that sends bucket b to link b, and a page on it
+  task automatic add_link_spread(output int page_index);
+    logic [127:0] row;
+    page_t page;
+    for (int b = 0; b < 8; b++) begin
+      row[16 * b +: 16] = make_bucket(1'b1, 3'(b), 7'($urandom_range(DESTINATIONS - 1)));
+    end
+    table_write(TABLE_STRIPE, 8, row);
+    page = new_page(8'd8);
+    pages.push_back(page);
+    write_page(page);
+    page_index = pages.size() - 1;
+  endtask
+
   task automatic run_reset_core();
     cfg_operation status_operation;
     cfg_operation pending_operation;
-    logic [71:0] held_header;
+    logic [7:0] held;
+    logic [71:0] held_header[LINKS];
+    logic [71:0] new_head[LINKS];
+    logic [95:0] request;
     logic [31:0] low;
     page_t page;
+    header_list log;
+    int spread;
     int start;
     power_up();
     configure_standard(32);
+    add_link_spread(spread);
     set_ready(100);
     response_ready_percent = 100;
     auto_return = 1;
     error_percent = 5;
-    feed_on = 1;
-    step(300);
 
-    // link 2 stops while it presents a header
-    link_hold_low[2] = 1;
-    step(6);
-    start = cycle;
-    while (!sampled_lnk_valid[2]) begin
-      expect_true(cycle - start < 2000, "link 2 never presented a header");
+    // half of the links stop while they present a header, the other half keep taking them
+    for (int round = 0; round < 2; round++) begin
+      held = round == 0 ? 8'h55 : 8'haa;
+      feed_on = 1;
+      step(300);
+      stop_traffic();
+      step(40);
+      for (int i = 0; i < LINKS; i++) begin
+        link_hold_low[i] = held[i];
+        if (held[i]) begin
+          send(request_to(-1, i, spread));
+        end
+      end
+      step(6);
+      start = cycle;
+      while ((sampled_lnk_valid & held) != held) begin
+        expect_true(cycle - start < 2000, $sformatf("links %b never presented a header", held & ~sampled_lnk_valid));
+        step();
+      end
+      feed_on = 1;
+      step(100);
+      expect_true((sampled_lnk_valid & held) == held, "a stopped link dropped its header");
+      for (int i = 0; i < LINKS; i++) begin
+        held_header[i] = sampled_lnk_hdr[i];
+      end
+      cfg_write(ADDR_LINK_DISABLE, 32'h0000_0080);
+      cfg_write(ADDR_ERR_COUNT, 32'h0);
+
+      // reset in mid-traffic, a register read waits for the core
+      next_rst_core_n = 1'b0;
+      stop_traffic();
+      step(8);
+      status_operation = cfg_start(1'b0, ADDR_STATUS, '0);
+      step(40);
+      expect_true(!status_operation.done, "register read answered while rst_core_n is low");
+      next_rst_core_n = 1'b1;
+      send(make_request({25'($urandom), $urandom}, 4'd0, 16'($urandom)));
       step();
-    end
-    step(12);
-    held_header = sampled_lnk_hdr[2];
-    expect_true(sampled_lnk_valid[2], "link 2 dropped its header");
-    cfg_write(ADDR_LINK_DISABLE, 32'h0000_0080);
-    cfg_write(ADDR_ERR_COUNT, 32'h0);
+      expect_true(noc_req_valid, "no request presented in the first core cycle after the reset");
+      cfg_wait(status_operation);
 
-    // reset in mid-traffic, a register read waits for the core
-    next_rst_core_n = 1'b0;
-    stop_traffic();
-    step(8);
-    status_operation = cfg_start(1'b0, ADDR_STATUS, '0);
-    step(40);
-    expect_true(!status_operation.done, "register read answered while rst_core_n is low");
-    next_rst_core_n = 1'b1;
-    send(make_request({25'($urandom), $urandom}, 4'd0, 16'($urandom)));
-    step();
-    expect_true(noc_req_valid, "no request presented in the first core cycle after the reset");
-    cfg_wait(status_operation);
+      // a table write waiting for the clear is cut by a second reset
+      if (round == 0) begin
+        page = new_page(8'd3);
+        stage(page.way, 128'(make_way_entry(1'b1, 3'b111, page.page_tag, page.group, page.remote_base)));
+        pending_operation = cfg_start(1'b1, ADDR_CMD, make_cmd(page.way, page.set, 1'b1), 1);
+        while (!pending_operation.seen) begin
+          step();
+        end
+        step(24);
+        expect_true(!pending_operation.done, "table write acknowledged during the table clear");
+        expect_true(cycle < core_rise_edge + 200, "table clear window missed");
+        next_rst_core_n = 1'b0;
+        step(30);
+        start = cycle;
+        while (!pending_operation.done && cycle - start < 100) begin
+          step();
+        end
+        next_rst_core_n = 1'b1;
+        cfg_wait(pending_operation);
+        status_operation = cfg_start(1'b0, ADDR_STATUS, '0);
+        cfg_wait(status_operation);
+      end
+      wait_ready(1000);
 
-    // a table write waiting for the clear is cut by a second reset
-    page = new_page(8'd3);
-    stage(page.way, 128'(make_way_entry(1'b1, 3'b111, page.page_tag, page.group, page.remote_base)));
-    pending_operation = cfg_start(1'b1, ADDR_CMD, make_cmd(page.way, page.set, 1'b1), 1);
-    while (!pending_operation.seen) begin
-      step();
-    end
-    step(24);
-    expect_true(!pending_operation.done, "table write acknowledged during the table clear");
-    expect_true(cycle < core_rise_edge + 200, "table clear window missed");
-    next_rst_core_n = 1'b0;
-    step(30);
-    start = cycle;
-    while (!pending_operation.done && cycle - start < 100) begin
-      step();
-    end
-    next_rst_core_n = 1'b1;
-    cfg_wait(pending_operation);
-    status_operation = cfg_start(1'b0, ADDR_STATUS, '0);
-    cfg_wait(status_operation);
-    wait_ready(1000);
+      // everything the reset clears reads as zero
+      cfg_read(ADDR_LINK_DISABLE, low);
+      cfg_read(ADDR_STATUS, low);
+      table_read_check(pages[0].way, pages[0].set);
+      table_read_check(TABLE_STRIPE, int'(pages[0].group));
+      table_read_check(TABLE_LINK_STATE, 5);
+      credit_check(5);
+      check_err_count();
 
-    // everything the reset clears reads as zero
-    cfg_read(ADDR_LINK_DISABLE, low);
-    cfg_read(ADDR_STATUS, low);
-    table_read_check(pages[0].way, pages[0].set);
-    table_read_check(TABLE_STRIPE, int'(pages[0].group));
-    table_read_check(TABLE_LINK_STATE, 5);
-    credit_check(5);
-    check_err_count();
+      // new traffic queues behind the held headers
+      configure_standard(32);
+      add_link_spread(spread);
+      for (int k = 0; k < 5; k++) begin
+        for (int i = 0; i < LINKS; i++) begin
+          request = request_to(-1, i, spread);
+          if (k == 0) begin
+            new_head[i] = model.predict(request).link_header;
+          end
+          send(request);
+        end
+        send(next_request());
+      end
+      step(200);
+      for (int i = 0; i < LINKS; i++) begin
+        if (held[i]) begin
+          expect_true(sampled_lnk_valid[i] && sampled_lnk_hdr[i] == held_header[i],
+                      $sformatf("link %0d lost its held header across the reset", i));
+        end
+      end
 
-    // new traffic queues behind the held header of link 2
-    configure_standard(32);
-    for (int i = 0; i < 5; i++) begin
-      send(request_to(-1, 2));
-      send(next_request());
+      // each old header goes first and takes nothing from the new queue
+      for (int i = 0; i < LINKS; i++) begin
+        log = link_log[i];
+        log.items.delete();
+        link_hold_low[i] = 0;
+      end
+      logging = 1;
+      feed_on = 1;
+      step(500);
+      stop_traffic();
+      wait_quiet();
+      logging = 0;
+      for (int i = 0; i < LINKS; i++) begin
+        if (held[i]) begin
+          log = link_log[i];
+          expect_true(log.items.size() >= 2 && log.items[0] == held_header[i],
+                      $sformatf("link %0d did not send its held header first after the reset", i));
+          expect_true(log.items[1] == new_head[i],
+                      $sformatf("the first header queued for link %0d after the reset was not sent next", i));
+          expect_true(log.items.find_index() with (item == new_head[i]).size() == 1,
+                      $sformatf("the first header queued for link %0d after the reset was sent more than once", i));
+        end
+      end
+      check_err_count();
     end
-    step(200);
-    expect_true(sampled_lnk_valid[2] && sampled_lnk_hdr[2] == held_header, "link 2 lost its held header across the reset");
-    link_hold_low[2] = 0;
-    feed_on = 1;
-    step(500);
-    stop_traffic();
-    wait_quiet();
-    check_err_count();
   endtask
 
   // link reset alone
   task automatic run_reset_link();
     int destination;
+    int value;
+    logic [7:0] held;
+    logic [7:0] back;
     power_up();
     configure_standard(32);
     set_ready(70);
@@ -1646,12 +1759,25 @@ module fam_tb;
     link_hold_low[1] = 1;
     link_hold_low[5] = 1;
     step(20);
+    held = sampled_lnk_valid & 8'b0010_0010;
+    expect_true(held != '0, "neither stopped link presented a header before the reset");
     next_rst_link_n = 1'b0;
     step(40);
     next_rst_link_n = 1'b1;
     link_hold_low[1] = 0;
     link_hold_low[5] = 0;
     set_ready(100);
+
+    // the held headers come back once the two synchronizer flops let the link domain go
+    back = '0;
+    step();
+    while (cycle <= link_rise_edge + 2 * RESET_SLACK + 2 && back != held) begin
+      back |= sampled_lnk_valid & held;
+      step();
+    end
+    expect_true(back == held, $sformatf("links %b presented no header within %0d core cycles of the link reset release",
+                                        held & ~back, 2 * RESET_SLACK + 2));
+    $display("held headers presented again %0d core cycles after the link reset release", cycle - 1 - link_rise_edge);
     step(400);
     set_ready(60);
     step(300);
@@ -1671,14 +1797,23 @@ module fam_tb;
     send(request_to(destination, -1));
     send(request_to(destination, -1));
     for (int i = 0; i < 6; i++) begin
-      send(next_request());
+      send(request_avoiding(destination));
     end
     step(60);
     expect_true(board.pending() != 0, "requests without credit left the hold queue");
+
+    // returns inside the link reset release them and are counted
     next_rst_link_n = 1'b0;
-    step(6);
+    step(2 * RESET_SLACK + 2);
     push_return(6, {7'(destination), 5'd2});
-    step(30);
+    step(8);
+    push_return(0, {7'(destination), 5'd1});
+    step(16);
+    credit_read(destination, value);
+    expect_true(!rst_link_n, "link reset ended before the credit read");
+    // the model takes a credit when the header is sent, and the two released headers wait behind the reset
+    expect_true(value == model.credit[destination] - 2 && value == 1,
+                $sformatf("credit counter %0d reads %0d during the link reset, expected 1", destination, value));
     next_rst_link_n = 1'b1;
     push_return(3, {7'(destination), 5'd1});
     wait_quiet();
@@ -1788,19 +1923,23 @@ module fam_tb;
     feed_on = 1;
     step(100);
 
-    // a sync pulse at each count, with credit returns across the realignment
+    // a sync pulse at each count while every link returns a credit in every link cycle around it
+    hold_cycles = 0;
     for (int round = 0; round < 2; round++) begin
       for (int phase = 0; phase < 4; phase++) begin
         wait_count(3);
-        step(phase);
         for (int i = 0; i < LINKS; i++) begin
-          push_return(i, {7'(spare[(i + phase) % 4]), 5'(1 + i % 3)});
-          push_return(i, {7'(spare[(i + round) % 4]), 5'(1 + (i + phase) % 2)});
+          for (int k = 0; k < 6; k++) begin
+            push_return(i, {7'(spare[(i + k + phase + round) % 4]), 5'd1});
+          end
         end
+        step(phase + 2);
         next_div_sync = 1'b1;
         step(24);
       end
     end
+    $display("divider held for %0d core cycles in 8 realignments", hold_cycles);
+    expect_true(hold_cycles >= 8, "the sync pulses did not make the divider hold");
     stop_traffic();
     wait_quiet();
     for (int k = 0; k < 4; k++) begin
@@ -1823,6 +1962,7 @@ module fam_tb;
   // table writes and reads
   task automatic run_tables();
     cfg_operation operation;
+    int clear_end;
     page_t page;
     int set;
     int destination;
@@ -1839,7 +1979,14 @@ module fam_tb;
     // register port during the clear after power-up
     operation = cfg_start(1'b0, ADDR_STATUS, '0);
     cfg_wait(operation);
-    expect_true(operation.ack_edge - operation.seen_edge <= 40, "STATUS read not answered at once during the table clear");
+    clear_end = load_edge - 2 + 16 + CLEAR_CYCLES;
+    expect_true(operation.ack_edge - operation.seen_edge <= 40 && operation.ack_edge < clear_end,
+                "STATUS read not answered at once during the table clear");
+    expect_true(operation.rdata[0] == 1'b0, "STATUS.clear_done set during the table clear");
+    operation = cfg_start(1'b0, ADDR_LINK_DISABLE, '0);
+    cfg_wait(operation);
+    expect_true(operation.ack_edge - operation.seen_edge <= 40 && operation.ack_edge < clear_end,
+                "LINK_DISABLE read not answered at once during the table clear");
     page = new_page(8'd0);
     operation = cfg_start(1'b1, ADDR_DATA0, 32'(make_way_entry(1'b1, 3'b111, page.page_tag, page.group, page.remote_base)));
     cfg_wait(operation);
@@ -1847,7 +1994,8 @@ module fam_tb;
     stage(page.way, 128'(make_way_entry(1'b1, 3'b111, page.page_tag, page.group, page.remote_base)));
     operation = cfg_start(1'b1, ADDR_CMD, make_cmd(page.way, page.set, 1'b1));
     cfg_wait(operation);
-    expect_true(operation.ack_edge > load_edge - 2 + 16 + CLEAR_CYCLES, "table write acknowledged before the clear ended");
+    expect_true(operation.seen_edge < clear_end, "table write not issued during the table clear");
+    expect_true(operation.ack_edge > clear_end, "table write acknowledged before the clear ended");
     table_read_check(page.way, page.set);
     wait_ready(1000);
 
@@ -1887,17 +2035,22 @@ module fam_tb;
     pages[2] = page;
     table_read_check(page.way, page.set);
 
-    // a write replaces the row
+    // a write replaces the row and leaves the staged entry in DATA0 to DATA3
     set = page_slot_free_set();
     table_write(7, set, 128'(64'h7fff_ffff_ffff_ffff));
+    staging_check();
     table_write(7, set, 128'(64'h0000_0000_0000_0001));
     table_read_check(7, set);
     table_write(TABLE_STRIPE, 200, '1);
+    staging_check();
     table_write(TABLE_STRIPE, 200, 128'h1);
     table_read_check(TABLE_STRIPE, 200);
     table_write(TABLE_LINK_STATE, 120, 128'(64'hffff_ffff_ffff_ffff));
+    staging_check();
     table_write(TABLE_LINK_STATE, 120, 128'(standard_link_row()));
     table_read_check(TABLE_LINK_STATE, 120);
+    credit_load(120, 77);
+    staging_check();
 
     // striping row of a busy group
     group = int'(pages[3].group);
@@ -1930,11 +2083,13 @@ module fam_tb;
 
   // credit counters
   task automatic run_credits();
+    cfg_operation operation;
     int destination;
     int crowded;
     int saturated;
     int value;
     int stalled_at;
+    int at_ack;
     logic [127:0] row;
     logic [31:0] rdata;
     page_t page;
@@ -2025,6 +2180,99 @@ module fam_tb;
     // credit reads
     for (int i = 0; i < 6; i++) begin
       credit_check($urandom_range(DESTINATIONS - 1));
+    end
+
+    // a load while one link returns a credit in every link cycle
+    destination = unused_destination(crowded);
+    stage(TABLE_CREDIT, 128'(100));
+    for (int i = 0; i < 40; i++) begin
+      push_return(5, {7'(destination), 5'd1});
+    end
+    step(24);
+    operation = cfg_start(1'b1, ADDR_CMD, make_cmd(TABLE_CREDIT, destination, 1'b1));
+    cfg_wait(operation);
+    at_ack = model.credit[destination];
+    wait_quiet();
+    credit_read(destination, value);
+    // returns between the hand-over and the acknowledge may land before or after the load
+    expect_true(value <= model.credit[destination] && value >= model.credit[destination] - (at_ack - 100),
+                $sformatf("credit counter %0d reads %0d after a load of 100 among returns, expected %0d to %0d",
+                          destination, value, model.credit[destination] - (at_ack - 100), model.credit[destination]));
+    model.credit[destination] = value;
+
+    sweep_counters();
+  endtask
+
+  // every counter: returns from each link, all links at once, a decrement, saturation and reads
+  task automatic sweep_counters();
+    logic [127:0] row;
+    logic [31:0] rdata;
+    page_t page;
+
+    // sixteen groups whose buckets name every destination
+    for (int g = 0; g < DESTINATIONS / 8; g++) begin
+      for (int b = 0; b < 8; b++) begin
+        row[16 * b +: 16] = make_bucket(1'b1, 3'(b), 7'(8 * g + b));
+      end
+      table_write(TABLE_STRIPE, 16 + g, row);
+      page = new_page(8'(16 + g));
+      pages.push_back(page);
+      write_page(page);
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      credit_load(d, (37 * d) % 64);
+    end
+
+    // one return per link and cycle, first to eight destinations, then all to one
+    for (int t = 0; t < DESTINATIONS; t++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        push_return(l, {7'((t + 16 * l) % DESTINATIONS), 5'(1 + (t + l) % 4)});
+      end
+    end
+    for (int t = 0; t < DESTINATIONS; t++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        push_return(l, {7'(t), 5'(1 + l % 3)});
+      end
+    end
+    wait_quiet();
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      credit_check(d);
+    end
+
+    // one request to each destination
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      send(request_to(d, -1));
+    end
+    wait_quiet();
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      credit_check(d);
+    end
+
+    // each counter at zero holds its request until a return releases it
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      credit_load(d, 0);
+      send(request_to(d, -1));
+      step(40);
+      expect_true(board.pending() == 1, $sformatf("a request for destination %0d left without credit", d));
+      push_return(d % LINKS, {7'(d), 5'd2});
+      wait_quiet();
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      credit_check(d);
+    end
+
+    // each counter alone saturates and sets credit_overflow
+    cfg_write(ADDR_STATUS, 32'h0000_0002);
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      credit_load(d, 250);
+      for (int l = 0; l < LINKS; l++) begin
+        push_return(l, {7'(d), 5'd1});
+      end
+      step(12);
+      cfg_read(ADDR_STATUS, rdata);
+      expect_true(rdata[1], $sformatf("credit_overflow not set by counter %0d", d));
+      cfg_write(ADDR_STATUS, 32'h0000_0002);
+      credit_check(d);
     end
   endtask
 
@@ -2192,6 +2440,8 @@ module fam_tb;
     int low_cycles;
     int delivered_before;
     int accepted_before;
+    int waiting[$];
+    int head;
     logic [127:0] row;
     page_t page;
     power_up();
@@ -2222,10 +2472,13 @@ module fam_tb;
     end
     expect_true(low_cycles >= 60, "the hold queue did not stall behind the stopped link");
     credit_read(destination, value);
-    expect_true(value == 100 - (EGRESS_DEPTH + 1),
-                $sformatf("%0d headers passed to the stopped link, expected the queue depth %0d and the output register",
-                          100 - value, EGRESS_DEPTH));
+    expect_true(value == 100 - EGRESS_DEPTH,
+                $sformatf("%0d headers passed to the stopped link, expected the queue depth %0d", 100 - value,
+                          EGRESS_DEPTH));
     held_value = value;
+    board.waiting_for(3, waiting);
+    expect_true(waiting.size() > EGRESS_DEPTH, "no request for link 3 waits at the head of the hold queue");
+    head = waiting[EGRESS_DEPTH];
 
     // disabling the link frees the hold queue
     delivered_before = total_delivered() + board.delivered[ERROR_PORT];
@@ -2237,6 +2490,11 @@ module fam_tb;
                 "other links did not continue");
     credit_read(destination, value);
     expect_true(value == held_value, "a DISABLED request used a credit");
+    expect_true(board.delivered_port.exists(head) && board.delivered_port[head] == ERROR_PORT,
+                "the request held at the head for link 3 did not leave as a DISABLED error");
+    for (int k = 0; k < EGRESS_DEPTH; k++) begin
+      expect_true(board.requests.exists(waiting[k]), "a header queued for the stopped link left without a handshake");
+    end
 
     // the queued headers leave once the link takes them, then the link is enabled again
     link_hold_low[3] = 0;
