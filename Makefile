@@ -1,14 +1,18 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/fam
 NUM_CORES ?= 8
+export TMPDIR := /tmp
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 ORFS_WORK := $(abspath $(BUILD))/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/fam/base
 REPORTS := $(abspath $(BUILD))/reports
 STAMPS := $(BUILD)/stamps
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
+LOGS := $(ORFS_WORK)/logs/asap7/fam/base
+FLOORPLAN_SCRIPTS := flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/supplies.tcl flow/legalize.tcl flow/place_repair.tcl
 SDC := constraints/fam_func.sdc constraints/fam_scan.sdc
+PLACED := $(RESULTS)/3_place.odb
 
 # the platform overwrites DONT_USE_CELLS, so the full list goes on the command line;
 # DFFHQx4 has no scan twin and would be left out of the SDFH swap
@@ -19,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 SCRIPT_ENV := PROJECT_DIR=$(CURDIR) REPORTS=$(REPORTS)
 
-.PHONY: all synth floorplan global_place place reports ci check_placed check_floorplan early cts route final signoff views clean FORCE
+.PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults early cts route final signoff views clean FORCE
 all: place reports
 
 # a stage reruns when the content of its inputs changes: each .inputs file holds a hash
@@ -32,9 +36,9 @@ $(STAMPS)/$(1).inputs: $(3) FORCE
 endef
 
 $(eval $(call inputs,synth,design.json flow/config.mk constraints/fam_func.sdc $(RTL_FILES),,$(DONT_USE)))
-$(eval $(call inputs,floorplan,$(RESULTS)/1_2_yosys.v $(SDC) flow/config.mk $(FLOW_SCRIPTS),$(STAMPS)/synth.done,$(FLOORPLAN_UTILIZATION)))
-$(eval $(call inputs,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk,$(STAMPS)/floorplan.done,))
-$(eval $(call inputs,place,$(RESULTS)/3_3_place_gp.odb flow/config.mk,$(STAMPS)/global_place.done,))
+$(eval $(call inputs,floorplan,$(RESULTS)/1_2_yosys.v $(SDC) flow/config.mk $(FLOORPLAN_SCRIPTS),$(STAMPS)/synth.done,$(FLOORPLAN_UTILIZATION)))
+$(eval $(call inputs,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/supplies.tcl,$(STAMPS)/floorplan.done,))
+$(eval $(call inputs,place,$(RESULTS)/3_3_place_gp.odb flow/config.mk $(PLACE_SCRIPTS),$(STAMPS)/global_place.done,))
 
 synth: $(STAMPS)/synth.done
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
@@ -57,25 +61,55 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	@touch $@
 
 # unconstrained endpoints, constraints that match nothing, illegal macros and open supplies
-check_placed: $(STAMPS)/global_place.done
-	$(SCRIPT_ENV) ODB=$(RESULTS)/3_3_place_gp.odb MODE=func \
+check_placed: $(STAMPS)/place.done
+	$(SCRIPT_ENV) ODB=$(PLACED) MODE=func \
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_func
-	$(SCRIPT_ENV) ODB=$(RESULTS)/3_3_place_gp.odb MODE=scan \
+	$(SCRIPT_ENV) ODB=$(PLACED) MODE=scan \
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_scan
 
-check_floorplan: $(STAMPS)/global_place.done
-	$(SCRIPT_ENV) ODB=$(RESULTS)/3_3_place_gp.odb SYNTH_ODB=$(RESULTS)/1_synth.odb CASE=$(CASE) \
-		$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
+run_check_floorplan = $(SCRIPT_ENV) ODB=$(PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb CASE=$(1) \
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=$(2)
 
-early: $(STAMPS)/global_place.done
-	signoff run signoff/fam.toml --early $(RESULTS)/3_3_place_gp.odb
+check_floorplan: $(STAMPS)/place.done
+	$(call run_check_floorplan,$(CASE),check_floorplan$(if $(CASE),_$(basename $(notdir $(CASE)))))
 
-ci: check_placed early check_floorplan
+# the faults case must fail, and on each of its three faults rather than on a crash
+FAULTS := tests/cases/floorplan_faults.tcl
+FAULT_LINES := 'way .* is R0, its column needs MY' 'pin noc_req_valid is on the north edge' 'signal routing ends on M8'
+check_floorplan_faults: $(STAMPS)/place.done
+	@rm -f $(LOGS)/check_floorplan_faults.log
+	@if $(call run_check_floorplan,$(FAULTS),check_floorplan_faults) > /dev/null 2>&1; then \
+		echo "FAIL check_floorplan passed $(FAULTS)"; exit 1; \
+	fi
+	@for line in $(FAULT_LINES); do \
+		grep -q "^FAIL floorplan: $$line" $(LOGS)/check_floorplan_faults.log || { echo "FAIL check_floorplan missed '$$line' in $(FAULTS)"; exit 1; }; \
+	done
+	@echo "PASS check_floorplan fails on each fault of $(FAULTS)"
+
+early: $(STAMPS)/place.done
+	signoff run signoff/fam.toml -j $(NUM_CORES) --early $(PLACED) --out build/signoff/early
+
+ci: check_placed early check_floorplan check_floorplan_faults
+
+.PHONY: reset_x
+reset_x:
+	tests/reset_x/run.sh
+
+test:
+	signoff run signoff/fam.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory ci
 
 reports: $(STAMPS)/place.done
 	@mkdir -p $(REPORTS)
-	$(SCRIPT_ENV) ODB=$(RESULTS)/3_place.odb \
+	$(SCRIPT_ENV) ODB=$(PLACED) \
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_pairs.tcl) RUN_LOG_NAME_STEM=clock_pairs
+
+# placed cells coloured by unit, macros and pins, 800 pixels wide
+picture: $(STAMPS)/place.done
+	@mkdir -p $(REPORTS)
+	ODB=$(PLACED) BOXES=$(REPORTS)/place_boxes.txt \
+		$(ORFS) run RUN_SCRIPT=$(abspath scripts/picture.tcl) RUN_LOG_NAME_STEM=picture
+	klayout -zz -rd boxes=$(REPORTS)/place_boxes.txt -rd png=$(REPORTS)/place.png -rd width=800 -r scripts/picture.py
 
 cts route final signoff views:
 	@echo "$@: not part of the flow yet, which ends at detailed placement" >&2

@@ -44,7 +44,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -56,12 +56,18 @@ foreach inst $ways {
   dict lappend columns [[$inst getBBox] xMin] $inst
 }
 expect {[dict size $columns] == 2} {ways stand in [dict size $columns] columns, not 2}
-set west_x [tcl::mathfunc::min {*}[dict keys $columns]]
 set east_x [tcl::mathfunc::max {*}[dict keys $columns]]
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0}]
+}
+set middle [expr {[tcl::mathop::+ {*}[lmap inst $ways {centre_x $inst}]] / double([llength $ways])}]
 foreach inst $ways {
-  set wanted [expr {[[$inst getBBox] xMin] == $west_x ? "MY" : "R0"}]
+  set wanted [expr {[centre_x $inst] < $middle ? "MY" : "R0"}]
   expect {[$inst getOrient] eq $wanted} {way [$inst getName] is [$inst getOrient], its column needs $wanted}
 }
+set table_x [lsort -unique [lmap inst $others {[[$inst getBBox] xMin]}]]
+expect {[llength $table_x] == 1} {the striping map and the link state table stand in [llength $table_x] columns, not 1}
 foreach inst $others {
   expect {[$inst getOrient] eq "R0"} {[$inst getName] is [$inst getOrient], not R0 with its pins west}
   expect {[[$inst getBBox] xMin] > $east_x} {[$inst getName] is not east of the way columns}

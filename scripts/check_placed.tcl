@@ -57,8 +57,7 @@ foreach inst $macros {
   }
 }
 
-# every supply pin on its net, and each supply net one connected grid (cells are not on
-# their rows before detailed placement, so the grid is checked without them)
+# every supply pin on its net, and each supply net one connected grid down to the cells
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} continue
@@ -69,8 +68,10 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -floorplanning} message]} {
-    lappend failures "supply net $net: $message"
+  if {[catch {check_power_grid -net $net} connected]} {
+    lappend failures "supply net $net: $connected"
+  } elseif {!$connected} {
+    lappend failures "supply net $net has unconnected shapes or cells"
   }
 }
 

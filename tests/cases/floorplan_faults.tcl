@@ -7,7 +7,12 @@ foreach inst [$block getInsts] {
     set west $inst
   }
 }
+set before [[$west getBBox] xMin]
+$west setPlacementStatus PLACED
 $west setOrient R0
+lassign [$west getLocation] x y
+$west setLocation [expr {$x + $before - [[$west getBBox] xMin]}] $y
+$west setPlacementStatus FIRM
 
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]

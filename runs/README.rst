@@ -1,0 +1,91 @@
+Flow runs
+=========
+
+Each run of the flow is a row below, and a run that changed the flow or the way it is checked also has a record of its own in this folder. A run is made with ``NUM_CORES=8`` on the working tree of the named commit as it stood at the given time (UTC).
+
+Timing is taken from the clock-pair report after detailed placement: mode func, slow corner, ideal clocks and placement parasitics. WNS and TNS cover every endpoint. Hold is the worst hold slack at the fast corner before the clock tree, which is where hold is repaired. Cells are standard cells without taps and end caps, and area is that of cells, taps and macros. Overflow and DRC count come with routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (µm²)
+   * - place-strips
+     - 2026-12-20
+     - 258dd04, 17:37
+     - global placement
+     - -307.0
+     - -220,109
+     - -2.2
+     - –
+     - –
+     - 54,365
+     - 14,799
+   * - place-soft
+     - 2026-12-20
+     - 258dd04, 18:00
+     - detailed placement
+     - -135.5
+     - -15,070
+     - -6.4
+     - –
+     - –
+     - 56,693
+     - 15,238
+   * - place-repair
+     - 2026-12-20
+     - 258dd04, 18:28
+     - detailed placement
+     - 0.9
+     - 0
+     - -5.5
+     - –
+     - –
+     - 54,379
+     - 15,057
+   * - place-nonzero
+     - 2026-12-20
+     - 258dd04, 18:50
+     - detailed placement
+     - -59.5
+     - -59.5
+     - -6.7
+     - –
+     - –
+     - 62,491
+     - 15,808
+   * - place-return
+     - 2026-12-20
+     - 258dd04, 19:04
+     - detailed placement
+     - -107.7
+     - -145.4
+     - -6.4
+     - –
+     - –
+     - 61,032
+     - 15,632
+   * - place-ci
+     - 2026-12-20
+     - a1e4114, 19:29
+     - detailed placement
+     - -33.9
+     - -33.9
+     - -5.3
+     - –
+     - –
+     - 61,555
+     - 15,802
+
+The figures of place-strips are from global placement, because its detailed placement failed. From place-repair on, setup is repaired after detailed placement. place-nonzero, place-return and place-ci differ from place-repair only in the RTL, and the worst path of each ends at the registered nonzero flag of the hold queue head.
+
+``place.png`` shows the placement of place-ci with the cells coloured by unit: credit counters red, egress queues green, hold queue orange, translation blue, register port brown, ingress purple, striping pink, link state cyan, top level grey and clock cells black. The macros are grey with their names, and the pins are blue on the die edge.
