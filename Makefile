@@ -13,6 +13,8 @@ FLOORPLAN_SCRIPTS := flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.
 PLACE_SCRIPTS := flow/supplies.tcl flow/legalize.tcl flow/place_repair.tcl
 SDC := constraints/fam_func.sdc constraints/fam_scan.sdc
 PLACED := $(RESULTS)/3_place.odb
+# the checks of CI judge the globally placed database, with the chains stitched
+GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
 
 # the platform overwrites DONT_USE_CELLS, so the full list goes on the command line;
 # DFFHQx4 has no scan twin and would be left out of the SDFH swap
@@ -23,7 +25,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 SCRIPT_ENV := PROJECT_DIR=$(CURDIR) REPORTS=$(REPORTS)
 
-.PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults early cts route final signoff views clean FORCE
+.PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults scan_shift early cts route final signoff views clean FORCE
 all: place reports
 
 # a stage reruns when the content of its inputs changes: each .inputs file holds a hash
@@ -37,7 +39,7 @@ endef
 
 $(eval $(call inputs,synth,design.json flow/config.mk constraints/fam_func.sdc $(RTL_FILES),,$(DONT_USE)))
 $(eval $(call inputs,floorplan,$(RESULTS)/1_2_yosys.v $(SDC) flow/config.mk $(FLOORPLAN_SCRIPTS),$(STAMPS)/synth.done,$(FLOORPLAN_UTILIZATION)))
-$(eval $(call inputs,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/supplies.tcl,$(STAMPS)/floorplan.done,))
+$(eval $(call inputs,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/supplies.tcl flow/scan_stitch.tcl,$(STAMPS)/floorplan.done,))
 $(eval $(call inputs,place,$(RESULTS)/3_3_place_gp.odb flow/config.mk $(PLACE_SCRIPTS),$(STAMPS)/global_place.done,))
 
 synth: $(STAMPS)/synth.done
@@ -61,22 +63,22 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	@touch $@
 
 # unconstrained endpoints, constraints that match nothing, illegal macros and open supplies
-check_placed: $(STAMPS)/place.done
-	$(SCRIPT_ENV) ODB=$(PLACED) MODE=func \
+check_placed: $(STAMPS)/global_place.done
+	$(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) MODE=func \
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_func
-	$(SCRIPT_ENV) ODB=$(PLACED) MODE=scan \
+	$(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) MODE=scan \
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_scan
 
-run_check_floorplan = $(SCRIPT_ENV) ODB=$(PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb CASE=$(1) \
+run_check_floorplan = $(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb CASE=$(1) \
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=$(2)
 
-check_floorplan: $(STAMPS)/place.done
+check_floorplan: $(STAMPS)/global_place.done
 	$(call run_check_floorplan,$(CASE),check_floorplan$(if $(CASE),_$(basename $(notdir $(CASE)))))
 
 # the faults case must fail, and on each of its three faults rather than on a crash
 FAULTS := tests/cases/floorplan_faults.tcl
 FAULT_LINES := 'way .* is R0, its column needs MY' 'pin noc_req_valid is on the north edge' 'signal routing ends on M8'
-check_floorplan_faults: $(STAMPS)/place.done
+check_floorplan_faults: $(STAMPS)/global_place.done
 	@rm -f $(LOGS)/check_floorplan_faults.log
 	@if $(call run_check_floorplan,$(FAULTS),check_floorplan_faults) > /dev/null 2>&1; then \
 		echo "FAIL check_floorplan passed $(FAULTS)"; exit 1; \
@@ -86,18 +88,33 @@ check_floorplan_faults: $(STAMPS)/place.done
 	done
 	@echo "PASS check_floorplan fails on each fault of $(FAULTS)"
 
-early: $(STAMPS)/place.done
-	signoff run signoff/fam.toml -j $(NUM_CORES) --early $(PLACED) --out build/signoff/early
+early: $(STAMPS)/global_place.done
+	signoff run signoff/fam.toml -j $(NUM_CORES) --early $(GLOBAL_PLACED) --out build/signoff/early
 
-ci: check_placed early check_floorplan check_floorplan_faults
+# a shift through every chain, and a run with chain 5 cut that must fail on it
+SHIFT := $(abspath $(BUILD))/scan_shift
+scan_shift: $(STAMPS)/global_place.done
+	tests/scan_shift/run.sh $(GLOBAL_PLACED) $(RESULTS)/scan_chains.tsv $(SHIFT)
+	@if CUT=5 tests/scan_shift/run.sh $(GLOBAL_PLACED) $(RESULTS)/scan_chains.tsv $(SHIFT) > /dev/null 2>&1; then \
+		echo "FAIL scan_shift passed with chain 5 cut"; exit 1; \
+	fi
+	@grep -q '^FAIL chain 5:' $(SHIFT)/cut5/shift.log || { echo "FAIL scan_shift missed the cut in chain 5"; exit 1; }
+	@echo "PASS scan_shift fails on the cut in chain 5"
+
+ci: check_placed early check_floorplan check_floorplan_faults scan_shift
 
 .PHONY: reset_x
 reset_x:
 	tests/reset_x/run.sh
 
+# the source checks run beside the flow, on four more threads
 test:
-	signoff run signoff/fam.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory ci
+	@mkdir -p build/signoff
+	@{ signoff run signoff/fam.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci \
+		> build/signoff/ci.log 2>&1; echo $$? > build/signoff/ci.status; } & \
+	$(MAKE) --no-print-directory ci; flow=$$?; wait; \
+	cat build/signoff/ci.log; \
+	test $$flow -eq 0 && test "$$(cat build/signoff/ci.status)" = 0
 
 reports: $(STAMPS)/place.done
 	@mkdir -p $(REPORTS)

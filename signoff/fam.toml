@@ -19,6 +19,13 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# scan chains, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Each flop's SI and SE, the sixteen chains from scan_in to scan_out and the buffers at scan_out are added in the layout. With scan_en and scan_mode low, the scan muxes pass D, the clock gates follow their enables and every tree runs from clk_core."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fam_func.sdc"]
