@@ -310,9 +310,7 @@ The outline is derived from 53% utilization of standard cells and macros over th
 
    8 \times 16.72 \times 42 + 16.72 \times 84 + 16.72 \times 21.6 = 5617.9 + 1404.5 + 361.2 = 7383.6\ \mu m^2
 
-.. placeholder: standard cell area from the first synthesis
-
-The standard cell area is taken as about 7,000 µm² until the first synthesis gives its figure. The core area is then (7,000 + 7,384) / 0.53 = 27,140 µm². Its width is the square root of 27,140 / 1.25, which is 147.3 µm, and its height 1.25 times that, 184.2 µm. Rounded up, the core is 148 µm wide and 185 µm tall, which puts utilization at 52.5%.
+The outline script takes the standard cell area of the synthesized netlist, before the scan swap. At commit a1e4114 that is 6,910 µm². The core area is then (6,910 + 7,384) / 0.53 = 26,970 µm². Its width is the square root of 26,970 / 1.25, which is 146.9 µm, and its height 1.25 times that, 183.6 µm. Both are rounded to the 2.16 µm grid on which rows, sites and the M4 and M5 tracks meet, so the core is 146.88 µm wide and 183.60 µm tall, and utilization is 53.0% at the floorplan. The scan swap, repair buffers and tap cells raise it to about 58.6% after placement (run place-ci).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -544,7 +542,7 @@ The self-checking testbench drives the ports and compares the outputs with the r
    * - ``tables``
      - Table writes and reads under traffic, including invalidating and rewriting way entries and stripe rows, are seen by the lookups after them and not by those before. An operation written during the clear waits for it.
    * - ``credits``
-     - All eight links return to one destination in one link cycle while requests to it continue, a counter saturates and sets ``credit_overflow``, a load meets returns, and a starved destination fills the hold queue until a credit load releases it. Each counter matches the reference model.
+     - All eight links return to one destination in one link cycle while requests to it continue, a counter saturates and sets ``credit_overflow``, a load meets returns, and a starved destination fills the hold queue until a credit load releases it. Every counter is swept with returns, a decrement and saturation. Requests to destinations that differ in one bit pass back to back without a gap and never at a zero counter, and a starved head leaves in the core cycle after the link edge that captured its return. Each counter matches the reference model.
    * - ``ports``
      - Back-to-back transfers and random ready on all output ports lose and repeat nothing, and the valid and ready rules hold.
    * - ``disable``

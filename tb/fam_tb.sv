@@ -7,6 +7,7 @@ module fam_tb;
   localparam int RESET_SLACK = 6;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int PROGRESS_CYCLES = 20000;
+  localparam int FILLER_BASE = 120;
 
   class cfg_operation;
     logic write;
@@ -270,6 +271,7 @@ module fam_tb;
   int feed_limit;
   int feed_count;
   int link_avoid;
+  int filler_page;
 
   // failure reporting
   function automatic void fail(string reason);
@@ -2201,6 +2203,7 @@ module fam_tb;
     model.credit[destination] = value;
 
     sweep_counters();
+    credit_neighbours();
   endtask
 
   // every counter: returns from each link, all links at once, a decrement, saturation and reads
@@ -2274,6 +2277,165 @@ module fam_tb;
       cfg_write(ADDR_STATUS, 32'h0000_0002);
       credit_check(d);
     end
+  endtask
+
+  // destinations that differ in one bit meet at the head of the hold queue, and returns release starved heads
+  task automatic credit_neighbours();
+    // entry b has bit b clear
+    int low_side[7] = '{42, 21, 72, 37, 99, 26, 22};
+    int high_side;
+    int pair_page;
+    logic [127:0] row;
+    page_t page;
+    auto_return = 0;
+
+    // filler traffic, one destination per link
+    for (int l = 0; l < LINKS; l++) begin
+      row[16 * l +: 16] = make_bucket(1'b1, 3'(l), 7'(FILLER_BASE + l));
+    end
+    table_write(TABLE_STRIPE, 48, row);
+    page = new_page(8'd48);
+    pages.push_back(page);
+    write_page(page);
+    filler_page = pages.size() - 1;
+    for (int l = 0; l < LINKS; l++) begin
+      credit_load(FILLER_BASE + l, 200);
+    end
+
+    for (int b = 0; b < 7; b++) begin
+      high_side = low_side[b] | (1 << b);
+      for (int k = 0; k < 8; k++) begin
+        row[16 * k +: 16] = k < 4 ? make_bucket(1'b1, 3'(b), 7'(high_side))
+                                  : make_bucket(1'b1, 3'((b + 4) % LINKS), 7'(low_side[b]));
+      end
+      table_write(TABLE_STRIPE, 40 + b, row);
+      page = new_page(8'(40 + b));
+      pages.push_back(page);
+      write_page(page);
+      pair_page = pages.size() - 1;
+
+      neighbour_flow(high_side, low_side[b], pair_page);
+      neighbour_flow(low_side[b], high_side, pair_page);
+      neighbour_hold(high_side, 2, low_side[b], pair_page);
+      neighbour_hold(low_side[b], 2, high_side, pair_page);
+      neighbour_hold(high_side, 1, high_side, pair_page);
+      neighbour_hold(low_side[b], 1, low_side[b], pair_page);
+      starved_release(high_side, pair_page, b);
+      starved_release(low_side[b], pair_page, 7 - b);
+    end
+  endtask
+
+  function automatic logic [95:0] filler_request(int link);
+    return request_to(FILLER_BASE + link, link, filler_page);
+  endfunction
+
+  // one credit each, the pair back to back inside full-rate traffic
+  // the hold queue has no spare slot at full rate, so one cycle lost at the credit stage drops noc_req_ready
+  task automatic neighbour_flow(int first, int second, int page_index);
+    logic [95:0] pair[2];
+    logic [7:0] pair_links;
+    int other_links[$];
+    int start;
+    int total;
+    pair[0] = request_to(first, -1, page_index);
+    pair[1] = request_to(second, -1, page_index);
+    pair_links = '0;
+    foreach (pair[k]) begin
+      pair_links[model.predict(pair[k]).link] = 1'b1;
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      if (!pair_links[l]) begin
+        other_links.push_back(l);
+      end
+    end
+    credit_load(first, 1);
+    credit_load(second, 1);
+    wait_quiet();
+
+    total = 0;
+    for (int k = 0; k < 12; k++) begin
+      send(filler_request(other_links[total % other_links.size()]));
+      total++;
+    end
+    send(pair[0]);
+    send(pair[1]);
+    total += 2;
+    for (int k = 0; k < 12; k++) begin
+      send(filler_request(other_links[total % other_links.size()]));
+      total++;
+    end
+    start = accepted_count;
+    while (accepted_count - start < total) begin
+      step();
+      if (noc_req_valid && !noc_taken) begin
+        fail($sformatf("noc_req_ready fell while destinations %0d and %0d, one credit each, passed back to back",
+                       first, second));
+      end
+    end
+    wait_quiet();
+    credit_check(first);
+    credit_check(second);
+  endtask
+
+  // the second request finds a zero counter and waits for a return
+  task automatic neighbour_hold(int first, int first_count, int second, int page_index);
+    int id;
+    credit_load(first, first_count);
+    if (second != first) begin
+      credit_load(second, 0);
+    end
+    wait_quiet();
+    id = next_id;
+    send(request_to(first, -1, page_index));
+    send(request_to(second, -1, page_index));
+    step(40);
+    expect_true(!board.requests.exists(id), $sformatf("a request for destination %0d with %0d credits did not leave",
+                                                      first, first_count));
+    expect_true(board.requests.exists(id + 1) && board.pending() == 1,
+                $sformatf("a request for destination %0d left at a zero counter, behind one for destination %0d",
+                          second, first));
+    credit_check(first);
+    credit_check(second);
+    push_return(0, {7'(second), 5'd1});
+    wait_quiet();
+    credit_check(second);
+  endtask
+
+  // the return is applied in the core cycle after its clk_link edge, and the head leaves in the next one
+  task automatic starved_release(int destination, int page_index, int return_link);
+    logic [95:0] head;
+    int link[4];
+    int captured;
+    int expected;
+    credit_load(destination, 0);
+    wait_quiet();
+    head = request_to(destination, -1, page_index);
+    link[0] = int'(model.predict(head).link);
+    send(head);
+    for (int k = 1; k < 4; k++) begin
+      link[k] = (link[0] + k) % LINKS;
+      send(filler_request(link[k]));
+    end
+    step(40);
+    expect_true(board.pending() == 4, $sformatf("a request left before the return to destination %0d", destination));
+
+    captured = last_return_edge;
+    push_return(return_link, {7'(destination), 5'd1});
+    while (last_return_edge == captured) begin
+      step();
+    end
+    captured = last_return_edge;
+    wait_quiet();
+
+    // the head is written two core edges after the capture and each request behind it one edge later
+    // a header written at a clk_link edge is published an edge later, so two by two they share a pin edge
+    for (int k = 0; k < 4; k++) begin
+      expected = captured + 4 + 2 * (k / 2);
+      expect_true(presented_edge[link[k]] == expected,
+                  $sformatf("starved head at destination %0d: request %0d of 4 reached lnk%0d at edge %0d, expected %0d (return captured at edge %0d)",
+                            destination, k, link[k], presented_edge[link[k]], expected, captured));
+    end
+    credit_check(destination);
   endtask
 
   // output ports and error codes
