@@ -25,7 +25,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 SCRIPT_ENV := PROJECT_DIR=$(CURDIR) REPORTS=$(REPORTS)
 
-.PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults scan_shift early cts route final signoff views clean FORCE
+.PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults scan_shift early cts route eco final signoff views clean FORCE
 all: place reports
 
 # a stage reruns when the content of its inputs changes: each .inputs file holds a hash
@@ -64,9 +64,9 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 
 # unconstrained endpoints, constraints that match nothing, illegal macros and open supplies
 check_placed: $(STAMPS)/global_place.done
-	$(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) MODE=func \
+	$(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) GLOBAL=1 MODE=func \
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_func
-	$(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) MODE=scan \
+	$(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) GLOBAL=1 MODE=scan \
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_scan
 
 run_check_floorplan = $(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb CASE=$(1) \
@@ -128,9 +128,79 @@ picture: $(STAMPS)/place.done
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/picture.tcl) RUN_LOG_NAME_STEM=picture
 	klayout -zz -rd boxes=$(REPORTS)/place_boxes.txt -rd png=$(REPORTS)/place.png -rd width=800 -r scripts/picture.py
 
-cts route final signoff views:
-	@echo "$@: not part of the flow yet, which ends at detailed placement" >&2
-	@exit 1
+CTS_SCRIPTS := flow/cts.tcl flow/cts_repair.tcl
+ROUTE_SCRIPTS := flow/route.tcl
+ROUTED := $(RESULTS)/5_2_route.odb
+FINAL := $(RESULTS)/6_final.odb
+VIEWS := $(abspath $(BUILD))/views
+
+$(eval $(call inputs,cts,$(PLACED) $(RESULTS)/3_place.sdc constraints/fam_func.sdc flow/config.mk $(CTS_SCRIPTS),$(STAMPS)/place.done,))
+$(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk $(ROUTE_SCRIPTS),$(STAMPS)/cts.done,))
+$(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc flow/config.mk $(ROUTE_SCRIPTS) flow/route_extract.tcl flow/eco.tcl,$(STAMPS)/route.done,))
+$(eval $(call inputs,final,$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.sdc flow/config.mk flow/final_fill.tcl flow/final_picture.py,$(STAMPS)/eco.done,))
+$(eval $(call inputs,views,$(FINAL) $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(SDC) flow/views.tcl flow/views_sdc.tcl,$(STAMPS)/final.done,))
+
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(ORFS) do-4_1_cts do-4_cts
+	@touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(ORFS) do-5_1_grt do-5_2_route
+	@touch $@
+
+# the routed layout is extracted in a session of its own, then repaired where it misses
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	ODB=$(ROUTED) SPEF=$(RESULTS)/5_2_route.spef \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/route_extract.tcl) RUN_LOG_NAME_STEM=5_3_extract
+	$(SCRIPT_ENV) SPEF=$(RESULTS)/5_2_route.spef \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco
+	@touch $@
+
+# fill, final report and GDS, and the routed layout 800 pixels wide
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/final_fill.tcl) RUN_LOG_NAME_STEM=5_4_fill
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@mkdir -p $(REPORTS)
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd png=$(REPORTS)/route.png -rd width=800 -r flow/final_picture.py
+	@touch $@
+
+# timing views one corner a session, constraints one mode a session
+run_views = $(SCRIPT_ENV) VIEWS=$(VIEWS) $(1) $(ORFS) run RUN_SCRIPT=$(abspath flow/$(2)) RUN_LOG_NAME_STEM=$(3)
+
+views: $(STAMPS)/views.done
+$(STAMPS)/views.done: $(STAMPS)/views.inputs
+	@mkdir -p $(VIEWS)
+	$(call run_views,ANALYSIS_CORNER=slow,views.tcl,views_slow)
+	$(call run_views,ANALYSIS_CORNER=fast,views.tcl,views_fast)
+	$(call run_views,MODE=func,views_sdc.tcl,views_func)
+	$(call run_views,MODE=scan,views_sdc.tcl,views_scan)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/fam.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/fam.v
+	@touch $@
+
+# Every check runs, and the target fails at the end if any of them failed.
+run_measure = $(SCRIPT_ENV) ODB=$(FINAL) MODE=$(1) ANALYSIS_CORNER=$(2) SPEF=$(VIEWS)/fam_$(2).spef \
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_measure.tcl) RUN_LOG_NAME_STEM=clock_measure_$(1)_$(2)
+run_pairs = $(SCRIPT_ENV) ODB=$(FINAL) ANALYSIS_CORNER=$(1) SPEF=$(VIEWS)/fam_$(1).spef \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/final_timing.tcl) RUN_LOG_NAME_STEM=final_pairs_$(1)
+
+signoff: $(STAMPS)/views.done
+	@mkdir -p $(REPORTS)
+	@status=0; \
+	signoff run signoff/fam.toml -j $(NUM_CORES) --out build/signoff/fam || status=1; \
+	$(MAKE) --no-print-directory reset_x || status=1; \
+	$(MAKE) --no-print-directory scan_shift || status=1; \
+	$(call run_measure,func,slow) || status=1; \
+	$(call run_measure,func,fast) || status=1; \
+	$(call run_measure,scan,slow) || status=1; \
+	$(call run_measure,scan,fast) || status=1; \
+	$(call run_pairs,slow) || status=1; \
+	$(call run_pairs,fast) || status=1; \
+	exit $$status
 
 clean:
-	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/reports
+	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/reports $(BUILD)/views

@@ -32,8 +32,8 @@ The 128 credit counters take 61% of the cells. Each selects its return total, ad
      - 56,693 (place-soft)
      - 999
    * - 5
-     - see the runs table
-     - see the runs table
+     - 52,939 (commit a1e4114)
+     - 61,555 (place-ci, after setup repair)
      - 1000
 
-The depth is 5, the smallest that holds the throughput limit. The block is above the estimate at every accepted depth, and no function was cut to approach it.
+The depth is 5, the smallest that holds the throughput limit. The block is above the estimate at every accepted depth, and no function was cut to approach it. Setup repair at placement adds most of the difference between the synthesized and the placed count at depth 5: it resized 1,425 cells and added 85 buffers in place-ci, and the rest are the buffers of the flow's design repair.

@@ -67,8 +67,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# cells are on rows only after detailed placement, so a globally placed database has its grid
+# checked alone, and its cells by the pin check above
+set grid_only [expr {[info exists ::env(GLOBAL)] && $::env(GLOBAL)}]
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} connected]} {
+  if {[catch {check_power_grid -net $net {*}[expr {$grid_only ? "-floorplanning" : ""}]} connected]} {
     lappend failures "supply net $net: $connected"
   } elseif {!$connected} {
     lappend failures "supply net $net has unconnected shapes or cells"
