@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, and the scan shift simulation with its cut-chain case. Its last trial from an empty `build/` took about 30 minutes on a machine shared with other runs, against an aim of 20.
+It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, and the scan shift simulation with its cut-chain case. From an empty `build/` and an empty `HOME` it took 19 minutes at commit 1ab6c83.
 
 Other targets:
 
