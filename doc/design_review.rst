@@ -65,7 +65,7 @@ The plan was reviewed before any design work by reading it against the requireme
    * - R11
      - Divided trees balanced to zero offset put the link registers 95 ps ahead of the core registers in scan, where the divider drops out.
      - medium
-     - Divided clocks arrive 20 to 60 ps after ``clk_core`` at crossing registers in func, 35 to 75 ps in scan.
+     - Divided clocks arrive 20 to 60 ps after ``clk_core`` at crossing registers in func, so that in scan they lead it by less than 80 ps.
      - clock tree measures in both modes (first routed run)
    * - R12
      - The grid was sized for 15 mW of macro power, while each macro's Liberty gives about 2.8 mW, 28 mW in all.

@@ -440,7 +440,7 @@ Clock trees
    * - divided clocks after ``clk_core`` at crossing registers, mode ``func``
      - 20 to 60 ps
 
-The divided trees are balanced to arrive 20 to 60 ps after ``clk_core`` at the crossing registers. With the core tree at its limit, the divided clocks arrive at 370 to 410 ps, inside 420 ps. In mode ``scan`` the divider delay of about 95 ps (divider flop and buffer) drops out of the divided trees. The same registers then see the divided clocks 35 to 75 ps before ``clk_core``, and both modes stay within 80 ps. Balancing to zero offset in ``func`` would leave 95 ps in ``scan``. The late arrival costs hold on paths from core to link and setup on paths back, and both are repaired and timed like any other path.
+The divided trees are balanced to arrive 20 to 60 ps after ``clk_core`` at the crossing registers. With the core tree at its limit, the divided clocks arrive at 370 to 410 ps, inside 420 ps. In mode ``scan`` the divider flop, its buffer and the core clock mux drop out of the divided trees, which is about 140 ps at the slow corner and 80 ps at the fast one, more than the 95 ps first estimated for the divider alone. The same registers then see the divided clocks 20 to 53 ps before ``clk_core`` (run cts-first), and both modes stay within the 80 ps skew limit, which is the only bound in ``scan``. Balancing to zero offset in ``func`` would leave up to 140 ps in ``scan``. The late arrival costs hold on paths from core to link and setup on paths back, and both are repaired and timed like any other path.
 
 The clock trees are routed on M5 with large buffers. The macro clock pins are sinks of the register tree and are balanced with the registers.
 
