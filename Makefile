@@ -101,11 +101,19 @@ scan_shift: $(STAMPS)/global_place.done
 	@grep -q '^FAIL chain 5:' $(SHIFT)/cut5/shift.log || { echo "FAIL scan_shift missed the cut in chain 5"; exit 1; }
 	@echo "PASS scan_shift fails on the cut in chain 5"
 
-ci: check_placed early check_floorplan check_floorplan_faults scan_shift
+ci: check_placed early check_floorplan check_floorplan_faults scan_shift reset_x reset_x_faults
 
-.PHONY: reset_x
+.PHONY: reset_x reset_x_faults clock_built clock_measure_faults
 reset_x:
 	tests/reset_x/run.sh
+
+# the same simulation with the resets withheld must fail
+reset_x_faults:
+	@if tests/reset_x/run.sh -DSKIP_RESET > /dev/null 2>&1; then \
+		echo "FAIL reset_x passed with the resets withheld"; exit 1; \
+	fi
+	@grep -q "^RESET_X FAIL" build/xsim/run.log || { echo "FAIL reset_x stopped before its check"; exit 1; }
+	@echo "PASS reset_x fails with the resets withheld"
 
 # the source checks run beside the flow, on four more threads
 test:
@@ -135,7 +143,7 @@ FINAL := $(RESULTS)/6_final.odb
 VIEWS := $(abspath $(BUILD))/views
 
 $(eval $(call inputs,cts,$(PLACED) $(RESULTS)/3_place.sdc constraints/fam_func.sdc flow/config.mk $(CTS_SCRIPTS),$(STAMPS)/place.done,))
-$(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk $(ROUTE_SCRIPTS),$(STAMPS)/cts.done,))
+$(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk $(ROUTE_SCRIPTS) flow/route_map.py,$(STAMPS)/cts.done,))
 $(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc flow/config.mk $(ROUTE_SCRIPTS) flow/route_extract.tcl flow/eco.tcl,$(STAMPS)/route.done,))
 $(eval $(call inputs,final,$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.sdc flow/config.mk flow/final_fill.tcl flow/final_picture.py,$(STAMPS)/eco.done,))
 $(eval $(call inputs,views,$(FINAL) $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(SDC) flow/views.tcl flow/views_sdc.tcl,$(STAMPS)/final.done,))
@@ -145,9 +153,29 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-4_1_cts do-4_cts
 	@touch $@
 
+# clock figures after the tree, placement parasitics, each mode and corner in a session of its own
+run_built = $(SCRIPT_ENV) ODB=$(RESULTS)/4_cts.odb MODE=$(1) ANALYSIS_CORNER=$(2) \
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_measure.tcl) RUN_LOG_NAME_STEM=clock_built_$(1)_$(2)
+clock_built: $(STAMPS)/cts.done
+	@status=0; $(call run_built,func,slow) || status=1; $(call run_built,func,fast) || status=1; \
+	$(call run_built,scan,slow) || status=1; $(call run_built,scan,fast) || status=1; exit $$status
+
+# the crossing case must fail, and on the skew of clk_core rather than on a crash
+CLOCK_CASE := tests/cases/clock_measure_crossing.tcl
+clock_measure_faults: $(STAMPS)/cts.done
+	@if $(SCRIPT_ENV) ODB=$(RESULTS)/4_cts.odb MODE=func ANALYSIS_CORNER=slow CASE=$(abspath $(CLOCK_CASE)) \
+		$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_measure.tcl) RUN_LOG_NAME_STEM=clock_measure_case > /dev/null 2>&1; then \
+		echo "FAIL clock_measure passed $(CLOCK_CASE)"; exit 1; fi
+	@grep -q "^FAIL func slow: clk_core skew" $(LOGS)/clock_measure_case.log || { echo "FAIL clock_measure missed the skew of clk_core in $(CLOCK_CASE)"; exit 1; }
+	@echo "PASS clock_measure fails on $(CLOCK_CASE)"
+
+# global and detailed routing, and a map of the global-routing demand 800 pixels wide
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
-	$(ORFS) do-5_1_grt do-5_2_route
+	$(ORFS) do-5_1_grt
+	@mkdir -p $(REPORTS)
+	klayout -zz -rd guide=$(RESULTS)/route.guide -rd png=$(REPORTS)/congestion.png -rd width=800 -r flow/route_map.py
+	$(ORFS) do-5_2_route
 	@touch $@
 
 # the routed layout is extracted in a session of its own, then repaired where it misses

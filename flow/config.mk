@@ -48,5 +48,18 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list BUFx12f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export ECO_MAX_ENDPOINTS = 200
+
+# final
+export FINAL_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/fam/synth.v"
-odb = "build/fam/final.odb"
-gds = "build/fam/final.gds"
+synth = "build/fam/orfs/results/asap7/fam/base/1_2_yosys.v"
+odb = "build/fam/orfs/results/asap7/fam/base/6_final.odb"
+gds = "build/fam/orfs/results/asap7/fam/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

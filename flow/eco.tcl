@@ -1,0 +1,144 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+set block [ord::get_db_block]
+
+# The project constraints are read again instead of 5_1_grt.sdc, so that the port budgets count
+# from the routed clock arrivals.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/fam_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# parasitics of the routed database, extracted in a session of their own because extraction
+# drops the router's patches from the database that this session writes
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SPEF)
+}
+
+proc report_slack {stage} {
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    lappend figures [format "%s setup %.1f hold %.1f" $corner \
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+  }
+  puts "eco: $stage: [join $figures {, }] ps"
+}
+
+proc margin {name} {
+  if {[env_var_exists_and_non_empty $name]} {
+    return $::env($name)
+  }
+  return 0
+}
+
+proc misses {side margin} {
+  return [llength [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]]
+}
+
+report_slack "routed"
+set setup_margin [margin SETUP_SLACK_MARGIN]
+set hold_margin [margin HOLD_SLACK_MARGIN]
+set setup_misses [misses max $setup_margin]
+set hold_misses [misses min $hold_margin]
+puts "eco: $setup_misses setup and $hold_misses hold endpoints below their margins"
+
+# An ECO is for the last few misses. More than ECO_MAX_ENDPOINTS go back to the tree and placement
+# stages, and the routed layout is passed on unchanged so that the later stages can still run.
+set nothing [expr {$setup_misses + $hold_misses == 0}]
+set too_many [expr {$setup_misses + $hold_misses > $::env(ECO_MAX_ENDPOINTS)}]
+if {$nothing || $too_many} {
+  puts [expr {$nothing ? "eco: nothing to repair" : "eco: too many misses for an ECO, nothing repaired"}]
+  write_db $::env(RESULTS_DIR)/5_3_eco.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
+  exit
+}
+
+# connections and places before the repair
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+set net_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set net_before [$net getName] [net_pins $net]
+}
+set inst_before {}
+foreach inst [$block getInsts] {
+  dict set inst_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair
+source $::env(FLOW_DIR)/route.tcl
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+if {$setup_misses} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
+if {$hold_misses} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that nothing
+# else moves under the routing.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $inst_before $name]} continue
+  if {[lindex [dict get $inst_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# nets whose pins changed or moved lose their wires and are routed again
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $inst_before $name] && \
+      [dict get $inst_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# The parasitics of the touched nets are estimates from here on, and the final report extracts
+# the whole layout again.
+report_slack "repaired"
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc

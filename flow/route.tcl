@@ -1,0 +1,12 @@
+# routing layers
+# Signals use M2 to M7 and clocks M5 and M6, which the clock tree was sized for.
+set_routing_layers -signal M2-M7 -clock M5-M6
+
+# layer adjustments
+# The macros block M1 to M4, so every net that crosses a macro column from east to west runs on
+# M6. With the stock 25% taken off M6 as well, global routing overflowed over the striping map
+# and the eastern way column and gave up after 30 rounds. M6 is therefore kept whole. It is about
+# a quarter used over the core as a whole, and its straps are taken out as blockages anyway.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.25
