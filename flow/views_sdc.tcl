@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 
 # Each mode is written out as read on the routed layout, with the reference registers that the
-# port budgets count from, so that the hand-off constraints do without the project's helper.
+# port budgets count from, so that the hand-off constraints need no procedure of the sign-off command.
 define_corners slow
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $library
