@@ -1,0 +1,33 @@
+route-first: the first routed database
+======================================
+
+The flow of route-stock with the layer adjustments of ``flow/route.tcl`` (M6 at its whole capacity over the macro columns), on the same clock tree database, in a build folder of its own on 8 threads. The hooks are those of commit da46043.
+
+.. code-block:: text
+
+   Total          3584019       1048181           29.25%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 720616 um
+   [INFO DRT-0199]   Number of violations = 26916.      (initial iteration)
+   [INFO DRT-0199]   Number of violations = 215.        (3rd optimization iteration)
+   [INFO DRT-0199]   Number of violations = 0.          (7th, stubborn tiles)
+   Total wire length = 607951 um.
+   Total number of vias = 757431.
+   Elapsed time: 1:16:33[h:]min:sec. CPU time: user 32682.91 sys 957.05 (732%). Peak memory: 24189904KB.
+
+Global routing finished without overflow in 4.9 minutes, and detailed routing ended with no violation after seven iterations. Detailed routing took 1 hour 17 minutes and 24 GB, so two such runs can't share the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Global route overflow
+     - 0
+   * - Detailed route violations
+     - 0
+   * - Wire length
+     - 608 mm
+   * - Vias
+     - 757,431
+
+The clock tree under this route had its timing repair cut short (route-stock), so setup and hold on the routed database were not judged as a result. The ECO stage, fill, GDS, the hand-off views and the whole sign-off run had not run on it when this record was written, and antenna, DRC and LVS are not known.

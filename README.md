@@ -8,7 +8,7 @@ The picture shows the placed design of run place-ci: the eight way macros in two
 
 ## Status
 
-The block is not signed off. The RTL, testbench, constraints and the flow through placement are in place, and the placed design is within 34 ps of the 1.0 GHz period at the slow corner. Clock trees, routing, GDS, the hand-off views and the whole sign-off run are not built yet.
+The block is not signed off. The RTL, testbench, constraints and the flow through placement are in place, and the placed design is within 34 ps of the 1.0 GHz period at the slow corner. The clock tree hooks and their measure script have run once (cts-first), and the first global route of the whole design finishes without overflow (route-first). Detailed routing, GDS, the hand-off views and the whole sign-off run have not completed yet.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -19,9 +19,10 @@ The block is not signed off. The RTL, testbench, constraints and the flow throug
 | Placed cells | about 50,000 (estimate) | 61,555 without taps, `EGRESS_DEPTH` 5 | place-ci, egress-depth | a1e4114 |
 | Starting utilization | 53% | 53.0% (core 146.88 x 183.60 µm) | place-ci | a1e4114 |
 | SLVT share | at most 32% of cells | 24.7% after placement | place-ci | a1e4114 |
-| Insertion delay | 350 ps core, 420 ps divided | not measured (no clock tree) | | |
-| Skew | 80 ps | not measured (no clock tree) | | |
-| Signal routing | M1 to M7 | set in the flow, not routed | | |
+| Insertion delay | 350 ps core, 420 ps divided | 322.9 ps core, 372.1 ps link, 363.3 ps cfg at SS in func, placement parasitics | cts-first | e922406 |
+| Skew within each clock | 80 ps | 38.5 ps worst, over both modes and corners | cts-first | e922406 |
+| Skew, `clk_core` to each divided clock at crossing registers | 80 ps | 72.8 ps worst (widest pair), over both modes and corners | cts-first | e922406 |
+| Signal routing | M1 to M7 | global route without overflow on M2 to M7, detailed routing not finished | route-first | da46043 |
 | Static IR drop | 2% per rail | not run | | |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | `signoff` mutants | e4b30d7 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage | a1e4114 |
@@ -39,8 +40,10 @@ Closed:
 
 Open:
 
-- Clock tree, routing, fill, GDS, ECO stage and hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC). `make cts`, `make route`, `make final` and `make views` stop with a message.
-- The whole `signoff run` in both modes at both corners, with its misses in `signoff/pending`.
+- Detailed routing, the ECO stage, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC). The stages are written (`make cts`, `route`, `eco`, `final`, `views` and `signoff`), but no run has reached the end of detailed routing yet.
+- The whole `signoff run` in both modes at both corners, with its misses in `signoff/pending`, and `make signoff` from a clean checkout.
+- Clock figures with routed parasitics, hold after repair at both corners, static IR drop, DRC and LVS.
+- The clock tree measured in cts-first was built on the placement of place-repair with its timing repair cut short. Hold repair inserted 7,236 buffers, more than expected, and was not analysed.
 - One setup endpoint at -33.9 ps after placement (`u_hold/head_nonzero`, from the credit returns across the credit region).
 - Global placement ends at a routing congestion estimate of about 1.15 (`GPL-0089`), so routability is not shown until a global route runs.
 - The placed count is 23% above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take 40,000 cells. Nothing was cut or padded.
@@ -59,7 +62,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, and the scan shift simulation with its cut-chain case. From an empty `build/` and an empty `HOME` it took 19 minutes at commit 1ab6c83.
+It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, the scan shift simulation with its cut-chain case, and the four-state reset simulation with its withheld-reset case. From an empty `build/` and an empty `HOME` it took 19 minutes at commit 1ab6c83.
 
 Other targets:
 
@@ -70,5 +73,8 @@ Other targets:
 | `make picture` | the placement picture |
 | `make reset_x` | the four-state reset simulation |
 | `make scan_shift` | the scan shift simulation on the placed design |
+| `make clock_built` | clock insertion, skew, crossing offsets, utilization and SLVT share after the tree, both modes and corners |
+| `make route`, `make final`, `make views` | routing, the ECO stage, fill and GDS, and the hand-off views |
+| `make signoff` | the whole flow, `signoff run signoff/fam.toml` and the project's own scripts |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and can be deleted.
