@@ -30,4 +30,14 @@ Global routing finished without overflow in 4.9 minutes, and detailed routing en
    * - Vias
      - 757,431
 
-The clock tree under this route had its timing repair cut short (route-stock), so setup and hold on the routed database were not judged as a result. The ECO stage, fill, GDS, the hand-off views and the whole sign-off run had not run on it when this record was written, and antenna, DRC and LVS are not known.
+The ECO stage (``make eco``) extracted the routed layout and timed it before repairing anything:
+
+.. code-block:: text
+
+   [WARNING STA-1652] .../5_2_route.spef line 153049, pin clock_pad28530:31 not found.
+   [WARNING STA-1652] message limit (1000) reached. This message will no longer print.
+   eco: routed: slow setup -262.9 hold 5.9, fast setup 101.4 hold -66.2 ps
+   eco: 2159 setup and 838 hold endpoints below their margins
+   eco: too many misses for an ECO, nothing repaired
+
+These figures are not a result. Over a thousand parasitic records name pins of the clock balancing pads that the timer did not find, so those nets are timed without their wires, and the clock tree under this route had its timing repair cut short (route-stock). The cause of the name mismatch, a full repair after the tree, fill, GDS, the hand-off views and the whole sign-off run are open, and antenna, DRC and LVS are not known.
