@@ -42,6 +42,7 @@ Open:
 
 - Detailed routing, the ECO stage, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC). The stages are written (`make cts`, `route`, `eco`, `final`, `views` and `signoff`), but no run has reached the end of detailed routing yet.
 - The whole `signoff run` in both modes at both corners, with its misses in `signoff/pending`, and `make signoff` from a clean checkout.
+- Timing on the routed database. The ECO stage's first look gave -262.9 ps of setup at SS and -66.2 ps of hold at FF, but over a thousand parasitic records did not match their pins and the tree's repair had been cut short, so these are not results (route-first).
 - Clock figures with routed parasitics, hold after repair at both corners, static IR drop, DRC and LVS.
 - The clock tree measured in cts-first was built on the placement of place-repair with its timing repair cut short. Hold repair inserted 7,236 buffers, more than expected, and was not analysed.
 - One setup endpoint at -33.9 ps after placement (`u_hold/head_nonzero`, from the credit returns across the credit region).
