@@ -10,7 +10,7 @@ view = pya.LayoutView()
 view.load_layout(gds, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("cell-box-color", "#000000")
+view.set_config("cell-box-visible", "false")
 view.set_config("cell-box-text-transform", "false")
 view.set_config("text-visible", "false")
 
@@ -27,7 +27,7 @@ for name, number, colour in colours:
 
 # Only the top cell's own shapes are drawn, so the cells show as boxes under the wiring.
 view.min_hier_levels = 0
-view.max_hier_levels = 0
+view.max_hier_levels = 1
 view.zoom_fit()
 size = int(width)
 view.save_image(png, size, int(size * 1.25))

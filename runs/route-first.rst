@@ -40,4 +40,4 @@ The ECO stage (``make eco``) extracted the routed layout and timed it before rep
    eco: 2159 setup and 838 hold endpoints below their margins
    eco: too many misses for an ECO, nothing repaired
 
-These figures are not a result. Over a thousand parasitic records name pins of the clock balancing pads that the timer did not find, so those nets are timed without their wires, and the clock tree under this route had its timing repair cut short (route-stock). The cause of the name mismatch, a full repair after the tree, fill, GDS, the hand-off views and the whole sign-off run are open, and antenna, DRC and LVS are not known.
+These figures are not a result. Fill with plain filler cells of all three thresholds and the GDS merge then completed (``make final``), and ``route.png`` in this folder is the routed layout drawn from that GDS. The timing repair was skipped, so the GDS carries the misses above. Over a thousand parasitic records name pins of the clock balancing pads that the timer did not find, so those nets are timed without their wires, and the clock tree under this route had its timing repair cut short (route-stock). The cause of the name mismatch, a full repair after the tree, the hand-off views and the whole sign-off run are open, and antenna, DRC and LVS are not known.

@@ -8,7 +8,7 @@ The picture shows the placed design of run place-ci: the eight way macros in two
 
 ## Status
 
-The block is not signed off. The RTL, testbench, constraints and the flow through placement are in place, and the placed design is within 34 ps of the 1.0 GHz period at the slow corner. The clock tree hooks and their measure script have run once (cts-first), and the first global route of the whole design finishes without overflow (route-first). Detailed routing, GDS, the hand-off views and the whole sign-off run have not completed yet.
+The block is not signed off. The RTL, testbench, constraints and the flow through placement are in place, and the placed design is within 34 ps of the 1.0 GHz period at the slow corner. The clock tree hooks and their measure script have run once (cts-first), and the first global route of the whole design finishes without overflow (route-first). Detailed routing of that run ended without violations and a first GDS was written, with its timing not yet repaired or judged; the hand-off views and the whole sign-off run have not run yet.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -40,7 +40,7 @@ Closed:
 
 Open:
 
-- Detailed routing, the ECO stage, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC). The stages are written (`make cts`, `route`, `eco`, `final`, `views` and `signoff`), but no run has reached the end of detailed routing yet.
+- The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and a GDS with its timing closed. The stages are written (`make cts`, `route`, `eco`, `final`, `views` and `signoff`); route-first reached a first GDS with its ECO repair skipped.
 - The whole `signoff run` in both modes at both corners, with its misses in `signoff/pending`, and `make signoff` from a clean checkout.
 - Timing on the routed database. The ECO stage's first look gave -262.9 ps of setup at SS and -66.2 ps of hold at FF, but over a thousand parasitic records did not match their pins and the tree's repair had been cut short, so these are not results (route-first).
 - Clock figures with routed parasitics, hold after repair at both corners, static IR drop, DRC and LVS.
