@@ -22,7 +22,7 @@ The block is not signed off. The RTL, testbench, constraints and the flow throug
 | Insertion delay | 350 ps core, 420 ps divided | 322.9 ps core, 372.1 ps link, 363.3 ps cfg at SS in func, placement parasitics | cts-first | e922406 |
 | Skew within each clock | 80 ps | 38.5 ps worst, over both modes and corners | cts-first | e922406 |
 | Skew, `clk_core` to each divided clock at crossing registers | 80 ps | 72.8 ps worst (widest pair), over both modes and corners | cts-first | e922406 |
-| Signal routing | M1 to M7 | global route without overflow on M2 to M7, detailed routing not finished | route-first | da46043 |
+| Signal routing | M1 to M7 | no global-route overflow and no detailed-route violation on M2 to M7; antenna, DRC and LVS not run | route-first | da46043 |
 | Static IR drop | 2% per rail | not run | | |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | `signoff` mutants | e4b30d7 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage | a1e4114 |
