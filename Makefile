@@ -28,6 +28,11 @@ SCRIPT_ENV := PROJECT_DIR=$(CURDIR) REPORTS=$(REPORTS)
 .PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults scan_shift early cts route eco final signoff views clean FORCE
 all: place reports
 
+# each stage reads the settings of its own stage and of the stages before it
+PLACE_CONFIG := flow/config.mk flow/config_place.mk
+CTS_CONFIG := $(PLACE_CONFIG) flow/config_cts.mk
+ROUTE_CONFIG := $(CTS_CONFIG) flow/config_route.mk
+
 # a stage reruns when the content of its inputs changes: each .inputs file holds a hash
 # and is rewritten only when that hash differs
 define inputs
@@ -38,9 +43,9 @@ $(STAMPS)/$(1).inputs: $(3) FORCE
 endef
 
 $(eval $(call inputs,synth,design.json flow/config.mk constraints/fam_func.sdc $(RTL_FILES),,$(DONT_USE)))
-$(eval $(call inputs,floorplan,$(RESULTS)/1_2_yosys.v $(SDC) flow/config.mk $(FLOORPLAN_SCRIPTS),$(STAMPS)/synth.done,$(FLOORPLAN_UTILIZATION)))
-$(eval $(call inputs,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/supplies.tcl flow/scan_stitch.tcl,$(STAMPS)/floorplan.done,))
-$(eval $(call inputs,place,$(RESULTS)/3_3_place_gp.odb flow/config.mk $(PLACE_SCRIPTS),$(STAMPS)/global_place.done,))
+$(eval $(call inputs,floorplan,$(RESULTS)/1_2_yosys.v $(SDC) $(PLACE_CONFIG) $(FLOORPLAN_SCRIPTS),$(STAMPS)/synth.done,$(FLOORPLAN_UTILIZATION)))
+$(eval $(call inputs,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_CONFIG) flow/supplies.tcl flow/scan_stitch.tcl,$(STAMPS)/floorplan.done,))
+$(eval $(call inputs,place,$(RESULTS)/3_3_place_gp.odb $(PLACE_CONFIG) $(PLACE_SCRIPTS),$(STAMPS)/global_place.done,))
 
 synth: $(STAMPS)/synth.done
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
@@ -142,10 +147,10 @@ ROUTED := $(RESULTS)/5_2_route.odb
 FINAL := $(RESULTS)/6_final.odb
 VIEWS := $(abspath $(BUILD))/views
 
-$(eval $(call inputs,cts,$(PLACED) $(RESULTS)/3_place.sdc constraints/fam_func.sdc flow/config.mk $(CTS_SCRIPTS),$(STAMPS)/place.done,))
-$(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk $(ROUTE_SCRIPTS) flow/route_map.py,$(STAMPS)/cts.done,))
-$(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc flow/config.mk $(ROUTE_SCRIPTS) flow/route_extract.tcl flow/eco.tcl,$(STAMPS)/route.done,))
-$(eval $(call inputs,final,$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.sdc flow/config.mk flow/final_fill.tcl flow/final_picture.py,$(STAMPS)/eco.done,))
+$(eval $(call inputs,cts,$(PLACED) $(RESULTS)/3_place.sdc constraints/fam_func.sdc $(CTS_CONFIG) $(CTS_SCRIPTS),$(STAMPS)/place.done,))
+$(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/route_map.py,$(STAMPS)/cts.done,))
+$(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/route_extract.tcl flow/eco.tcl,$(STAMPS)/route.done,))
+$(eval $(call inputs,final,$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.sdc $(ROUTE_CONFIG) flow/final_fill.tcl flow/final_picture.py,$(STAMPS)/eco.done,))
 $(eval $(call inputs,views,$(FINAL) $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(SDC) flow/views.tcl flow/views_sdc.tcl,$(STAMPS)/final.done,))
 
 cts: $(STAMPS)/cts.done
