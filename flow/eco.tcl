@@ -16,6 +16,10 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(SPEF)
 }
 
+# Both corners are loaded here, so a divided clock takes the slow latency up to its divider at the
+# fast corner too. Hold into the divided domains then reads worse than at sign-off, where each
+# corner has a session of its own, and is repaired with some excess.
+
 proc report_slack {stage} {
   set figures {}
   foreach corner $::env(CORNERS) {
@@ -111,10 +115,12 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $inst_before $name] && \
       [dict get $inst_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -122,23 +128,54 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+proc unroute {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-puts "eco: [dict size $touched] nets routed again"
-
+unroute [dict values $touched]
+puts "eco: [llength $changed] cells changed, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Detailed routing can stop with DRT-1231, a pin without an access point, on a net that was not
+# touched. That net is then routed again as well, a few times at most.
+proc pin_net {name} {
+  set split [string last / $name]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+  }
+  return [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+}
+
+for {set round 1} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$round == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set net [pin_net $pin]
+  puts "eco: no access to $pin, [$net getName] routed again"
+  global_route -start_incremental
+  unroute [list $net]
+  global_route -end_incremental
+}
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-# The parasitics of the touched nets are estimates from here on, and the final report extracts
-# the whole layout again.
+# The touched nets have no extracted parasitics from here on, so this slack is rough. The final
+# report extracts the whole layout again.
 report_slack "repaired"
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
