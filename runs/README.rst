@@ -109,16 +109,16 @@ Timing is taken from the clock-pair report after detailed placement: mode func, 
      - –
    * - route-first
      - 2026-12-20
-     - da46043
-     - detailed route
-     - –
-     - –
-     - –
+     - 1ab6c83, 21:25
+     - GDS and views
+     - -253.0
+     - -71,426
+     - -25.8
      - 0
      - 0
-     - –
-     - –
+     - 65,647
+     - 16,288
 
-The figures of place-strips are from global placement, because its detailed placement failed. The runs after placement were made on clock tree databases whose timing repair was cut short, so their timing is not given. The cell count of cts-first leaves out taps and end caps, as the others do, and includes the clock tree and its hold buffers. From place-repair on, setup is repaired after detailed placement. place-nonzero, place-return and place-ci differ from place-repair only in the RTL, and the worst path of each ends at the registered nonzero flag of the hold queue head.
+The figures of place-strips are from global placement, because its detailed placement failed. The runs after placement were made on clock tree databases whose timing repair was cut short. Their timing is therefore not a result of the flow, and it is given only for route-first, from the routed report at each corner in a session of its own, with propagated clocks and extracted parasitics (hold at the fast corner). The cell count of cts-first leaves out taps and end caps, as the others do, and includes the clock tree and its hold buffers. From place-repair on, setup is repaired after detailed placement. place-nonzero, place-return and place-ci differ from place-repair only in the RTL, and the worst path of each ends at the registered nonzero flag of the hold queue head.
 
 ``place.png`` shows the placement of place-ci with the cells coloured by unit: credit counters red, egress queues green, hold queue orange, translation blue, register port brown, ingress purple, striping pink, link state cyan, top level grey and clock cells black. The macros are grey with their names, and the pins are blue on the die edge.
