@@ -2,6 +2,9 @@
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list BUFx12f_ASAP7_75t_SL
+# Leaf clusters of 12 registers within 30 um: with the default size, leaf nets ran to 150 um of
+# M5 and M6 and were 35 ps slower once routed than the placement estimate (route-first).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -no_insertion_delay -buf_list BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl

@@ -62,7 +62,7 @@ proc median {pins} {
 
 # one buffer ahead of a net's loads, or of the given pins only
 proc pad {net_name {pins {}}} {
-  set arguments [list -buffer_cell BUFx12f_ASAP7_75t_SL -buffer_name clock_pad -net_name clock_pad]
+  set arguments [list -buffer_cell BUFx12f_ASAP7_75t_SL -buffer_name clock_pad -net_name clock_pad_net]
   if {[llength $pins]} {
     lappend arguments -load_pins $pins
   } else {
@@ -115,10 +115,13 @@ proc trim {root wanted} {
 
 # balance
 # The gated branches are the longest part of the core tree, so the slowest of them sets its target.
-# The divided trees are padded to arrive 40 ps after it at the crossing registers, or the target is
+# The divided trees are padded to arrive 52 ps after it at the crossing registers, or the target is
 # raised when they are later. Each pad is one SLVT buffer of about 17 ps, so a group of registers
 # counts as balanced within 8 ps, and a leaf more than 10 ps early gets a pad of its own.
-set offset 40
+# The offset shrinks by 10 to 18 ps at the fast corner, where the divider and the muxes speed up
+# more than the wires of the core tree, and by about 11 ps more once the layout is routed, so
+# 52 ps here is what keeps the fast corner at 20 ps or more (route-first).
+set offset 52
 set gates [get_cells -filter "ref_name=~ICG*"]
 set target 0
 foreach gate $gates {
@@ -175,16 +178,17 @@ foreach tree {link cfg} {
 }
 
 # In mode scan, scan_clk reaches the divided muxes directly, so the core mux, the divider flop and
-# its buffer drop out of the divided trees. That branch is padded to leave them about 35 ps ahead by
-# this count, which comes to 45 to 55 ps because the scan input of the core mux is about 10 ps
-# slower, and keeps the widest crossing pair inside 80 ps. At the fast corner the dropped delay
-# shrinks by almost half, and the divided trees then lead by only about 20 ps.
+# its buffer drop out of the divided trees. That branch is padded to leave them about 15 ps ahead by
+# this count, which comes to 25 to 35 ps because the scan input of the core mux is about 10 ps
+# slower. Routing moved them 20 ps further ahead (route-first), and the widest crossing pair must
+# stay inside 80 ps. At the fast corner the dropped delay shrinks by almost half, so the lead
+# shrinks there too.
 set dropped [expr {[get_property [get_pins u_clocks/u_link_mux/u_select/B1] arrival_max_rise] - \
   [get_property [get_pins u_clocks/u_core_mux/u_select/B1] arrival_max_rise]}]
 set stage [expr {[get_property [get_pins u_clocks/u_link_buffer/Y] arrival_max_rise] - \
   [get_property [get_pins u_clocks/u_link_buffer/A] arrival_max_rise]}]
 set scan_loads [get_pins {u_clocks/u_link_mux/u_select/A1 u_clocks/u_cfg_mux/u_select/A1}]
-set scan_pads [expr {max(0, round(($dropped - [offset link] - 35) / $stage))}]
+set scan_pads [expr {max(0, round(($dropped - [offset link] - 15) / $stage))}]
 for {set count 0} {$count < $scan_pads} {incr count} {
   pad [net_of [lindex $scan_loads 0]] $scan_loads
 }
@@ -227,7 +231,7 @@ foreach macro [get_cells -filter "ref_name=~fakeram*"] {
   }
   [sta::sta_to_db_pin $clock_pin] connect [[sta::sta_to_db_pin $best] getNet]
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $clock_pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_macro -net_name clock_macro
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_macro -net_name clock_macro_net
   puts [format "clock balance: %s fed from %s" [get_full_name $macro] [get_full_name $best]]
 }
 estimate_parasitics -placement
