@@ -8,3 +8,8 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_cluster
   -repair_clock_nets -no_insertion_delay -buf_list BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# timing repair after the tree and at global route
+# With every failing endpoint repaired, the tree stage of 66,000 cells with 1,436 failing endpoints
+# gained 29 ps in 15 minutes and was on course for two hours, so only the worst 5% are taken.
+export TNS_END_PERCENT = 5
