@@ -25,7 +25,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 SCRIPT_ENV := PROJECT_DIR=$(CURDIR) REPORTS=$(REPORTS)
 
-.PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults scan_shift early cts route eco final signoff views clean FORCE
+.PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults scan_shift scan_shift_final divider_paths divider_paths_faults early cts route eco final signoff views clean FORCE
 all: place reports
 
 # each stage reads the settings of its own stage and of the stages before it
@@ -105,6 +105,10 @@ scan_shift: $(STAMPS)/global_place.done
 	fi
 	@grep -q '^FAIL chain 5:' $(SHIFT)/cut5/shift.log || { echo "FAIL scan_shift missed the cut in chain 5"; exit 1; }
 	@echo "PASS scan_shift fails on the cut in chain 5"
+
+# a shift through every chain of the final netlist
+scan_shift_final: $(STAMPS)/final.done
+	tests/scan_shift/run.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.tsv $(SHIFT)/final
 
 ci: check_placed early check_floorplan check_floorplan_faults scan_shift reset_x reset_x_faults
 
@@ -215,6 +219,32 @@ $(STAMPS)/views.done: $(STAMPS)/views.inputs
 	cp $(RESULTS)/6_final.v $(VIEWS)/fam.v
 	@touch $@
 
+# data paths out of the divider flops on the final layout, each mode and corner in a session of its own
+run_divider = $(SCRIPT_ENV) ODB=$(FINAL) MODE=$(1) ANALYSIS_CORNER=$(2) SPEF=$(VIEWS)/fam_$(2).spef $(3) \
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/divider_paths.tcl) RUN_LOG_NAME_STEM=$(4)
+divider_paths: $(STAMPS)/views.done
+	@status=0; \
+	$(call run_divider,func,slow,,divider_paths_func_slow) || status=1; \
+	$(call run_divider,func,fast,,divider_paths_func_fast) || status=1; \
+	$(call run_divider,scan,slow,,divider_paths_scan_slow) || status=1; \
+	$(call run_divider,scan,fast,,divider_paths_scan_fast) || status=1; \
+	exit $$status
+
+# each case must fail, and on the register it moved rather than on a crash
+DIVIDER_DATA := tests/cases/divider_paths_data.tcl
+DIVIDER_TREE := tests/cases/divider_paths_tree.tcl
+divider_paths_faults: $(STAMPS)/views.done
+	@rm -f $(LOGS)/divider_paths_data.log $(LOGS)/divider_paths_tree.log
+	@if $(call run_divider,func,slow,CASE=$(abspath $(DIVIDER_DATA)),divider_paths_data) > /dev/null 2>&1; then \
+		echo "FAIL divider_paths passed $(DIVIDER_DATA)"; exit 1; fi
+	@grep -q "^FAIL func slow: u_clocks/u_link_divider 1 data endpoints: u_ingress/ready_seen" $(LOGS)/divider_paths_data.log || \
+		{ echo "FAIL divider_paths missed u_ingress/ready_seen in $(DIVIDER_DATA)"; exit 1; }
+	@if $(call run_divider,func,slow,CASE=$(abspath $(DIVIDER_TREE)),divider_paths_tree) > /dev/null 2>&1; then \
+		echo "FAIL divider_paths passed $(DIVIDER_TREE)"; exit 1; fi
+	@grep -q "^FAIL func slow: u_clocks/u_cfg_divider 1 data endpoints: u_credit/overflow" $(LOGS)/divider_paths_tree.log || \
+		{ echo "FAIL divider_paths missed u_credit/overflow in $(DIVIDER_TREE)"; exit 1; }
+	@echo "PASS divider_paths fails on $(DIVIDER_DATA) and $(DIVIDER_TREE)"
+
 # Every check runs, and the target fails at the end if any of them failed.
 run_measure = $(SCRIPT_ENV) ODB=$(FINAL) MODE=$(1) ANALYSIS_CORNER=$(2) SPEF=$(VIEWS)/fam_$(2).spef \
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_measure.tcl) RUN_LOG_NAME_STEM=clock_measure_$(1)_$(2)
@@ -226,13 +256,15 @@ signoff: $(STAMPS)/views.done
 	@status=0; \
 	signoff run signoff/fam.toml -j $(NUM_CORES) --out build/signoff/fam || status=1; \
 	$(MAKE) --no-print-directory reset_x || status=1; \
-	$(MAKE) --no-print-directory scan_shift || status=1; \
+	$(MAKE) --no-print-directory scan_shift_final || status=1; \
 	$(call run_measure,func,slow) || status=1; \
 	$(call run_measure,func,fast) || status=1; \
 	$(call run_measure,scan,slow) || status=1; \
 	$(call run_measure,scan,fast) || status=1; \
 	$(call run_pairs,slow) || status=1; \
 	$(call run_pairs,fast) || status=1; \
+	$(MAKE) --no-print-directory divider_paths || status=1; \
+	$(MAKE) --no-print-directory divider_paths_faults || status=1; \
 	exit $$status
 
 clean:
