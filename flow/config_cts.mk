@@ -10,6 +10,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # timing repair after the tree and at global route
-# With every failing endpoint repaired, the tree stage of 66,000 cells with 1,436 failing endpoints
-# gained 29 ps in 15 minutes and was on course for two hours, so only the worst 5% are taken.
+# The worst paths start at clk_link registers, which arrive about 50 ps after the core registers,
+# and cross the credit-return logic into the core. Repair after the tree took the worst slack from
+# -137 to -113 ps in its first 100 moves and to -106 ps in the next 140, which took 20 minutes, and
+# was still going. Only the worst 5% of failing endpoints are taken, and each repair stops after
+# 200 moves.
 export TNS_END_PERCENT = 5
+export REPAIR_MAX_ITERATIONS = 200

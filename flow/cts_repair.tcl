@@ -242,7 +242,9 @@ foreach macro [get_cells -filter "ref_name=~fakeram*"] {
 
 # timing repair on the built tree
 # The constraints were read again above so that the port budgets count from the tree's mean arrival.
-repair_timing_helper
+# Setup repair is capped, because the worst paths cross from clk_link into the core and gain
+# little once the first hundred moves are made (see config_cts.mk).
+repair_timing_helper -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -10,3 +10,10 @@ set_routing_layers -signal M2-M7 -clock M5-M6
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.25
+
+# repair at global route
+# The stock step repairs without a bound on its moves, so the same cap as after the tree is put in.
+rename repair_timing_helper repair_timing_unbounded
+proc repair_timing_helper {args} {
+  repair_timing_unbounded -max_iterations $::env(REPAIR_MAX_ITERATIONS) {*}$args
+}
