@@ -13,7 +13,9 @@ set_global_routing_layer_adjustment M7 0.25
 
 # repair at global route
 # The stock step repairs without a bound on its moves, so the same cap as after the tree is put in.
-rename repair_timing_helper repair_timing_unbounded
-proc repair_timing_helper {args} {
-  repair_timing_unbounded -max_iterations $::env(REPAIR_MAX_ITERATIONS) {*}$args
+if {[info procs repair_timing_unbounded] eq ""} {
+  rename repair_timing_helper repair_timing_unbounded
+  proc repair_timing_helper {args} {
+    repair_timing_unbounded -max_iterations $::env(REPAIR_MAX_ITERATIONS) {*}$args
+  }
 }
