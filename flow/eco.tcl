@@ -1,6 +1,14 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Hold is repaired with the fast corner alone. With both corners loaded, a divided clock takes the
+# slow latency up to its divider at the fast corner too, and the repair after the tree stalled on
+# such a path, which read -102 ps with both corners and -32.9 ps with the fast corner alone.
+# Setup is left to the tree and global-route stages, because the slow corner is not loaded here.
+define_corners fast
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 set block [ord::get_db_block]
 
@@ -12,48 +20,21 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics of the routed database, extracted in a session of their own because extraction
 # drops the router's patches from the database that this session writes
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SPEF)
-}
-
-# Both corners are loaded here, so a divided clock takes the slow latency up to its divider at the
-# fast corner too. Hold into the divided domains then reads worse than at sign-off, where each
-# corner has a session of its own, and is repaired with some excess.
+read_spef -corner fast $::env(SPEF)
 
 proc report_slack {stage} {
-  set figures {}
-  foreach corner $::env(CORNERS) {
-    lappend figures [format "%s setup %.1f hold %.1f" $corner \
-      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
-  }
-  puts "eco: $stage: [join $figures {, }] ps"
+  puts [format "eco: %s: fast setup %.1f hold %.1f ps" $stage \
+    [worst_slack -corner fast -max] [worst_slack -corner fast -min]]
 }
 
-proc margin {name} {
-  if {[env_var_exists_and_non_empty $name]} {
-    return $::env($name)
-  }
-  return 0
-}
-
-proc misses {side margin} {
-  return [llength [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $margin]]
-}
-
+# a margin for the parasitics of the rerouted nets, which are not extracted in this session
+set hold_margin 5
 report_slack "routed"
-set setup_margin [margin SETUP_SLACK_MARGIN]
-set hold_margin [margin HOLD_SLACK_MARGIN]
-set setup_misses [misses max $setup_margin]
-set hold_misses [misses min $hold_margin]
-puts "eco: $setup_misses setup and $hold_misses hold endpoints below their margins"
-
-# An ECO is for the last few misses. More than ECO_MAX_ENDPOINTS go back to the tree and placement
-# stages, and the routed layout is passed on unchanged so that the later stages can still run.
-set nothing [expr {$setup_misses + $hold_misses == 0}]
-set too_many [expr {$setup_misses + $hold_misses > $::env(ECO_MAX_ENDPOINTS)}]
-if {$nothing || $too_many} {
-  puts [expr {$nothing ? "eco: nothing to repair" : "eco: too many misses for an ECO, nothing repaired"}]
+set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $hold_margin]]
+puts "eco: $hold_misses hold endpoints below $hold_margin ps"
+if {$hold_misses == 0} {
+  puts "eco: nothing to repair"
   write_db $::env(RESULTS_DIR)/5_3_eco.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
   exit
@@ -79,12 +60,7 @@ foreach inst [$block getInsts] {
 source $::env(FLOW_DIR)/route.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-if {$setup_misses} {
-  repair_timing -setup -setup_margin $setup_margin -verbose
-}
-if {$hold_misses} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
-}
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that nothing
 # else moves under the routing.
