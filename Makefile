@@ -245,7 +245,8 @@ divider_paths_faults: $(STAMPS)/views.done
 		{ echo "FAIL divider_paths missed u_credit/overflow in $(DIVIDER_TREE)"; exit 1; }
 	@echo "PASS divider_paths fails on $(DIVIDER_DATA) and $(DIVIDER_TREE)"
 
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, and the target fails at the end if any of them failed. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv, which later runs are compared with.
 run_measure = $(SCRIPT_ENV) ODB=$(FINAL) MODE=$(1) ANALYSIS_CORNER=$(2) SPEF=$(VIEWS)/fam_$(2).spef \
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_measure.tcl) RUN_LOG_NAME_STEM=clock_measure_$(1)_$(2)
 run_pairs = $(SCRIPT_ENV) ODB=$(FINAL) ANALYSIS_CORNER=$(1) SPEF=$(VIEWS)/fam_$(1).spef \
@@ -254,7 +255,7 @@ run_pairs = $(SCRIPT_ENV) ODB=$(FINAL) ANALYSIS_CORNER=$(1) SPEF=$(VIEWS)/fam_$(
 signoff: $(STAMPS)/views.done
 	@mkdir -p $(REPORTS)
 	@status=0; \
-	signoff run signoff/fam.toml -j $(NUM_CORES) --out build/signoff/fam || status=1; \
+	signoff run signoff/fam.toml -j $(NUM_CORES) --out build/signoff/fam $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reset_x || status=1; \
 	$(MAKE) --no-print-directory scan_shift_final || status=1; \
 	$(call run_measure,func,slow) || status=1; \
