@@ -440,7 +440,7 @@ Clock trees
    * - divided clocks after ``clk_core`` at crossing registers, mode ``func``
      - 20 to 60 ps
 
-The divided trees are balanced to arrive 20 to 60 ps after ``clk_core`` at the crossing registers. With the core tree at its limit, the divided clocks arrive at 370 to 410 ps, inside 420 ps. In mode ``scan`` the divider flop, its buffer and the core clock mux drop out of the divided trees, which is about 140 ps at the slow corner and 80 ps at the fast one, more than the 95 ps first estimated for the divider alone. The same registers then see the divided clocks 20 to 53 ps before ``clk_core`` (run cts-first), and both modes stay within the 80 ps skew limit, which is the only bound in ``scan``. Balancing to zero offset in ``func`` would leave up to 140 ps in ``scan``. The late arrival costs hold on paths from core to link and setup on paths back, and both are repaired and timed like any other path.
+The divided trees are balanced to arrive 20 to 60 ps after ``clk_core`` at the crossing registers. The balance aims at 52 ps at the slow corner, because the offset shrinks by 10 to 20 ps at the fast corner, where the divider and the muxes speed up more than the wires of the core tree, and it shrank by about 11 ps more once route-first was routed. With the core tree at its limit, the divided clocks arrive at 370 to 410 ps, inside 420 ps. In mode ``scan`` the divider flop, its buffer and the core clock mux drop out of the divided trees, which is about 140 ps at the slow corner and 80 ps at the fast one, more than the 95 ps first estimated for the divider alone. The scan clock path to the divided muxes is padded so that the same registers see the divided clocks about 15 ps before ``clk_core`` at the slow corner by the placement estimate. After the tree of route-repair they lead by 22 to 26 ps at the slow corner and 2 to 7 ps at the fast one, and both modes stay within the 80 ps skew limit, which is the only bound in ``scan``. Balancing to zero offset in ``func`` would leave up to 140 ps in ``scan``. The late arrival costs hold on paths from core to link and setup on paths back, and both are repaired and timed like any other path.
 
 The clock trees are routed on M5 with large buffers. The macro clock pins are sinks of the register tree and are balanced with the registers.
 

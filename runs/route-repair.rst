@@ -1,0 +1,62 @@
+route-repair: the whole flow with timing repair, from synthesis to sign-off
+=========================================================================
+
+The first run of every stage in one build folder, from synthesis through the scan-stitched placement, the clock tree, global and detailed routing, the ECO stage, fill, GDS and the hand-off views, with ``NUM_CORES=8``. Synthesis and placement ran at commit 217b41f (02:08 UTC), the tree at dc5339e (03:14), routing at 6e41a7a (03:44), and the ECO stage and the later ones at the commit that their section names. The RTL is that of the freeze (a1e4114).
+
+Three changes came from route-first before this run. The clock balancing buffers and their nets now have different names (``clock_pad`` and ``clock_pad_net``), which ends the parasitic name clash of route-first. The tree builder makes leaf clusters of at most 12 registers within 30 µm, because with the default clusters a leaf net of route-first ran for 150 µm of M5 and M6 and was 35 ps slower once routed than its placement estimate. The divided trees are balanced to arrive 52 ps after the core tree in func instead of 40, so that the fast corner stays at 20 ps or more after routing, and the scan-clock pads leave them 15 ps ahead instead of 35.
+
+Placement
+---------
+
+.. code-block:: text
+
+   final |      14 |    2061 |      172 |      3 |   184 |    +0.2% |  -16.257 |    -1013.1 |      -16.3 |      1 | u_hold/head_nonzero$_DFF_P_/D
+
+Synthesis to detailed placement took 20 minutes. From the clock-pair report after placement (``make reports``): worst setup -17.0 ps with two failing endpoints, both on ``u_hold/head_nonzero`` (``clk_link`` to ``clk_core`` and ``clk_core`` to ``clk_core``), hold -6.3 ps slow and -10.2 ps fast before the tree. There are 61,643 standard cells without taps, 25.1% SLVT, and 58.7% of the core is used.
+
+Clock tree
+----------
+
+.. list-table:: Clock figures after the tree, placement parasitics, ps (``make clock_built``)
+   :header-rows: 1
+
+   * - Figure
+     - func, slow
+     - func, fast
+     - scan, slow
+     - scan, fast
+   * - Insertion, core / link / cfg
+     - 322.3 / 366.8 / 380.8
+     - 219.2 / 244.5 / 251.5
+     - 332.6 / 305.4 / 319.5
+     - 225.0 / 217.7 / 224.8
+   * - Skew, core / link / cfg
+     - 30.3 / 32.1 / 34.6
+     - 32.1 / 32.2 / 31.1
+     - 30.3 / 32.1 / 34.6
+     - 32.1 / 32.2 / 31.1
+   * - Link, cfg after core at crossings (means)
+     - 45.4, 49.5
+     - 25.1, 29.9
+     - -26.4, -22.1
+     - -7.4, -2.5
+   * - Widest crossing pair, link / cfg
+     - 70.3 / 63.2
+     - 52.2 / 44.2
+     - 54.9 / 39.4
+     - 36.1 / 22.0
+
+Every figure is inside its limit, with 61.0% utilization and 27.6% SLVT of 67,424 cells.
+
+Setup repair after the tree was first run without a bound. It took the worst slack from -137.4 to -106.4 ps in 240 moves and 20 minutes and was still going, so the run was stopped and restarted with the repair capped at 200 moves and 5% of the failing endpoints (``flow/config_cts.mk``):
+
+.. code-block:: text
+
+   final |       1 |    1986 |       13 |      1 |    44 |    +0.0% | -116.263 |    -9871.3 |   -14618.7 |   1001 | u_hold/head_nonzero$_DFF_P_/D
+   [INFO RSZ-0046] Found 2748 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2382 hold buffers.
+   final |       0 |    2382 |            0 |    +2.0% | -102.260 | -37508.559 | g_egress[0].u_egress/link_header[18]$_DFFE_PP_/SI
+
+The tree costs the paths from ``clk_link`` into the core about 100 ps. On the worst one, from ``g_egress[7].u_egress/return_destination[5]`` through the credit-return decode into ``u_hold/head_nonzero``, the launching link register's clock arrives at 361 ps and the capturing core register's at 256 ps. The difference is the 45 ps by which the link tree follows the core tree at the crossings, as the specification requires, and the 5% early and late derates on some 600 ps of clock path that the two registers do not share. With ideal clocks after placement the same path had -16.9 ps. Of the 969 endpoints that failed setup before repair, 690 were on ``clk_link`` to ``clk_core`` paths, 34 of them clock gate enables, 271 were scan enable pins fed from ``scan_en`` and 8 were inside ``clk_core``.
+
+The hold repair stopped on a scan path from a core register into a link register (-102.3 ps). That figure is an artefact of timing both corners in one session, where the link clock takes the slow latency up to its divider at the fast corner too. With the fast corner alone the same path has -32.9 ps, and the worst hold is -32.9 ps with a total of -1,885 ps over the inputs of ``u_ingress`` and the cfg registers (``u_regs/address_pin``, -9.4 ps).
