@@ -60,3 +60,78 @@ Setup repair after the tree was first run without a bound. It took the worst sla
 The tree costs the paths from ``clk_link`` into the core about 100 ps. On the worst one, from ``g_egress[7].u_egress/return_destination[5]`` through the credit-return decode into ``u_hold/head_nonzero``, the launching link register's clock arrives at 361 ps and the capturing core register's at 256 ps. The difference is the 45 ps by which the link tree follows the core tree at the crossings, as the specification requires, and the 5% early and late derates on some 600 ps of clock path that the two registers do not share. With ideal clocks after placement the same path had -16.9 ps. Of the 969 endpoints that failed setup before repair, 690 were on ``clk_link`` to ``clk_core`` paths, 34 of them clock gate enables, 271 were scan enable pins fed from ``scan_en`` and 8 were inside ``clk_core``.
 
 The hold repair stopped on a scan path from a core register into a link register (-102.3 ps). That figure is an artefact of timing both corners in one session, where the link clock takes the slow latency up to its divider at the fast corner too. With the fast corner alone the same path has -32.9 ps, and the worst hold is -32.9 ps with a total of -1,885 ps over the inputs of ``u_ingress`` and the cfg registers (``u_regs/address_pin``, -9.4 ps).
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   Total          3583926       1077583           30.07%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 742113 um
+   final |       0 |    1164 |       40 |     25 |    36 |    +0.1% | -146.978 |   -15433.8 |   -69110.7 |   2889 | u_hold/head_nonzero$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 4019 hold buffers.
+   final |       0 |    4019 |            0 |    +1.8% | -76.709 | -14451.022 | g_egress[0].u_egress/link_header[18]$_DFFE_PP_/SI
+
+Global routing ended without overflow in four extra rounds. With its parasitics the worst setup was -179.7 ps and 5,626 endpoints failed, against -116.3 ps and 1,001 after the tree, so the routed wires cost about 60 ps more than the placement estimate. The capped repair took setup to -147.0 ps with 2,889 failing endpoints, and hold repair inserted 4,019 buffers and again stopped on the scan path of the tree stage. The repair took 38 of the stage's 44 minutes. ``congestion.png`` in the build folder shows the demand highest around the eastern way column, where the credit counters sit on both sides of it.
+
+Detailed routing
+----------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 646732 um.
+   Total number of vias = 817855.
+   [INFO DRT-0267] cpu time = 11:12:33, elapsed time = 01:30:20, memory = 20051.12 (MB), peak = 24605.42 (MB)
+
+The violations fell from 29,156 after the first pass to 7,089, 5,635, 352, 19, 2, 2 and 0 in the eighth iteration. Detailed routing took 90 minutes, 14 more than route-first, while a synthesis and placement of another build folder ran beside it on four threads.
+
+.. list-table:: Worst slack per clock pair on the routed database, before the ECO stage, ps (``flow/final_timing.tcl``, one corner per session)
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Setup, slow
+     - Failing
+     - Hold, slow
+     - Hold, fast
+   * - ``clk_core``
+     - ``clk_core``
+     - -136.0
+     - 75
+     - -10.5
+     - -46.7
+   * - ``clk_link``
+     - ``clk_core``
+     - -188.2
+     - 789
+     - 140.4
+     - 55.6
+   * - ``clk_core``
+     - ``clk_link``
+     - 105.3
+     - 0
+     - 32.3
+     - -0.2
+   * - ``clk_cfg``
+     - ``clk_core``
+     - 361.3
+     - 0
+     - 76.9
+     - -0.2
+   * - ``clk_core``
+     - ``clk_cfg``
+     - 217.0
+     - 0
+     - 123.2
+     - 41.8
+   * - inputs
+     - ``clk_core``
+     - -9.9
+     - 7
+     - -45.3
+     - -21.0
+
+Setup totals -28.4 ns at the slow corner, against -71.4 ns in route-first, and the fast corner meets setup. The pairs not shown met setup at both corners. At the fast corner, hold missed by 3.2 ps inside ``clk_link``, 0.9 ps inside ``clk_cfg``, and 5.2 and 1.3 ps from the inputs to ``clk_cfg`` and ``clk_link``. No path joins ``clk_cfg`` to ``clk_link``.
+
+Hold at the inputs is worst at the slow corner. The input budgets count from the mean clock arrival, and the 5% derates act on about 300 ps of clock latency there, early on the reference and late on the capturing register. The ECO stage repairs hold with the fast corner alone, so it does not see these paths.
