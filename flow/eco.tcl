@@ -33,8 +33,11 @@ report_slack "routed"
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max $hold_margin]]
 puts "eco: $hold_misses hold endpoints below $hold_margin ps"
-if {$hold_misses == 0} {
-  puts "eco: nothing to repair"
+# ECO_SKIP=1 passes the routed layout on unchanged. In route-repair the repair changed 1,930 cells
+# and 3,846 nets, the detailed route of those stopped on a pin without access (DRT-1231) after
+# 35 minutes, and the second attempt started the whole layout over.
+if {$hold_misses == 0 || ([info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP))} {
+  puts [expr {$hold_misses ? "eco: skipped, the routed layout is passed on" : "eco: nothing to repair"}]
   write_db $::env(RESULTS_DIR)/5_3_eco.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
   exit
