@@ -135,3 +135,23 @@ The violations fell from 29,156 after the first pass to 7,089, 5,635, 352, 19, 2
 Setup totals -28.4 ns at the slow corner, against -71.4 ns in route-first, and the fast corner meets setup. The pairs not shown met setup at both corners. At the fast corner, hold missed by 3.2 ps inside ``clk_link``, 0.9 ps inside ``clk_cfg``, and 5.2 and 1.3 ps from the inputs to ``clk_cfg`` and ``clk_link``. No path joins ``clk_cfg`` to ``clk_link``.
 
 Hold at the inputs is worst at the slow corner. The input budgets count from the mean clock arrival, and the 5% derates act on about 300 ps of clock latency there, early on the reference and late on the capturing register. The ECO stage repairs hold with the fast corner alone, so it does not see these paths.
+
+ECO stage
+---------
+
+The ECO stage (commit c6b6b6e) repairs hold on the routed database with the fast corner alone and routes the changed nets again. On route-first it had taken 304 hold endpoints to +5.0 ps with 458 changed cells before routing. Here it found 1,797 endpoints below its 5 ps margin:
+
+.. code-block:: text
+
+   eco: routed: fast setup 116.1 hold -46.7 ps
+   eco: 1797 hold endpoints below 5 ps
+   [INFO RSZ-0032] Inserted 442 hold buffers.
+   eco: 1930 cells changed, 3846 nets routed again
+   [INFO DRT-0199]   Number of violations = 4529.
+   [INFO DRT-0199]   Number of violations = 685.
+   [ERROR DRT-1231] Pin s5_remote_base\[11\]$_DFF_P_/SI does not have access point
+   eco: no access to s5_remote_base\[11\]$_DFF_P_/SI, net31570 routed again
+
+Besides the 442 new buffers, resizing and legalization changed 1,488 cells, so 3,846 nets lost their wires. Each detailed routing iteration over them took about 17 minutes, and after the second one the router stopped on a pin without an access point on a net that the repair had not touched. The script then routes that net again and calls the router once more, and the router started the whole layout over (20,224 violations at 80% of its first pass). That would have taken as long as the first detailed route, so the stage was stopped after 55 minutes and run again with ``ECO_SKIP=1``, which passes the routed layout on unchanged. The hold misses of the routed database therefore stand in the final layout.
+
+A hold ECO of this size does not belong on the routed database. Hold must be met at global route, where the repair times both corners in one session and stops on the artefact of the divided clocks' latency. A repair there with each corner in a session of its own, before detailed routing, would leave the ECO the few endpoints that it is meant for.
