@@ -72,7 +72,7 @@ Global routing
    [INFO RSZ-0032] Inserted 4019 hold buffers.
    final |       0 |    4019 |            0 |    +1.8% | -76.709 | -14451.022 | g_egress[0].u_egress/link_header[18]$_DFFE_PP_/SI
 
-Global routing ended without overflow in four extra rounds. With its parasitics the worst setup was -179.7 ps and 5,626 endpoints failed, against -116.3 ps and 1,001 after the tree, so the routed wires cost about 60 ps more than the placement estimate. The capped repair took setup to -147.0 ps with 2,889 failing endpoints, and hold repair inserted 4,019 buffers and again stopped on the scan path of the tree stage. The repair took 38 of the stage's 44 minutes. ``congestion.png`` in the build folder shows the demand highest around the eastern way column, where the credit counters sit on both sides of it.
+Global routing ended without overflow in four extra rounds. With its parasitics the worst setup was -179.7 ps and 5,626 endpoints failed, against -116.3 ps and 1,001 after the tree, so the routed wires cost about 60 ps more than the placement estimate. The capped repair took setup to -147.0 ps with 2,889 failing endpoints, and hold repair inserted 4,019 buffers and again stopped on the scan path of the tree stage. The repair took 38 of the stage's 44 minutes. ``route-repair-congestion.png`` in this folder maps the global-routing demand, from green through yellow to dark red. It is highest around the eastern way column, where the credit counters sit on both sides of it.
 
 Detailed routing
 ----------------
@@ -155,3 +155,8 @@ The ECO stage (commit c6b6b6e) repairs hold on the routed database with the fast
 Besides the 442 new buffers, resizing and legalization changed 1,488 cells, so 3,846 nets lost their wires. Each detailed routing iteration over them took about 17 minutes, and after the second one the router stopped on a pin without an access point on a net that the repair had not touched. The script then routes that net again and calls the router once more, and the router started the whole layout over (20,224 violations at 80% of its first pass). That would have taken as long as the first detailed route, so the stage was stopped after 55 minutes and run again with ``ECO_SKIP=1``, which passes the routed layout on unchanged. The hold misses of the routed database therefore stand in the final layout.
 
 A hold ECO of this size does not belong on the routed database. Hold must be met at global route, where the repair times both corners in one session and stops on the artefact of the divided clocks' latency. A repair there with each corner in a session of its own, before detailed routing, would leave the ECO the few endpoints that it is meant for.
+
+Final layout
+------------
+
+``route-repair.png`` in this folder is the final layout drawn from the GDS, with M2 to M7 in turn. Fill and GDS took 8 minutes.
