@@ -56,22 +56,22 @@ The plan was reviewed before any design work by reading it against the requireme
      - With ``clk_core`` stopped in scan shift, divider flops on the raw clock stop any chain that holds them.
      - medium
      - Divider flops are clocked from the core clock mux and left out of the chains.
-     - scan shift simulation (first routed run)
+     - scan shift simulation of the final netlist (``make scan_shift_final``, route-repair)
    * - R10
      - Divider flops at the root see the edge about 275 ps before the core registers, which breaks the skew limit for any data path out of them.
      - high
      - They stay at the root as clock-generation cells. No data path leaves them, and the phase logic uses a copy of the count in core-tree registers.
-     - clock tree measures, timing report with no path from a divider flop (first routed run)
+     - clock tree measures (``make clock_built``, route-repair), divider path check on the final layout in both modes at both corners (``make divider_paths``, route-repair)
    * - R11
      - Divided trees balanced to zero offset put the link registers 95 ps ahead of the core registers in scan, where the divider drops out.
      - medium
      - Divided clocks arrive 20 to 60 ps after ``clk_core`` at crossing registers in func, so that in scan they lead it by less than 80 ps.
-     - clock tree measures in both modes (first routed run)
+     - clock tree measures in both modes at both corners, after the tree and on the final layout (route-repair)
    * - R12
      - The grid was sized for 15 mW of macro power, while each macro's Liberty gives about 2.8 mW, 28 mW in all.
      - medium
      - The grid is sized and judged at the Liberty figure.
-     - ``signoff`` ir check (first routed run)
+     - ``signoff`` ir check (route-repair)
    * - S1
      - After a core reset, link 2 takes the header kept in its output register, and that handshake pops the new queue head, which is never sent.
      - high

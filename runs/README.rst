@@ -118,7 +118,20 @@ Timing is taken from the clock-pair report after detailed placement: mode func, 
      - 0
      - 65,647
      - 16,288
+   * - route-repair
+     - 2026-12-21
+     - 217b41f, 02:08
+     - sign-off run
+     - -188.2
+     - -28,355
+     - -46.7
+     - 0
+     - 0
+     - 71,511
+     - 16,751
 
-The figures of place-strips are from global placement, because its detailed placement failed. The runs after placement were made on clock tree databases whose timing repair was cut short. Their timing is therefore not a result of the flow, and it is given only for route-first, from the routed report at each corner in a session of its own, with propagated clocks and extracted parasitics (hold at the fast corner). The cell count of cts-first leaves out taps and end caps, as the others do, and includes the clock tree and its hold buffers. From place-repair on, setup is repaired after detailed placement. place-nonzero, place-return and place-ci differ from place-repair only in the RTL, and the worst path of each ends at the registered nonzero flag of the hold queue head.
+The figures of place-strips are from global placement, because its detailed placement failed. The runs after placement up to route-first were made on clock tree databases whose timing repair was cut short. Their timing is therefore not a result of the flow, and it is given only for route-first and route-repair, from the routed report at each corner in a session of its own, with propagated clocks and extracted parasitics (hold at the fast corner). route-repair ran every stage in one build folder with the repairs after the tree and at global route, and its hold ECO was passed over. The cell count of cts-first leaves out taps and end caps, as the others do, and includes the clock tree and its hold buffers. From place-repair on, setup is repaired after detailed placement. place-nonzero, place-return and place-ci differ from place-repair only in the RTL, and the worst path of each ends at the registered nonzero flag of the hold queue head.
 
-``place.png`` shows the placement of place-ci with the cells coloured by unit: credit counters red, egress queues green, hold queue orange, translation blue, register port brown, ingress purple, striping pink, link state cyan, top level grey and clock cells black. The macros are grey with their names, and the pins are blue on the die edge.
+credit-fold, an experiment on a scratch copy with one RTL change, has a record but no row, because its RTL is not the frozen one.
+
+``place.png`` shows the placement of place-ci with the cells coloured by unit: credit counters red, egress queues green, hold queue orange, translation blue, register port brown, ingress purple, striping pink, link state cyan, top level grey and clock cells black. The macros are grey with their names, and the pins are blue on the die edge. ``route-repair.png`` is the final layout of route-repair and ``route-repair-congestion.png`` its global-routing demand.

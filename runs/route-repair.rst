@@ -159,4 +159,74 @@ A hold ECO of this size does not belong on the routed database. Hold must be met
 Final layout
 ------------
 
-``route-repair.png`` in this folder is the final layout drawn from the GDS, with M2 to M7 in turn. Fill and GDS took 8 minutes.
+``route-repair.png`` in this folder is the final layout drawn from the GDS, with M2 to M7 in turn. Fill and GDS took 8 minutes. With the ECO passed over, the final layout times as the routed one above, at both corners (``flow/final_timing.tcl`` on ``6_final.odb`` with the views' parasitics).
+
+.. list-table:: Clock figures on the final layout, extracted parasitics, ps (``scripts/clock_measure.tcl``)
+   :header-rows: 1
+
+   * - Figure
+     - func, slow
+     - func, fast
+     - scan, slow
+     - scan, fast
+   * - Insertion, core / link / cfg
+     - **369.7** / 364.9 / 350.8
+     - 264.9 / 245.1 / 227.5
+     - **379.6** / 305.4 / 291.5
+     - 270.4 / 219.1 / 201.6
+   * - Skew, core / link / cfg
+     - **91.0** / 31.5 / 21.6
+     - **86.4** / 31.9 / 18.5
+     - **91.0** / 31.5 / 21.6
+     - **86.4** / 31.9 / 18.5
+   * - Link, cfg after core at crossings (means)
+     - 42.7, **-0.2**
+     - 21.7, **-16.8**
+     - -26.7, -69.4
+     - -9.8, -48.1
+   * - Widest crossing pair, link / cfg
+     - **84.2** / 60.7
+     - 65.5 / 52.3
+     - 77.6 / **106.3**
+     - 52.2 / **83.6**
+
+The figures in bold miss their limits, and utilization is 62.1% with 27.3% SLVT of 71,511 cells. All of them come from one branch. The latest core registers are the cfg data registers of the register port (``u_regs/g_data``), behind their clock gates, which are also the core side of most cfg crossings:
+
+.. code-block:: text
+
+     8   49.4   51.0   51.7 1173.4 ^ clkbuf_3_7_0_u_clocks/gate_clock/Y (BUFx12f_ASAP7_75t_SL)
+     1    2.1   16.9   73.0 1246.4 ^ u_regs/g_data[3].u_gate/clock_pad28737/Y (BUFx12f_ASAP7_75t_SL)
+
+The gate tree drives eight clock gates from one buffer over 49 fF, and the wire to the register port's gates at the north edge takes 73 ps once routed. In a rebuild of the same tree without its repair, the placement estimate gave the like wire to ``u_regs/g_data[0]`` 37 ps. The tree of the gates was built from a clock of its own, with few and scattered sinks, and the leaf clusters of 12 registers within 30 µm do not apply to it. The register tree's own leaves kept their skew (31.5 ps on ``clk_link``). The next tree needs the gates' nets buffered at a bounded length, or the gates placed beside their registers.
+
+Sign-off
+--------
+
+The whole sign-off run (``make signoff`` with ``ECO_SKIP=1`` and ``SIGNOFF_ARGS=--record``, 8 jobs) started at 07:16 UTC on the final layout, at commit 44198c9. These groups had finished when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Groups
+   * - pass
+     - lock, design, bench, coverage, size, equiv, rtl, structure, placement, grid, macros, lvs, parasitics, corners, sdc, constrained, exceptions
+   * - fail
+     - slack, clocks, electrical, crossings
+   * - not applicable
+     - antenna (the kit has no antenna rules), frozen, rebuilt
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.18817 ns (at least 0), g_egress[3].u_egress/return_destination[6]$_DFF_P_/QN to u_hold/head_nonzero$_DFF_P_/D; 930 of 22769 endpoints miss, by 29.21 ns in all
+   fail hold/func/FF: -0.046744 ns (at least 0), u_hold/head_select[63]$_DFFE_PP_/QN to u_regs/g_data[3].stored[31]$_SDFF_PP0_/SI; 470 of 22764 endpoints miss, by 2.953 ns in all
+   fail hold/scan/FF: -0.046743 ns (at least 0), u_hold/head_select[63]$_DFFE_PP_/QN to u_regs/g_data[3].stored[31]$_SDFF_PP0_/SI; 628 of 22764 endpoints miss, by 5.323 ns in all
+   fail port_skew/func/SS/clk_core: 0.062665 ns (at most 0.05), u_regs/g_data[3].stored[13]$_SDFF_PP0_/CLK at 0.3426, mean 0.2799; 128 of 6467 port registers over
+   fail slew/func/TT: 69.758 ps (at most 60), u_clocks/u_cfg_sync/first$_DFF_P_/CLK; 2 of 7287 pins over
+   fail slew/func/SS: 38 pins over; worst scan_out_buffer_12/Y 0.3814 ns (at most 0.32), u_credit/_63461_/B 0.3414 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst u_credit/_60924_/Y 27.1 fF (at most 23.04)
+   fail unlisted/func: 5 crossings with no [[crossing]] entry: rst_cfg_n (asynchronous) to u_clocks.u_cfg_sync.first (clk_core), ...
+
+Hold also misses at SS and TT in both modes, by up to 37.4 ps, on 5 to 145 endpoints. Setup is met at the fast corner in both modes. The crossings check found the three reset synchronizers without an entry in the configuration. They have one now, with the scheme ``reset`` and the reason, and the other crossings passed.
+
+Each remaining miss has a row in ``signoff/pending``.

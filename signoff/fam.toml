@@ -26,6 +26,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Each flop's SI and SE, the sixteen chains from scan_in to scan_out and the buffers at scan_out are added in the layout. With scan_en and scan_mode low, the scan muxes pass D, the clock gates follow their enables and every tree runs from clk_core."
 
+# reset inputs, each sampled by a two-flop synchronizer in every domain that uses it
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clocks.u_core_sync.first"]
+reason = "rst_core_n is asynchronous to clk_core. Its level is sampled by u_core_sync, and only the synchronized level resets the core registers."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_clocks.u_link_core_sync.first", "u_clocks.u_link_sync.first"]
+reason = "rst_link_n is asynchronous to every clock. Its level is sampled by u_link_sync on clk_link and by u_link_core_sync on clk_core, and only the synchronized levels act."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clocks.u_cfg_core_sync.first", "u_clocks.u_cfg_sync.first"]
+reason = "rst_cfg_n is asynchronous to every clock. Its level is sampled by u_cfg_sync on clk_cfg and by u_cfg_core_sync on clk_core, and only the synchronized levels act."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fam_func.sdc"]

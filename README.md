@@ -2,28 +2,29 @@
 
 Cowra-FAM is the fabric address mapper of a scale-up GPU's link endpoint. It takes request headers from the memory NoC, translates each 57-bit fabric virtual address through an 8-way table of 2 MB pages, stripes the page's destination group over eight buckets, picks a reachable link, checks the destination's reassembly credits and queues a 72-bit header for one of eight link ports. Failed requests return a 24-bit error response. The block is implemented flat on ASAP7 as the single level `fam`, with a 1.00 GHz core clock, link and register clocks divided from it on the block, a scan shift mode and ten SRAM macros.
 
-<img src="runs/place.png" width="400" alt="placed design, cells coloured by unit">
+<img src="runs/place.png" width="400" alt="placed design, cells coloured by unit"> <img src="runs/route-repair.png" width="400" alt="final layout, M2 to M7">
 
-The picture shows the placed design of run place-ci: the eight way macros in two columns, the striping and link state macros east of them, the credit counters in red and the egress queues in green along the east edge.
+The pictures show the placed design of run place-ci, with the eight way macros in two columns, the striping and link state macros east of them, the credit counters in red and the egress queues in green along the east edge, and the final layout of run route-repair.
 
 ## Status
 
-The block is not signed off. The RTL, testbench, constraints and the flow through placement are in place, and the placed design is within 34 ps of the 1.0 GHz period at the slow corner. The clock tree hooks and their measure script have run once (cts-first), and the first global route of the whole design finishes without overflow (route-first). Detailed routing of that run ended without violations and a first GDS was written, with its timing not yet repaired or judged; the hand-off views and the whole sign-off run have not run yet.
+The block is not signed off. Every stage of the flow has run on the frozen RTL, from synthesis to GDS and the hand-off views, and the whole sign-off run has been made on the result (run route-repair, from commit 217b41f on). Global routing ends without overflow and detailed routing without a violation, and every clock tree figure is inside its limit after the tree. Setup misses by 188 ps at the slow corner after routing, almost all of it on paths from `clk_link` registers into the core. Hold misses by up to 47 ps at the fast corner, because the hold ECO on the routed database grew into a whole detailed route and was passed over. Once routed, one clock-gated branch of the core tree arrives late and breaks the insertion, skew and crossing limits. Each miss has a row in `signoff/pending`, and `runs/route-repair.rst` gives the figures, their causes and the sign-off results. A scratch build with the credit-return change of `runs/credit-fold.rst` took the worst setup after the tree from -116 to -76 ps.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | a1e4114 |
 | Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | a1e4114 |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | worst -33.9 ps (`clk_link` to `clk_core`), one endpoint, ideal clocks after placement | place-ci | a1e4114 |
-| Hold at SS and FF | met | not repaired yet: +10.3 ps at SS, -5.3 ps at FF before the clock tree | place-ci | a1e4114 |
-| Placed cells | about 50,000 (estimate) | 61,555 without taps, `EGRESS_DEPTH` 5 | place-ci, egress-depth | a1e4114 |
-| Starting utilization | 53% | 53.0% (core 146.88 x 183.60 µm) | place-ci | a1e4114 |
-| SLVT share | at most 32% of cells | 24.7% after placement | place-ci | a1e4114 |
-| Insertion delay | 350 ps core, 420 ps divided | 322.9 ps core, 372.1 ps link, 363.3 ps cfg at SS in func, placement parasitics | cts-first | e922406 |
-| Skew within each clock | 80 ps | 38.5 ps worst, over both modes and corners | cts-first | e922406 |
-| Skew, `clk_core` to each divided clock at crossing registers | 80 ps | 72.8 ps worst (widest pair), over both modes and corners | cts-first | e922406 |
-| Signal routing | M1 to M7 | no global-route overflow and no detailed-route violation on M2 to M7; antenna, DRC and LVS not run | route-first | da46043 |
-| Static IR drop | 2% per rail | not run | | |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | -188.2 ps (`clk_link` to `clk_core`), -28.4 ns over 871 endpoints, final layout | route-repair | 6e41a7a |
+| Hold at SS and FF | met | -45.3 ps at SS (inputs to `clk_core`), -46.7 ps at FF (inside `clk_core`), final layout | route-repair | 6e41a7a |
+| Placed cells | about 50,000 (estimate) | 61,643 without taps, `EGRESS_DEPTH` 5 | route-repair, egress-depth | 217b41f |
+| Starting utilization | 53% | 53.0% (core 146.88 x 183.60 µm) | route-repair | 217b41f |
+| SLVT share | at most 32% of cells | 27.3% of 71,511 cells on the final layout | route-repair | 6e41a7a |
+| Insertion delay | 350 ps core, 420 ps divided | 332.6 ps core (scan, SS), 380.8 ps cfg (func, SS) after the tree; 379.6 ps core (scan, SS) on the final layout | route-repair | dc5339e, 6e41a7a |
+| Skew within each clock | 80 ps | 34.6 ps worst after the tree; 91.0 ps on `clk_core` on the final layout | route-repair | dc5339e, 6e41a7a |
+| Skew, `clk_core` to each divided clock at crossing registers | 80 ps | 70.3 ps worst (widest pair) after the tree; 106.3 ps (`clk_cfg`, scan, SS) on the final layout | route-repair | dc5339e, 6e41a7a |
+| Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 25.1 to 49.5 ps after the tree; `clk_cfg` -16.8 ps at FF on the final layout | route-repair | dc5339e, 6e41a7a |
+| Signal routing | M1 to M7 | no global-route overflow and no detailed-route violation on M2 to M7 | route-repair | 6e41a7a |
+| Static IR drop | 2% per rail | see the sign-off run | route-repair | |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | `signoff` mutants | e4b30d7 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage | a1e4114 |
 
@@ -32,21 +33,21 @@ Run names refer to the records in `runs/`, whose table lists every flow run. The
 Closed:
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`), with cases R1 to R12 and S1 to S6.
-- Full-size RTL of every unit, with the project's own overwrite models of the three macro types in `sim/`.
+- Full-size RTL of every unit, with the project's own overwrite models of the three macro types in `sim/`. The RTL is frozen at a1e4114 (`runs/rtl-freeze.rst`).
 - Self-checking testbench with reference model, eleven runs, all passing, with a directed check for each review case that the table names.
 - Four-state reset simulation under Icarus (`make reset_x`), which passes and fails when the resets are withheld.
-- Constraints for modes `func` and `scan`, and the flow through detailed placement with the designed floorplan, pins, power grid, scan swap and scan stitching.
-- Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`).
+- Constraints for modes `func` and `scan`, and the whole flow with the designed floorplan, pins, power grid, scan swap and stitching, clock tree, routing, ECO stage, fill, GDS and hand-off views.
+- Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`) and of the final netlist (`make scan_shift_final`).
+- Clock figures after the tree, in both modes at both corners, all inside their limits (`make clock_built`), with a case that must fail.
+- A check that no data path leaves the divider flops (`make divider_paths`), with two cases that must fail.
 
 Open:
 
-- The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and a GDS with its timing closed. The stages are written (`make cts`, `route`, `eco`, `final`, `views` and `signoff`); route-first reached a first GDS with its ECO repair skipped.
-- The whole `signoff run` in both modes at both corners, with its misses in `signoff/pending`, and `make signoff` from a clean checkout.
-- Timing on the routed database. The ECO stage's first look gave -262.9 ps of setup at SS and -66.2 ps of hold at FF, but over a thousand parasitic records did not match their pins and the tree's repair had been cut short, so these are not results (route-first).
-- Clock figures with routed parasitics, hold after repair at both corners, static IR drop, DRC and LVS.
-- The clock tree measured in cts-first was built on the placement of place-repair with its timing repair cut short. Hold repair inserted 7,236 buffers, more than expected, and was not analysed.
-- One setup endpoint at -33.9 ps after placement (`u_hold/head_nonzero`, from the credit returns across the credit region).
-- Global placement ends at a routing congestion estimate of about 1.15 (`GPL-0089`), so routability is not shown until a global route runs.
+- Setup at the slow corner. The tree costs paths from `clk_link` into the core about 100 ps, because the link tree follows the core tree by about 45 ps at the crossings, as the specification requires, and the derates act on the clock paths that the two registers do not share. The worst of these paths run from the credit-return registers through the credit counters, which the credit-fold change addresses. The routed wires cost about 60 ps more than the placement estimate. The scan enable paths of mode func, with their 500 ps input budget, fail after the tree as well.
+- Hold. The repair at global route times both corners in one session and stops on the divided clocks' latency artefact, and the hold ECO on the routed database changed 1,930 cells and had to route the whole layout again. Hold needs repairing before detailed routing with each corner in a session of its own, including the inputs at the slow corner.
+- The gate tree's long wires, which put the register port's gated registers 60 ps late once routed, and the clock slew at `u_clocks/u_cfg_sync/first`.
+- Slew and capacitance on 39 pins at SS, not analysed.
+- `make signoff` from a clean checkout has not run end to end in one go: in route-repair the ECO stage was run again with `ECO_SKIP=1`.
 - The placed count is 23% above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take 40,000 cells. Nothing was cut or padded.
 
 ## Tools
@@ -75,7 +76,10 @@ Other targets:
 | `make reset_x` | the four-state reset simulation |
 | `make scan_shift` | the scan shift simulation on the placed design |
 | `make clock_built` | clock insertion, skew, crossing offsets, utilization and SLVT share after the tree, both modes and corners |
-| `make route`, `make final`, `make views` | routing, the ECO stage, fill and GDS, and the hand-off views |
-| `make signoff` | the whole flow, `signoff run signoff/fam.toml` and the project's own scripts |
+| `make cts` | the clock tree and its timing repair |
+| `make route`, `make eco`, `make final`, `make views` | global and detailed routing, the hold ECO on the routed database, fill and GDS, and the hand-off views in `build/fam/views` |
+| `make scan_shift_final` | the scan shift simulation on the final netlist |
+| `make divider_paths`, `make divider_paths_faults` | no data path out of the divider flops, both modes and corners, and its two fault cases |
+| `make signoff` | the whole flow, `signoff run signoff/fam.toml` and the project's own scripts (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and can be deleted.
