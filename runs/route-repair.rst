@@ -202,7 +202,11 @@ The gate tree drives eight clock gates from one buffer over 49 fF, and the wire 
 Sign-off
 --------
 
-The whole sign-off run (``make signoff`` with ``ECO_SKIP=1`` and ``SIGNOFF_ARGS=--record``, 8 jobs) started at 07:16 UTC on the final layout, at commit 44198c9. These groups had finished when this record was written:
+The whole sign-off run (``make signoff`` with ``ECO_SKIP=1`` and ``SIGNOFF_ARGS=--record``, 8 jobs) ran on the final layout from 07:16 to 07:51 UTC, at commit 44198c9. It wrote its main figures to ``runs/signoff.csv`` for later runs to be compared with.
+
+.. code-block:: text
+
+   SIGNOFF FAIL fam (not signed off): 23 passed; failed: gatesim, crossings, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -210,11 +214,11 @@ The whole sign-off run (``make signoff`` with ``ECO_SKIP=1`` and ``SIGNOFF_ARGS=
    * - Result
      - Groups
    * - pass
-     - lock, design, bench, coverage, size, equiv, rtl, structure, placement, grid, macros, lvs, parasitics, corners, sdc, constrained, exceptions
+     - lock, design, bench, coverage, mutants, size, equiv, rtl, structure, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals
    * - fail
-     - slack, clocks, electrical, crossings
+     - gatesim, crossings, slack, clocks, electrical
    * - not applicable
-     - antenna (the kit has no antenna rules), frozen, rebuilt
+     - antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults, record (first record written)
 
 .. code-block:: text
 
@@ -226,7 +230,8 @@ The whole sign-off run (``make signoff`` with ``ECO_SKIP=1`` and ``SIGNOFF_ARGS=
    fail slew/func/SS: 38 pins over; worst scan_out_buffer_12/Y 0.3814 ns (at most 0.32), u_credit/_63461_/B 0.3414 ns (at most 0.32)
    fail capacitance/func/SS: 1 pins over; worst u_credit/_60924_/Y 27.1 fF (at most 23.04)
    fail unlisted/func: 5 crossings with no [[crossing]] entry: rst_cfg_n (asynchronous) to u_clocks.u_cfg_sync.first (clk_core), ...
+   fail final/test=workload: fails from seed1: BENCH FAIL port 8 gave 000000000000afe2e2, which no outstanding request expects (test workload, core edge 1), ...
 
-Hold also misses at SS and TT in both modes, by up to 37.4 ps, on 5 to 145 endpoints. Setup is met at the fast corner in both modes. The crossings check found the three reset synchronizers without an entry in the configuration. They have one now, with the scheme ``reset`` and the reason, and the other crossings passed.
+Hold also misses at SS and TT in both modes, by up to 37.4 ps on 5 to 145 endpoints, and setup is met at the fast corner in both modes. DRC ran on 61 of the die's 304 windows, as the command draws them, and found nothing. Static IR drop passed on both rails, with power 44.9 mW from the workload's activity. The crossings check found the three reset synchronizers without an entry in the configuration. They have one now, with the scheme ``reset`` and the reason, and the other crossings passed. The bench passed on the synthesised netlist from every start and on the final netlist from the all-ones start and two of the three random ones. From the first random start every run of the final netlist stopped at core edge 1 on a valid error response, while the reset synchronizers had not yet put the core in reset. Why only the final netlist and only that start show it has not been analysed.
 
-Each remaining miss has a row in ``signoff/pending``.
+Each remaining miss has a row in ``signoff/pending``. The run was made before the pending list existed, so its verdict is FAIL and not OPEN.

@@ -8,7 +8,7 @@ The pictures show the placed design of run place-ci, with the eight way macros i
 
 ## Status
 
-The block is not signed off. Every stage of the flow has run on the frozen RTL, from synthesis to GDS and the hand-off views, and the whole sign-off run has been made on the result (run route-repair, from commit 217b41f on). Global routing ends without overflow and detailed routing without a violation, and every clock tree figure is inside its limit after the tree. Setup misses by 188 ps at the slow corner after routing, almost all of it on paths from `clk_link` registers into the core. Hold misses by up to 47 ps at the fast corner, because the hold ECO on the routed database grew into a whole detailed route and was passed over. Once routed, one clock-gated branch of the core tree arrives late and breaks the insertion, skew and crossing limits. Each miss has a row in `signoff/pending`, and `runs/route-repair.rst` gives the figures, their causes and the sign-off results. A scratch build with the credit-return change of `runs/credit-fold.rst` took the worst setup after the tree from -116 to -76 ps.
+The block is not signed off. Every stage of the flow has run on the frozen RTL, from synthesis to GDS and the hand-off views, and the whole sign-off run has been made on the result (run route-repair, from commit 217b41f on). Global routing ends without overflow and detailed routing without a violation, and every clock tree figure is inside its limit after the tree. Setup misses by 188 ps at the slow corner after routing, almost all of it on paths from `clk_link` registers into the core. Hold misses by up to 47 ps at the fast corner, because the hold ECO on the routed database grew into a whole detailed route and was passed over. Once routed, one clock-gated branch of the core tree arrives late and breaks the insertion, skew and crossing limits, and the bench on the final netlist fails from one of its four starting states. DRC, LVS, IR drop, equivalence and the bench on the RTL and the synthesised netlist pass. Each miss has a row in `signoff/pending`, and `runs/route-repair.rst` gives the figures, their causes and the sign-off results. A scratch build with the credit-return change of `runs/credit-fold.rst` took the worst setup after the tree from -116 to -76 ps.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -24,7 +24,7 @@ The block is not signed off. Every stage of the flow has run on the frozen RTL, 
 | Skew, `clk_core` to each divided clock at crossing registers | 80 ps | 70.3 ps worst (widest pair) after the tree; 106.3 ps (`clk_cfg`, scan, SS) on the final layout | route-repair | dc5339e, 6e41a7a |
 | Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 25.1 to 49.5 ps after the tree; `clk_cfg` -16.8 ps at FF on the final layout | route-repair | dc5339e, 6e41a7a |
 | Signal routing | M1 to M7 | no global-route overflow and no detailed-route violation on M2 to M7 | route-repair | 6e41a7a |
-| Static IR drop | 2% per rail | see the sign-off run | route-repair | |
+| Static IR drop | 2% per rail | passes on both rails at 44.9 mW (`signoff` ir) | route-repair | 44198c9 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | `signoff` mutants | e4b30d7 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage | a1e4114 |
 
@@ -47,6 +47,7 @@ Open:
 - Hold. The repair at global route times both corners in one session and stops on the divided clocks' latency artefact, and the hold ECO on the routed database changed 1,930 cells and had to route the whole layout again. Hold needs repairing before detailed routing with each corner in a session of its own, including the inputs at the slow corner.
 - The gate tree's long wires, which put the register port's gated registers 60 ps late once routed, and the clock slew at `u_clocks/u_cfg_sync/first`.
 - Slew and capacitance on 39 pins at SS, not analysed.
+- The bench on the final netlist from the first random start, which sees a valid error response at core edge 1, before the reset synchronizers act.
 - `make signoff` from a clean checkout has not run end to end in one go: in route-repair the ECO stage was run again with `ECO_SKIP=1`.
 - The placed count is 23% above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take 40,000 cells. Nothing was cut or padded.
 
