@@ -232,6 +232,6 @@ The whole sign-off run (``make signoff`` with ``ECO_SKIP=1`` and ``SIGNOFF_ARGS=
    fail unlisted/func: 5 crossings with no [[crossing]] entry: rst_cfg_n (asynchronous) to u_clocks.u_cfg_sync.first (clk_core), ...
    fail final/test=workload: fails from seed1: BENCH FAIL port 8 gave 000000000000afe2e2, which no outstanding request expects (test workload, core edge 1), ...
 
-Hold also misses at SS and TT in both modes, by up to 37.4 ps on 5 to 145 endpoints, and setup is met at the fast corner in both modes. DRC ran on 61 of the die's 304 windows, as the command draws them, and found nothing. Static IR drop passed on both rails, with power 44.9 mW from the workload's activity. The crossings check found the three reset synchronizers without an entry in the configuration. They have one now, with the scheme ``reset`` and the reason, and the other crossings passed. The bench passed on the synthesised netlist from every start and on the final netlist from the all-ones start and two of the three random ones. From the first random start every run of the final netlist stopped at core edge 1 on a valid error response, while the reset synchronizers had not yet put the core in reset. Why only the final netlist and only that start show it has not been analysed.
+Hold also misses at SS and TT in both modes, by up to 37.4 ps on 5 to 145 endpoints, and setup is met at the fast corner in both modes. DRC ran on 61 of the die's 304 windows, as the command draws them, and found nothing. Static IR drop passed on both rails, with power 44.9 mW from the workload's activity. The crossings check found the three reset synchronizers without an entry in the configuration. They have one now, with the scheme ``reset`` and the reason, and ``signoff run --only crossings`` on the same layout then passed all seven of its items. The bench passed on the synthesised netlist from every start and on the final netlist from the all-ones start and two of the three random ones. From the first random start every run of the final netlist stopped at core edge 1 on a valid error response, while the reset synchronizers had not yet put the core in reset. Why only the final netlist and only that start show it has not been analysed.
 
 Each remaining miss has a row in ``signoff/pending``. The run was made before the pending list existed, so its verdict is FAIL and not OPEN.
