@@ -161,6 +161,124 @@ Final layout
 
 ``route-repair.png`` in this folder is the final layout drawn from the GDS, with M2 to M7 in turn. Fill and GDS took 8 minutes. With the ECO passed over, the final layout times as the routed one above, at both corners (``flow/final_timing.tcl`` on ``6_final.odb`` with the views' parasitics).
 
+.. list-table:: Worst slack per clock pair on the final layout, ps (``flow/final_timing.tcl``, mode func, one corner per session)
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Setup, slow
+     - Failing, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - ``clk_core``
+     - ``clk_core``
+     - -136.0
+     - 75
+     - 291.1
+     - -10.5
+     - -46.7
+   * - ``clk_link``
+     - ``clk_link``
+     - 993.8
+     - 0
+     - 1412.9
+     - 22.7
+     - -3.2
+   * - ``clk_cfg``
+     - ``clk_cfg``
+     - 3215.9
+     - 0
+     - 3520.5
+     - 21.8
+     - -0.9
+   * - ``clk_core``
+     - ``clk_link``
+     - 105.3
+     - 0
+     - 386.4
+     - 32.3
+     - -0.2
+   * - ``clk_link``
+     - ``clk_core``
+     - -188.2
+     - 789
+     - 220.0
+     - 140.4
+     - 55.6
+   * - ``clk_core``
+     - ``clk_cfg``
+     - 217.0
+     - 0
+     - 528.4
+     - 123.2
+     - 41.8
+   * - ``clk_cfg``
+     - ``clk_core``
+     - 361.3
+     - 0
+     - 602.5
+     - 76.9
+     - -0.2
+   * - ``clk_link``
+     - ``clk_cfg``
+     - 1649.0
+     - 0
+     - 1744.9
+     - 91.2
+     - 41.7
+   * - ``clk_cfg``
+     - ``clk_link``
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - inputs
+     - ``clk_core``
+     - -9.9
+     - 7
+     - 116.1
+     - -45.3
+     - -21.0
+   * - ``clk_core``
+     - outputs
+     - 35.3
+     - 0
+     - 167.4
+     - 103.0
+     - 36.7
+   * - inputs
+     - ``clk_link``
+     - 33.4
+     - 0
+     - 136.1
+     - 9.5
+     - -1.3
+   * - ``clk_link``
+     - outputs
+     - 159.9
+     - 0
+     - 313.1
+     - 89.8
+     - 35.1
+   * - inputs
+     - ``clk_cfg``
+     - 49.9
+     - 0
+     - 136.8
+     - 3.2
+     - -5.2
+   * - ``clk_cfg``
+     - outputs
+     - 182.8
+     - 0
+     - 305.3
+     - 102.1
+     - 49.4
+
+No path joins ``clk_cfg`` to ``clk_link``. Setup at the slow corner totals -28.4 ns over 871 endpoints, 789 of them on paths from ``clk_link`` into the core.
+
 .. list-table:: Clock figures on the final layout, extracted parasitics, ps (``scripts/clock_measure.tcl``)
    :header-rows: 1
 
@@ -235,3 +353,5 @@ The whole sign-off run (``make signoff`` with ``ECO_SKIP=1`` and ``SIGNOFF_ARGS=
 Hold also misses at SS and TT in both modes, by up to 37.4 ps on 5 to 145 endpoints, and setup is met at the fast corner in both modes. DRC ran on 61 of the die's 304 windows, as the command draws them, and found nothing. Static IR drop passed on both rails, with power 44.9 mW from the workload's activity. The crossings check found the three reset synchronizers without an entry in the configuration. They have one now, with the scheme ``reset`` and the reason, and ``signoff run --only crossings`` on the same layout then passed all seven of its items. The bench passed on the synthesised netlist from every start and on the final netlist from the all-ones start and two of the three random ones. From the first random start every run of the final netlist stopped at core edge 1 on a valid error response, while the reset synchronizers had not yet put the core in reset. Why only the final netlist and only that start show it has not been analysed.
 
 Each remaining miss has a row in ``signoff/pending``. The run was made before the pending list existed, so its verdict is FAIL and not OPEN.
+
+The project's own checks ran after the sign-off command in ``make signoff``. The four-state reset simulation passed. The scan shift simulation of the final netlist passed through all 16 chains of 455 to 456 flops (7,285 scan flops), none of which ends on a synchronizer's first stage. No data path leaves either divider flop in either mode at either corner, and both fault cases of that check failed as they must. The clock measures failed as given above.

@@ -37,9 +37,9 @@ Closed:
 - Self-checking testbench with reference model, eleven runs, all passing, with a directed check for each review case that the table names.
 - Four-state reset simulation under Icarus (`make reset_x`), which passes and fails when the resets are withheld.
 - Constraints for modes `func` and `scan`, and the whole flow with the designed floorplan, pins, power grid, scan swap and stitching, clock tree, routing, ECO stage, fill, GDS and hand-off views.
-- Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`) and of the final netlist (`make scan_shift_final`).
-- Clock figures after the tree, in both modes at both corners, all inside their limits (`make clock_built`), with a case that must fail.
-- A check that no data path leaves the divider flops (`make divider_paths`), with two cases that must fail.
+- Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`) and of the final netlist (`make scan_shift_final`, route-repair).
+- Clock figures after the tree, in both modes at both corners, all inside their limits (`make clock_built`), with a case that must fail. On the final layout several miss (see Open).
+- A check that no data path leaves the divider flops (`make divider_paths`), which passes on the final layout in both modes at both corners, with two cases that must fail.
 
 Open:
 
@@ -48,7 +48,7 @@ Open:
 - The gate tree's long wires, which put the register port's gated registers 60 ps late once routed, and the clock slew at `u_clocks/u_cfg_sync/first`.
 - Slew and capacitance on 39 pins at SS, not analysed.
 - The bench on the final netlist from the first random start, which sees a valid error response at core edge 1, before the reset synchronizers act.
-- `make signoff` from a clean checkout has not run end to end in one go: in route-repair the ECO stage was run again with `ECO_SKIP=1`.
+- `make signoff` from a clean checkout has not run end to end in one go: in route-repair the hold ECO was stopped and the stage run again with `ECO_SKIP=1`, after which `make signoff` ran to its end.
 - The placed count is 23% above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take 40,000 cells. Nothing was cut or padded.
 
 ## Tools
