@@ -2,7 +2,6 @@
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
-export ECO_MAX_ENDPOINTS = 200
 
 # final
 export FINAL_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
