@@ -14,8 +14,8 @@ The block is not signed off. Every stage of the flow has run on the frozen RTL, 
 |---|---|---|---|---|
 | Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | a1e4114 |
 | Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | a1e4114 |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | -188.2 ps (`clk_link` to `clk_core`), -28.4 ns over 871 endpoints, final layout | route-repair | 6e41a7a |
-| Hold at SS and FF | met | -45.3 ps at SS (inputs to `clk_core`), -46.7 ps at FF (inside `clk_core`), final layout | route-repair | 6e41a7a |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | -188.2 ps (`clk_link` to `clk_core`), 930 endpoints missing by 29.2 ns in all (`signoff` slack, final layout) | route-repair | 44198c9 |
+| Hold at SS and FF | met | -31.3 ps at SS, -33.3 ps at TT, -46.7 ps at FF, mostly on scan paths (`signoff` slack, final layout) | route-repair | 44198c9 |
 | Placed cells | about 50,000 (estimate) | 61,643 without taps, `EGRESS_DEPTH` 5 | route-repair, egress-depth | 217b41f |
 | Starting utilization | 53% | 53.0% (core 146.88 x 183.60 µm) | route-repair | 217b41f |
 | SLVT share | at most 32% of cells | 27.3% of 71,511 cells on the final layout | route-repair | 6e41a7a |
@@ -55,7 +55,7 @@ Open:
 
 The project needs these installed tools:
 
-- `signoff` 1.6 or later, the sign-off command, which judges the bench, mutants, coverage, constraints and, later, the layout.
+- `signoff` 1.6 or later, the sign-off command, which judges the bench, mutants, coverage, constraints and the layout.
 - OpenROAD-flow-scripts with OpenROAD and its ASAP7 platform (`FLOW_HOME`, default `/opt/orfs/flow`).
 - Yosys with `read_slang`, Verilator 5, Icarus Verilog 13 and KLayout.
 
