@@ -1,8 +1,10 @@
 # floorplan and placement settings, included by config.mk
 
 # floorplan
-export FLOORPLAN_UTILIZATION ?= 53
-export FLOORPLAN_ASPECT = 1.25
+# The outline is that of the frozen design at 53% utilization, fixed so that later RTL changes do
+# not move it. The core sits 2.16 um inside the die on every side.
+export DIE_AREA = 0 0 151.20 187.92
+export CORE_AREA = 2.16 2.16 149.04 185.76
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -19,12 +19,20 @@ proc expect {condition message} {
 }
 
 # flow settings
-expect {$::env(FLOORPLAN_UTILIZATION) == 53} {FLOORPLAN_UTILIZATION is $::env(FLOORPLAN_UTILIZATION), not 53}
-expect {$::env(FLOORPLAN_ASPECT) == 1.25} {FLOORPLAN_ASPECT is $::env(FLOORPLAN_ASPECT), not 1.25}
 expect {$::env(MAX_ROUTING_LAYER) eq "M7"} {signal routing ends on $::env(MAX_ROUTING_LAYER), not M7}
 expect {$::env(MIN_ROUTING_LAYER) in {M1 M2}} {signal routing starts on $::env(MIN_ROUTING_LAYER)}
 
-# outline: synthesized cells and macros over the core, 53% within one point, 1:1.25 upright
+# outline: die 151.20 x 187.92 um, core 2.16 um inside it on every side
+set die [$block getDieArea]
+set core [$block getCoreArea]
+expect {abs([um [$die dx]] - 151.20) < 0.001 && abs([um [$die dy]] - 187.92) < 0.001} \
+  {die is [format "%.2f x %.2f" [um [$die dx]] [um [$die dy]]] um, not 151.20 x 187.92}
+foreach {side value} [list west [um [expr {[$core xMin] - [$die xMin]}]] south [um [expr {[$core yMin] - [$die yMin]}]] \
+    east [um [expr {[$die xMax] - [$core xMax]}]] north [um [expr {[$die yMax] - [$core yMax]}]]] {
+  expect {abs($value - 2.16) < 0.001} {core margin on the $side side is [format %.3f $value] um, not 2.16}
+}
+set width [um [$core dx]]
+set height [um [$core dy]]
 set synth [odb::dbDatabase_create]
 odb::read_db $synth $::env(SYNTH_ODB)
 set area 0.0
@@ -32,12 +40,7 @@ foreach inst [[[$synth getChip] getBlock] getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set core [$block getCoreArea]
-set width [um [$core dx]]
-set height [um [$core dy]]
 set utilization [expr {100 * $area / ($width * $height)}]
-expect {abs($utilization - 53) <= 1} {utilization at floorplan is [format %.2f $utilization]%, not 53 +/- 1%}
-expect {abs($height / $width - 1.25) <= 0.02} {core is [format "%.2f x %.2f" $width $height] um, not 1:1.25 with the east and west edges long}
 
 # macros: columns and orientation, halos, and rows kept clear of them
 set ways {}

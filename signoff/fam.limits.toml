@@ -70,3 +70,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# outline of the frozen design at the starting utilization of 53%: die 151.20 x 187.92 um,
+# core 146.88 x 183.60 um inside a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 28414

@@ -1,6 +1,10 @@
-# three faults for scripts/check_floorplan.tcl, each of which it must report:
-# a western way turned to face west, a NoC pin moved to the north edge, and routing allowed up to M8
+# four faults for scripts/check_floorplan.tcl, each of which it must report: a western way turned
+# to face west, a NoC pin moved to the north edge, routing allowed up to M8, and a die 2.16 um taller
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + int(2.16 * $dbu)}]]
+
 set west {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"} {
@@ -15,7 +19,6 @@ $west setLocation [expr {$x + $before - [[$west getBBox] xMin]}] $y
 $west setPlacementStatus FIRM
 
 set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
 set location [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {[$die yMax] / double($dbu)}]]
 place_pin -pin_name noc_req_valid -layer M5 -location $location \
   -pin_size {0.024 0.192} -force_to_die_boundary
