@@ -21,11 +21,10 @@ GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
-	VERILOG_FILES="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
-	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
+	VERILOG_FILES="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 SCRIPT_ENV := PROJECT_DIR=$(CURDIR) REPORTS=$(REPORTS)
 
-.PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults scan_shift scan_shift_final divider_paths divider_paths_faults early cts route eco final signoff views clean FORCE
+.PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults scan_shift scan_shift_final divider_paths divider_paths_faults early cts grt route eco final signoff views clean FORCE
 all: place reports
 
 # each stage reads the settings of its own stage and of the stages before it
@@ -43,7 +42,7 @@ $(STAMPS)/$(1).inputs: $(3) FORCE
 endef
 
 $(eval $(call inputs,synth,design.json flow/config.mk constraints/fam_func.sdc $(RTL_FILES),,$(DONT_USE)))
-$(eval $(call inputs,floorplan,$(RESULTS)/1_2_yosys.v $(SDC) $(PLACE_CONFIG) $(FLOORPLAN_SCRIPTS),$(STAMPS)/synth.done,$(FLOORPLAN_UTILIZATION)))
+$(eval $(call inputs,floorplan,$(RESULTS)/1_2_yosys.v $(SDC) $(PLACE_CONFIG) $(FLOORPLAN_SCRIPTS),$(STAMPS)/synth.done,))
 $(eval $(call inputs,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_CONFIG) flow/supplies.tcl flow/scan_stitch.tcl,$(STAMPS)/floorplan.done,))
 $(eval $(call inputs,place,$(RESULTS)/3_3_place_gp.odb $(PLACE_CONFIG) $(PLACE_SCRIPTS),$(STAMPS)/global_place.done,))
 
@@ -80,9 +79,10 @@ run_check_floorplan = $(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) SYNTH_ODB=$(RESULTS)/1_
 check_floorplan: $(STAMPS)/global_place.done
 	$(call run_check_floorplan,$(CASE),check_floorplan$(if $(CASE),_$(basename $(notdir $(CASE)))))
 
-# the faults case must fail, and on each of its three faults rather than on a crash
+# the faults case must fail, and on each of its four faults rather than on a crash
 FAULTS := tests/cases/floorplan_faults.tcl
-FAULT_LINES := 'way .* is R0, its column needs MY' 'pin noc_req_valid is on the north edge' 'signal routing ends on M8'
+FAULT_LINES := 'way .* is R0, its column needs MY' 'pin noc_req_valid is on the north edge' 'signal routing ends on M8' \
+	'die is 151.20 x 190.08 um, not 151.20 x 187.92'
 check_floorplan_faults: $(STAMPS)/global_place.done
 	@rm -f $(LOGS)/check_floorplan_faults.log
 	@if $(call run_check_floorplan,$(FAULTS),check_floorplan_faults) > /dev/null 2>&1; then \
@@ -112,7 +112,7 @@ scan_shift_final: $(STAMPS)/final.done
 
 ci: check_placed early check_floorplan check_floorplan_faults scan_shift reset_x reset_x_faults
 
-.PHONY: reset_x reset_x_faults clock_built clock_measure_faults
+.PHONY: reset_x reset_x_faults clock_built clock_grt clock_measure_faults
 reset_x:
 	tests/reset_x/run.sh
 
@@ -145,21 +145,29 @@ picture: $(STAMPS)/place.done
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/picture.tcl) RUN_LOG_NAME_STEM=picture
 	klayout -zz -rd boxes=$(REPORTS)/place_boxes.txt -rd png=$(REPORTS)/place.png -rd width=800 -r scripts/picture.py
 
-CTS_SCRIPTS := flow/cts.tcl flow/cts_repair.tcl
-ROUTE_SCRIPTS := flow/route.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/cts_repair.tcl flow/hold.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/hold.tcl
 ROUTED := $(RESULTS)/5_2_route.odb
 FINAL := $(RESULTS)/6_final.odb
 VIEWS := $(abspath $(BUILD))/views
 
 $(eval $(call inputs,cts,$(PLACED) $(RESULTS)/3_place.sdc constraints/fam_func.sdc $(CTS_CONFIG) $(CTS_SCRIPTS),$(STAMPS)/place.done,))
 $(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/route_map.py,$(STAMPS)/cts.done,))
-$(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/route_extract.tcl flow/eco.tcl,$(STAMPS)/route.done,$(ECO_SKIP)))
+$(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/route_extract.tcl flow/eco.tcl,$(STAMPS)/route.done,))
 $(eval $(call inputs,final,$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.sdc $(ROUTE_CONFIG) flow/final_fill.tcl flow/final_picture.py,$(STAMPS)/eco.done,))
 $(eval $(call inputs,views,$(FINAL) $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(SDC) flow/views.tcl flow/views_sdc.tcl,$(STAMPS)/final.done,))
 
+# hold repair on a stage's database, one corner and one mode a session, slow func last
+run_hold = $(SCRIPT_ENV) ODB=$(RESULTS)/$(1) ANALYSIS_CORNER=$(2) MODE=$(3) \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/hold.tcl) RUN_LOG_NAME_STEM=$(4)_hold_$(3)_$(2)
+hold_sessions = $(call run_hold,$(1),fast,func,$(2)) && $(call run_hold,$(1),fast,scan,$(2)) && \
+	$(call run_hold,$(1),slow,scan,$(2)) && $(call run_hold,$(1),slow,func,$(2))
+
 cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
-	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) do-4_1_cts
+	$(call hold_sessions,4_1_cts.odb,4_2)
+	$(ORFS) do-4_cts
 	@touch $@
 
 # clock figures after the tree, placement parasitics, each mode and corner in a session of its own
@@ -168,6 +176,13 @@ run_built = $(SCRIPT_ENV) ODB=$(RESULTS)/4_cts.odb MODE=$(1) ANALYSIS_CORNER=$(2
 clock_built: $(STAMPS)/cts.done
 	@status=0; $(call run_built,func,slow) || status=1; $(call run_built,func,fast) || status=1; \
 	$(call run_built,scan,slow) || status=1; $(call run_built,scan,fast) || status=1; exit $$status
+
+# the same figures with global-route parasitics
+run_grt_measure = $(SCRIPT_ENV) ODB=$(RESULTS)/5_1_grt.odb MODE=$(1) ANALYSIS_CORNER=$(2) \
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_measure.tcl) RUN_LOG_NAME_STEM=clock_grt_$(1)_$(2)
+clock_grt: $(STAMPS)/grt.done
+	@status=0; $(call run_grt_measure,func,slow) || status=1; $(call run_grt_measure,func,fast) || status=1; \
+	$(call run_grt_measure,scan,slow) || status=1; $(call run_grt_measure,scan,fast) || status=1; exit $$status
 
 # the crossing case must fail, and on the skew of clk_core rather than on a crash
 CLOCK_CASE := tests/cases/clock_measure_crossing.tcl
@@ -179,21 +194,31 @@ clock_measure_faults: $(STAMPS)/cts.done
 	@echo "PASS clock_measure fails on $(CLOCK_CASE)"
 
 # global and detailed routing, and a map of the global-routing demand 800 pixels wide
-route: $(STAMPS)/route.done
-$(STAMPS)/route.done: $(STAMPS)/route.inputs
+grt: $(STAMPS)/grt.done
+$(STAMPS)/grt.done: $(STAMPS)/route.inputs
 	$(ORFS) do-5_1_grt
+	$(call hold_sessions,5_1_grt.odb,5_1)
 	@mkdir -p $(REPORTS)
 	klayout -zz -rd guide=$(RESULTS)/route.guide -rd png=$(REPORTS)/congestion.png -rd width=800 -r flow/route_map.py
+	@touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route
 	@touch $@
 
-# the routed layout is extracted in a session of its own, then repaired where it misses
+# the routed layout is extracted in a session of its own, then repaired where it misses, at the
+# slow corner and then at the fast one
+run_extract = ODB=$(RESULTS)/$(1) SPEF=$(RESULTS)/$(2) \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_extract.tcl) RUN_LOG_NAME_STEM=$(3)
+run_eco = $(SCRIPT_ENV) ECO_IN=$(RESULTS)/$(1) ECO_OUT=$(RESULTS)/5_3_eco.odb SPEF=$(RESULTS)/$(2) ANALYSIS_CORNER=$(3) \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_$(3)
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	ODB=$(ROUTED) SPEF=$(RESULTS)/5_2_route.spef \
-		$(ORFS) run RUN_SCRIPT=$(abspath flow/route_extract.tcl) RUN_LOG_NAME_STEM=5_3_extract
-	$(SCRIPT_ENV) SPEF=$(RESULTS)/5_2_route.spef \
-		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco
+	$(call run_extract,5_2_route.odb,5_2_route.spef,5_3_extract)
+	$(call run_eco,5_2_route.odb,5_2_route.spef,slow)
+	$(call run_extract,5_3_eco.odb,5_3_eco.spef,5_3_extract_eco)
+	$(call run_eco,5_3_eco.odb,5_3_eco.spef,fast)
 	@touch $@
 
 # fill, final report and GDS, and the routed layout 800 pixels wide
@@ -258,6 +283,8 @@ signoff: $(STAMPS)/views.done
 	signoff run signoff/fam.toml -j $(NUM_CORES) --out build/signoff/fam $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reset_x || status=1; \
 	$(MAKE) --no-print-directory scan_shift_final || status=1; \
+	$(MAKE) --no-print-directory clock_built || status=1; \
+	$(MAKE) --no-print-directory clock_grt || status=1; \
 	$(call run_measure,func,slow) || status=1; \
 	$(call run_measure,func,fast) || status=1; \
 	$(call run_measure,scan,slow) || status=1; \

@@ -56,8 +56,12 @@ set_input_delay {*}$outside -min 0 [get_ports div_sync]
 set_output_delay {*}$outside -max 650 [get_ports {phase_link phase_cfg}]
 set_output_delay {*}$outside -min 0 [get_ports {phase_link phase_cfg}]
 
-# south, scan pins, static in this mode and timed on clk_core so that shift paths get hold repair
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# south, scan pins
+# scan_en is held at 0, as in operation, so no scan enable or clock-gate test pin is timed at
+# 1 GHz. The shift paths are timed and repaired in mode scan, in sessions of their own. scan_in
+# and scan_out keep a budget on clk_core.
+set_case_analysis 0 [get_ports scan_en]
+set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]

@@ -17,3 +17,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # 200 moves.
 export TNS_END_PERCENT = 5
 export REPAIR_MAX_ITERATIONS = 200
+
+# hold repair after the tree and at global route, one corner and one mode a session
+# The margin covers the change of parasitics up to the routed layout.
+export HOLD_MARGIN = 5

@@ -240,11 +240,11 @@ foreach macro [get_cells -filter "ref_name=~fakeram*"] {
     [get_property [get_pins -of_objects $macro -filter "name==clk"] arrival_max_rise]]
 }
 
-# timing repair on the built tree
+# setup repair on the built tree
 # The constraints were read again above so that the port budgets count from the tree's mean arrival.
-# Setup repair is capped, because the worst paths cross from clk_link into the core and gain
-# little once the first hundred moves are made (see config_cts.mk).
-repair_timing_helper -max_iterations $::env(REPAIR_MAX_ITERATIONS)
+# Setup repair is capped (see config_cts.mk). Hold is repaired after this step, one corner and one
+# mode a session (hold.tcl).
+repair_timing_helper -setup -max_iterations $::env(REPAIR_MAX_ITERATIONS)
 detailed_placement
 check_placement -verbose
 global_connect

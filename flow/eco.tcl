@@ -1,15 +1,16 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 
-# Hold is repaired with the fast corner alone. With both corners loaded, a divided clock takes the
-# slow latency up to its divider at the fast corner too, and the repair after the tree stalled on
-# such a path, which read -102 ps with both corners and -32.9 ps with the fast corner alone.
-# Setup is left to the tree and global-route stages, because the slow corner is not loaded here.
-define_corners fast
-foreach library $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $library
+# Hold is repaired one corner a session, the slow corner first for the input ports. With both
+# corners loaded, a divided clock takes the slow latency up to its divider at the fast corner too,
+# and the repair after the tree stalled on such a path, which read -102 ps with both corners and
+# -32.9 ps with the fast corner alone (route-repair).
+set corner $::env(ANALYSIS_CORNER)
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $library
 }
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
 # The project constraints are read again instead of 5_1_grt.sdc, so that the port budgets count
@@ -20,25 +21,26 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics of the routed database, extracted in a session of their own because extraction
 # drops the router's patches from the database that this session writes
-read_spef -corner fast $::env(SPEF)
+read_spef -corner $corner $::env(SPEF)
 
 proc report_slack {stage} {
-  puts [format "eco: %s: fast setup %.1f hold %.1f ps" $stage \
-    [worst_slack -corner fast -max] [worst_slack -corner fast -min]]
+  puts [format "eco %s: %s: setup %.1f hold %.1f ps" $::corner $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# a margin for the parasitics of the rerouted nets, which are not extracted in this session
+# Only hold misses start a repair, which then takes the endpoints to a margin that covers the
+# parasitics of the rerouted nets, since they are not extracted in this session. Hold is met
+# before detailed routing (hold.tcl), so that this stage reroutes few nets or none.
 set hold_margin 5
 report_slack "routed"
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max $hold_margin]]
-puts "eco: $hold_misses hold endpoints below $hold_margin ps"
-# ECO_SKIP=1 passes the routed layout on unchanged. In route-repair the repair changed 1,930 cells
-# and 3,846 nets, the detailed route of those stopped on a pin without access (DRT-1231) after
-# 35 minutes, and the second attempt started the whole layout over.
-if {$hold_misses == 0 || ([info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP))} {
-  puts [expr {$hold_misses ? "eco: skipped, the routed layout is passed on" : "eco: nothing to repair"}]
-  write_db $::env(RESULTS_DIR)/5_3_eco.odb
+  -endpoint_path_count 1 -slack_max 0]]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts "eco $corner: $hold_misses hold endpoints below 0 ps, $slew_misses slew and $capacitance_misses capacitance misses"
+if {$hold_misses + $slew_misses + $capacitance_misses == 0} {
+  puts "eco $corner: nothing to repair"
+  write_db $::env(ECO_OUT)
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
   exit
 }
@@ -64,6 +66,7 @@ source $::env(FLOW_DIR)/route.tcl
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_design -verbose
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that nothing
 # else moves under the routing.
@@ -117,7 +120,7 @@ proc unroute {nets} {
   }
 }
 unroute [dict values $touched]
-puts "eco: [llength $changed] cells changed, [dict size $touched] nets routed again"
+puts "eco $corner: [llength $changed] cells changed, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Detailed routing can stop with DRT-1231, a pin without an access point, on a net that was not
@@ -144,17 +147,17 @@ for {set round 1} {1} {incr round} {
     error $message
   }
   set net [pin_net $pin]
-  puts "eco: no access to $pin, [$net getName] routed again"
+  puts "eco $corner: no access to $pin, [$net getName] routed again"
   global_route -start_incremental
   unroute [list $net]
   global_route -end_incremental
 }
 if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+  error "eco $corner: the design has unrouted nets"
 }
 
 # The touched nets have no extracted parasitics from here on, so this slack is rough. The final
 # report extracts the whole layout again.
 report_slack "repaired"
-write_db $::env(RESULTS_DIR)/5_3_eco.odb
+write_db $::env(ECO_OUT)
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc

@@ -12,10 +12,12 @@ set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0.25
 
 # repair at global route
-# The stock step repairs without a bound on its moves, so the same cap as after the tree is put in.
+# The stock step repairs setup and hold without a bound on its moves. Here it repairs setup only,
+# with the same cap as after the tree, and hold follows one corner and one mode a session
+# (hold.tcl).
 if {[info procs repair_timing_unbounded] eq ""} {
   rename repair_timing_helper repair_timing_unbounded
   proc repair_timing_helper {args} {
-    repair_timing_unbounded -max_iterations $::env(REPAIR_MAX_ITERATIONS) {*}$args
+    repair_timing_unbounded -setup -max_iterations $::env(REPAIR_MAX_ITERATIONS) {*}$args
   }
 }

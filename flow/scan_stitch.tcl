@@ -143,7 +143,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # scan_out from a buffer after the last QN, in place of the RTL's tie cell
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  # The buffer sits at the pin, so that the wire from the last flop is the one that repair sees.
+  # Placed at the flop, scan_out_buffer_12 drove its wire to the pin at 0.381 ns of slew (route-repair).
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$out_port getNet]
   foreach iterm [$out_net getITerms] {
     set tie [$iterm getInst]
     if {![string match TIELO* [[$tie getMaster] getName]]} {
@@ -154,7 +157,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
-  $buffer setLocation {*}[$last getLocation]
+  set core [$block getCoreArea]
+  set pin_box [$out_port getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  $buffer setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] [$core yMin]
   $buffer setPlacementStatus PLACED
 
   set length [llength $flops]

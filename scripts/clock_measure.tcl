@@ -36,6 +36,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef -corner $corner $::env(SPEF)
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

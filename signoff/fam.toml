@@ -60,11 +60,6 @@ modes = ["func"]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
-name = "scan_en"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-
-[[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
