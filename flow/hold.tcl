@@ -39,11 +39,16 @@ if {$routed} {
   global_route -start_incremental
 }
 
+# Slew and capacitance come first. scan_en is held at 0 in mode func, so the placement's repair
+# leaves its 7,300 loads on one net until the first scan session buffers it, and its hold at the
+# scan enable pins is only known after that.
+repair_design -verbose
+
 # The margin allows for the parasitics that change between here and the routed layout.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 
 # Setup is guarded at the slow corner in mode func, which runs last: hold buffers from the other
-# sessions lengthen some setup paths. Slew and capacitance are repaired after the last buffers.
+# sessions lengthen some setup paths. Slew and capacitance are repaired again after the last buffers.
 if {$corner eq "slow" && $mode eq "func"} {
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(REPAIR_MAX_ITERATIONS) -verbose
 }
