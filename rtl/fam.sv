@@ -167,6 +167,8 @@ module fam #(
 
   logic [127:0] head_select;
   logic [127:0] next_select;
+  logic [6:0]   head_destination;
+  logic [6:0]   next_destination;
   logic         head_kept;
   logic         head_taken;
   logic         next_kept;
@@ -410,6 +412,8 @@ module fam #(
     .credit_load(credit_load),
     .head_select(head_select),
     .next_select(next_select),
+    .head_destination(head_destination),
+    .next_destination(next_destination),
     .head_kept(head_kept),
     .head_taken(head_taken),
     .next_kept(next_kept),
@@ -431,6 +435,8 @@ module fam #(
     .return_count(return_count),
     .head_select(head_select),
     .next_select(next_select),
+    .head_destination(head_destination),
+    .next_destination(next_destination),
     .head_kept(head_kept),
     .head_taken(head_taken),
     .next_kept(next_kept),

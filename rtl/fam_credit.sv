@@ -7,6 +7,8 @@ module fam_credit (
   input  logic [7:0][4:0] return_count,
   input  logic [127:0]    head_select,
   input  logic [127:0]    next_select,
+  input  logic [6:0]      head_destination,
+  input  logic [6:0]      next_destination,
   output logic            head_kept,
   output logic            head_taken,
   output logic            next_kept,
@@ -18,8 +20,15 @@ module fam_credit (
   output logic            overflow
 );
 
+  logic              landed_strobe;
+  logic [7:0]        landed_valid;
+  logic [7:0][6:0]   landed_destination;
+  logic [7:0][4:0]   landed_count;
+
   logic [127:0][7:0] count;
   logic [127:0]      nonzero;
+  logic [127:0]      count_nonzero;
+  logic [127:0]      count_two;
   logic [127:0]      flag_kept;
   logic [127:0]      flag_taken;
   logic [127:0]      saturated;
@@ -31,8 +40,15 @@ module fam_credit (
   logic [7:0][7:0]   arriving_total;
   logic [7:0]        fold_valid;
   logic [7:0][7:0]   fold_total;
+  logic [7:0]        fold_nonzero;
+  logic [7:0]        fold_two;
   logic [7:0][15:0]  return_high;
   logic [7:0][7:0]   return_low;
+
+  logic [1:0][6:0]   checked_destination;
+  logic [1:0][127:0] checked_select;
+  logic [1:0]        checked_kept;
+  logic [1:0]        checked_taken;
 
   logic [15:0]       operation_high;
   logic [7:0]        operation_low;
@@ -42,28 +58,40 @@ module fam_credit (
   logic [7:0]        read_pending;
   logic [8:0]        read_sum;
 
+  // landing registers
+  // the link registers of every return are copied on each core edge with nothing in front, because
+  // the divided clocks arrive late and leave no room for logic on the crossing. the strobe is
+  // delayed with them, so a return is applied one core cycle after its strobe cycle.
+  always_ff @(posedge clock) begin
+    landed_strobe <= link_strobe;
+    landed_valid <= return_valid;
+    landed_destination <= return_destination;
+    landed_count <= return_count;
+  end
+
   // returns of this link cycle
   for (genvar l = 0; l < 8; l++) begin : g_return
-    assign arriving[l] = link_strobe & return_valid[l];
-    assign returning[l] = arriving[l] & (return_count[l] != 5'd0);
-    assign dropped[l] = load & (return_destination[l] == operation_destination);
-    assign return_high[l] = 16'd1 << return_destination[l][6:3];
-    assign return_low[l] = 8'd1 << return_destination[l][2:0];
-    assign read_match[l] = fold_valid[l] & (return_destination[l] == operation_destination);
+    assign arriving[l] = landed_strobe & landed_valid[l];
+    assign returning[l] = arriving[l] & (landed_count[l] != 5'd0);
+    assign dropped[l] = load & (landed_destination[l] == operation_destination);
+    assign return_high[l] = 16'd1 << landed_destination[l][6:3];
+    assign return_low[l] = 8'd1 << landed_destination[l][2:0];
+    assign read_match[l] = fold_valid[l] & (landed_destination[l] == operation_destination);
 
     // total of all returns to the same destination
     always_comb begin
       arriving_total[l] = '0;
       for (int k = 0; k < 8; k++) begin
         arriving_total[l] = arriving_total[l]
-                            + 8'(return_count[k] & {5{arriving[k] & (return_destination[k] == return_destination[l])}});
+                            + 8'(landed_count[k] & {5{arriving[k] & (landed_destination[k] == landed_destination[l])}});
       end
     end
   end
 
-  // returns take two steps. the strobe cycle sets the non-zero flags and registers the totals, and
-  // the next cycle adds the totals to the counts while the return registers still hold the same
-  // destinations. a load drops returns to the loaded destination in the same cycle.
+  // returns take two steps. the landed strobe cycle sets the non-zero flags and registers the
+  // totals, and the next cycle adds the totals to the counts. the second step decodes the landing
+  // registers again, which still hold the same returns because a link cycle lasts at least two core
+  // cycles. a load drops returns to the loaded destination in the first step.
   always_ff @(posedge clock) begin
     if (reset) begin
       fold_valid <= '0;
@@ -100,6 +128,8 @@ module fam_credit (
     end
 
     assign arrival = |(returning & named);
+    assign count_nonzero[i] = count[i] != 8'd0;
+    assign count_two[i] = count[i][7:1] != 7'd0;
     assign sum = {1'b0, count[i]} + {1'b0, addend};
     assign kept = sum[8] ? 8'd255 : sum[7:0];
     assign taken = (sum[8] && sum[7:0] != 8'd0) ? 8'd255 : sum[7:0] - 8'd1;
@@ -143,9 +173,45 @@ module fam_credit (
 
   // next flags of the head's counter and of the entry behind it, for the registered check in the
   // hold queue
-  assign head_kept = |(flag_kept & head_select);
-  assign head_taken = |(flag_taken & head_select);
-  assign next_kept = |(flag_kept & next_select);
+  // these are the bits of flag_kept and flag_taken of the selected counter. only registered count
+  // tests pass the 128-way select, and returns and loads are matched on the 7-bit destination, to
+  // keep the adders and the return decode out of the path. a decrement leaves zero only from a sum
+  // of 1, where exactly one of count and addend is non-zero and neither is 2 or more.
+  for (genvar l = 0; l < 8; l++) begin : g_fold_test
+    assign fold_nonzero[l] = fold_total[l] != 8'd0;
+    assign fold_two[l] = fold_total[l][7:1] != 7'd0;
+  end
+
+  assign checked_destination = {next_destination, head_destination};
+  assign checked_select = {next_select, head_select};
+
+  for (genvar v = 0; v < 2; v++) begin : g_check
+    logic [7:0] matched;
+    logic       selected_nonzero;
+    logic       selected_two;
+    logic       arrived;
+    logic       added_nonzero;
+    logic       added_two;
+    logic       loaded;
+
+    for (genvar l = 0; l < 8; l++) begin : g_match
+      assign matched[l] = landed_destination[l] == checked_destination[v];
+    end
+
+    assign selected_nonzero = |(count_nonzero & checked_select[v]);
+    assign selected_two = |(count_two & checked_select[v]);
+    assign arrived = |(returning & matched);
+    assign added_nonzero = |(fold_valid & matched & fold_nonzero);
+    assign added_two = |(fold_valid & matched & fold_two);
+    assign loaded = load & (operation_destination == checked_destination[v]);
+
+    assign checked_kept[v] = loaded ? (load_value != 8'd0) : (selected_nonzero | added_nonzero | arrived);
+    assign checked_taken[v] = arrived | selected_two | added_two | ~(selected_nonzero ^ added_nonzero);
+  end
+
+  assign head_kept = checked_kept[0];
+  assign head_taken = checked_taken[0];
+  assign next_kept = checked_kept[1];
 
   // credit read
   // count and pending total are registered apart and added in the next cycle, to keep the wide read

@@ -31,6 +31,8 @@ module fam_egress #(
   logic                   published_wrap;
   logic [2:0]             read_index;
   logic                   read_wrap;
+  logic [2:0]             read_copy_index;
+  logic                   read_copy_wrap;
   logic [2:0]             next_index;
   logic                   next_wrap;
   logic                   covers_head;
@@ -90,9 +92,15 @@ module fam_egress #(
     end
   end
 
-  // room reads the link's read pointer directly, so a pop frees its entry for the next core edge. the
-  // full test is an equality, to keep this path into the credit decision short
-  assign room = (write_index != read_index) | (write_wrap == read_wrap);
+  // room reads a core copy of the read pointer, taken on every core edge with nothing in front so
+  // that the late link clock costs no logic time. a pop frees its entry for the second core edge
+  // after it. the full test is an equality, to keep this path into the credit decision short
+  always_ff @(posedge core_clock) begin
+    read_copy_index <= read_index;
+    read_copy_wrap <= read_wrap;
+  end
+
+  assign room = (write_index != read_copy_index) | (write_wrap == read_copy_wrap);
 
   // link output register
   assign handshake = link_valid & link_ready;

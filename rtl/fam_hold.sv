@@ -14,6 +14,8 @@ module fam_hold #(
   input  logic         credit_load,
   output logic [127:0] head_select,
   output logic [127:0] next_select,
+  output logic [6:0]   head_destination,
+  output logic [6:0]   next_destination,
   input  logic         head_kept,
   input  logic         head_taken,
   input  logic         next_kept,
@@ -91,8 +93,10 @@ module fam_hold #(
   end
 
   assign next_entry = store_empty ? push_entry : store[read_index];
-  assign next_select = 128'd1 << next_entry[51:45];
-  assign same_destination = next_entry[51:45] == head_header[51:45];
+  assign next_destination = next_entry[51:45];
+  assign head_destination = head_header[51:45];
+  assign next_select = 128'd1 << next_destination;
+  assign same_destination = next_destination == head_destination;
 
   // the destination is also held decoded, one bit per credit counter
   always_ff @(posedge clock) begin
