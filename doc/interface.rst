@@ -79,6 +79,10 @@ Each domain has an asynchronous active-low reset input. Each one is synchronized
 
 No port accepts a transfer while the logic behind it is in reset. The register port is behind the core domain too, so it does not acknowledge a new request while ``rst_core_n`` is low.
 
+The NoC ports are behind ``rst_core_n``, the link ports behind ``rst_link_n`` and the register port behind ``rst_cfg_n``. From power-up with every reset input low, and after any reset input falls while the divider runs, the outputs of the ports behind that reset are quiet (``noc_req_ready``, ``noc_rsp_valid``, ``lnk{i}_valid``, ``cfg_ack`` and ``cfg_err`` low) from the 16th core edge after the input fell, whatever the two-state state at power-up, and stay quiet while the input is low. The count allows two synchronizer edges and one register edge of the port's clock, and a realignment of the divider of up to three core cycles. A first sample lost to metastability adds one period of the port's clock.
+
+In a four-state simulation the divided clocks do not run before the release load, so the link and register port outputs are unknown until after it. With the release at edge m (Divider phase), the link ports are quiet from edge m + 6 and the register port from edge m + 10. The NoC ports are quiet from the third core edge after power-up.
+
 Ports
 -----
 
@@ -384,7 +388,7 @@ Every request and every failed request passes the hold queue in acceptance order
 - Any other request leaves when its destination's credit counter is not zero and its link's egress queue is not full. The counter is decremented by one and the header is written to the queue in the same core cycle. A request behind it for the same destination sees the decremented count.
 - A failed request leaves when the error queue has room.
 
-The head waits until it can leave, and everything behind it waits too. Each egress queue holds ``EGRESS_DEPTH`` headers (5 in this build), counting the one presented at the link port, because a header stays in its queue until the link takes it. The link output register holds a copy of the queue head and takes at most one header per ``clk_link`` cycle. The error queue holds four responses.
+The head waits until it can leave, and everything behind it waits too. Each egress queue holds ``EGRESS_DEPTH`` headers (5 in this build), counting the one presented at the link port, because a header stays in its queue until the link takes it. The entry of a header that the link takes can be written again from the second core edge after that ``clk_link`` edge. The link output register holds a copy of the queue head and takes at most one header per ``clk_link`` cycle. The error queue holds four responses.
 
 Errors
 ~~~~~~
@@ -429,9 +433,10 @@ Credits
 Each of the 128 destinations has an 8-bit credit counter. All eight links' credit returns of one link cycle, the credit stage's decrement and a credit load can meet on one counter in one core cycle, with these outcomes:
 
 - Returns and the decrement all take effect. A sum above 255 is held at 255 and sets ``STATUS.credit_overflow``.
-- A credit load replaces the counter. Returns to the same destination that are applied in the same core cycle are lost, and the credit stage does not issue in that cycle.
+- A credit load replaces the counter. Returns to the same destination that are applied in the core cycle of the load or in the core cycle after it are lost, and the credit stage does not issue in that cycle.
+- A decrement in the core cycle before a return is applied acts on the counter before that return. The saturation test is made on the sum of the counter, the returns and a decrement in the cycle that applies them, so a sum of exactly 256 with a decrement gives 255 and does not set ``STATUS.credit_overflow``.
 
-Each return is applied exactly once, in the core cycle that follows the ``clk_link`` edge that captured it. A return with a count of zero changes nothing.
+Each return is applied exactly once, in the second core cycle after the ``clk_link`` edge that captured it. A request that waits at the head of the hold queue for that return is written to its egress queue on the third core edge after that ``clk_link`` edge. A return with a count of zero changes nothing.
 
 Register port
 -------------

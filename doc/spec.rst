@@ -87,7 +87,7 @@ The same sequence brings a four-state simulation out of power-up, where the divi
 Strobes and phase outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Core logic that takes data from a divided domain acts only in the strobe cycle of that domain, which is the core cycle that follows a rising edge of the divided clock. The strobe is decoded from the core-tree copy and qualified by the divider having advanced on that edge. While a realignment holds the divider, the copy can sit at the value that follows a rising edge for several cycles, and an unqualified decode would then apply a credit return twice or repeat a phase pulse.
+Core logic that takes data from a divided domain acts once for each rising edge of the divided clock. The strobe cycle of a domain is the core cycle that follows a rising edge of its clock. The register port acts in the strobe cycle of ``clk_cfg``. The credit returns are first copied into core registers and act in the core cycle after the strobe cycle of ``clk_link``, on a copy of the strobe delayed by one edge. The strobe is decoded from the core-tree copy and qualified by the divider having advanced on that edge. While a realignment holds the divider, the copy can sit at the value that follows a rising edge for several cycles, and an unqualified decode would then apply a credit return twice or repeat a phase pulse.
 
 Data that crosses the other way follows one rule. A link or cfg register that samples a core register on a shared rising edge takes the old value in silicon, where the divided clock reaches it 20 to 60 ps after ``clk_core``, and the new value in a zero-delay simulation, where the divided clock is a flop output. Every core register that link or cfg logic reads, the synchronized core reset included, is therefore loaded only on the edge that ends a strobe cycle of the reader's clock. That edge is never a rising edge of the reader's clock, so silicon and simulation agree. Core registers may read link and cfg registers on any edge, because they take the old value in both.
 
@@ -106,13 +106,35 @@ Modes
    * - ``func``
      - 0, set by case analysis
      - ``clk_core``, ``clk_link``, ``clk_cfg``
-     - operation, with ``scan_en`` left free so that shift paths also receive hold repair
+     - operation, with ``scan_en`` held at 0 by case analysis
    * - ``scan``
      - 1
      - ``scan_clk`` (100 MHz, asynchronous to ``clk_core``) at all three tree roots
      - scan shift only, with the divider bypassed
 
-The three functional clocks are synchronous, and all paths among them are timed in both directions at the slow and fast corners. No false path, asynchronous clock group or multicycle path is set among them. Each crossing is a single-cycle path that starts at a register. Paths into the divided domains pass little logic, the widest being the egress read mux, and paths into the core domain pass the logic of the stage they enter, such as the credit return sums and the egress room check. A multicycle path added later needs a written reason beside it in the constraints and a testbench assertion that its launching register holds for the cycles allowed, and its hold check is moved with it.
+In mode ``func`` the scan enable is held at 0, as it is in operation, so that no scan enable pin or clock gate test pin is timed at 1 GHz and no repair effort goes into paths that never toggle in operation. The shift paths are timed in mode ``scan``, and their setup and hold are repaired in sessions of their own with that mode's constraints, at both corners.
+
+The three functional clocks are synchronous, and all paths among them are timed in both directions at the slow and fast corners. No false path, asynchronous clock group or multicycle path is set among them. Each crossing is a single-cycle path that starts at a register. Paths into the divided domains pass little logic, the widest being the egress read mux.
+
+The divided clocks reach their registers 20 to 60 ps after ``clk_core``, and a crossing register shares little of its clock path with the core register it meets, so a path from a divided domain into the core domain has little time for logic. Every path from ``clk_link`` into the core domain therefore ends at a core register that takes the link register on every core edge, with no enable, mux or logic in front. The paths from ``clk_cfg`` into the core domain are the exception and pass the core side of the register port handshake.
+
+.. list-table:: Paths into the core domain
+   :header-rows: 1
+
+   * - From
+     - To
+     - Logic
+   * - ``return_valid``, ``return_destination``, ``return_count`` of each egress queue (``clk_link``)
+     - ``landed_valid``, ``landed_destination``, ``landed_count`` in ``fam_credit``
+     - none
+   * - ``read_index``, ``read_wrap`` of each egress queue (``clk_link``)
+     - ``read_copy_index``, ``read_copy_wrap`` in the same queue
+     - none
+   * - ``handover`` and the pin registers ``write_pin``, ``address_pin`` and ``data_pin`` of ``fam_regs`` (``clk_cfg``)
+     - ``pending``, ``active``, ``handback``, ``operation_row``, ``table_select``, ``table_write``, ``result_error``, ``result_data``, ``link_disable``, ``overflow_seen``, ``error_count``, the staging registers and the enables of their clock gates
+     - access strobe, address decode, command check, register read mux, staging write mux
+
+A multicycle path added later needs a written reason beside it in the constraints and a testbench assertion that its launching register holds for the cycles allowed, and its hold check is moved with it.
 
 Resets
 ------
@@ -190,21 +212,21 @@ The west budget of 650 ps each way leaves 350 ps inside the block, or 320 ps aft
      - Delay (ps)
      - Slack (ps)
    * - E9 egress room
-     - link read pointer, full test, pass decision, decrement enables, counter update
-     - 814
-     - 147
+     - write pointer or core copy of the read pointer, full test, pass decision, decrement enables, counter update
+     - 745
+     - 205
    * - E9 head flag
-     - counter next flags, AND-OR with the decoded destination, head flag register
-     - 787
-     - 175
-   * - E9 credit load
-     - operation row, decode into the 128 counters, counter update
-     - 736
-     - 225
+     - next entry from the hold store, count tests selected by its destination, head flag register
+     - 713
+     - 249
    * - E9 credit stage
      - head register, pass decision, decrement enables, counter update and egress write
-     - 703
-     - 258
+     - 679
+     - 271
+   * - E9 credit load
+     - command registers, load decode into the 128 counters, counter update
+     - 673
+     - 289
    * - E4 compare
      - registered read words, eight 28-bit compares, hit select of the entry fields, permission and reserved checks
      - 394
@@ -214,7 +236,7 @@ The west budget of 650 ps each way leaves 350 ps inside the block, or 320 ps aft
      - 240
      - 715
 
-The figures come from the project flow's synthesis, which maps to LVT, RVT and SLVT cells, timed by OpenSTA at the slow corner with ideal clocks and no wire load. The egress room path starts at a link register, which the divided clock reaches 20 to 60 ps late, so it loses that much more once the clock trees are built. The three spare latency cycles are kept, and placement timing decides whether one of them is needed.
+The figures come from the project flow's synthesis, which maps to LVT, RVT and SLVT cells, timed by OpenSTA at the slow corner with ideal clocks and no wire load. No E9 path starts at a link register, because the credit returns and the egress read pointers are copied into core registers first. The three spare latency cycles are kept, and placement timing decides whether one of them is needed.
 
 Hold queue depth
 ~~~~~~~~~~~~~~~~
@@ -270,9 +292,11 @@ The macro Liberty files have a single typical view, used at all corners (218 ps 
 Credits
 -------
 
-Each of the 128 destinations has an 8-bit counter in flops. The credit stage selects the counter of the head, checks that it is not zero and that the egress queue has room, and on a pass decrements it in the same cycle, so a request to the same destination on the next edge sees the new value. This one-cycle loop is fixed and is not pipelined. The head register holds its destination decoded as well, one bit per counter, and the non-zero flag of that counter in a register beside it. The flag is loaded from the counters' next flags through an AND-OR with the decoded destination of the head, or of the entry that replaces it, and it takes the decremented value when that entry has the destination of a head that issues. The pass decision then reads only registers and the egress room, and each counter's decrement enable is that decision and its own select bit.
+Each of the 128 destinations has an 8-bit counter in flops. The credit stage selects the counter of the head, checks that it is not zero and that the egress queue has room, and on a pass decrements it in the same cycle, so a request to the same destination on the next edge sees the new value. This one-cycle loop is fixed and is not pipelined. The head register holds its destination decoded as well, one bit per counter, and the non-zero flag of that counter in a register beside it. The flag is loaded with the next non-zero flag of the head's counter, or of the counter of the entry that replaces the head, and it takes the decremented value when that entry has the destination of a head that issues. The pass decision then reads only registers and the egress room, and each counter's decrement enable is that decision and its own select bit.
 
-Each link returns at most one credit message per link cycle, without back-pressure. The return is captured at the east pins on ``clk_link`` and registered again on the core side in the strobe cycle of ``clk_link``, so each return is applied in exactly one core cycle. In that update the counter adds all eight links' returns that name it and subtracts the decrement. The largest sum of returns, eight times 31, fits in the 8-bit range, and a result above 255 saturates and sets ``STATUS.credit_overflow``.
+The next flag is not taken from the counter's adder. Two tests of every registered count (not zero, at least 2) pass an AND-OR with the decoded destination. The 7-bit destination is compared with the destinations of the eight returns and with the destination of a credit load, and each return total has the same two tests. A count and an addend sum to at least 2 when either is at least 2 or both are at least 1, and the decrement leaves zero only from a sum of 1. The adders and the return decode therefore stay out of the 128-way select, and the flag is bit for bit the one that the adder's result would give.
+
+Each link returns at most one credit message per link cycle, without back-pressure. The return is captured at the east pins on ``clk_link`` and copied into core registers on every core edge. The copy taken at the end of the strobe cycle is applied in the next core cycle, the second after the ``clk_link`` edge, so each return is applied in exactly one core cycle. The non-zero flags take it in that cycle, and a head that waits for it passes the credit stage in the next cycle and is written to its egress queue on the third core edge after the ``clk_link`` edge. The counter adds the totals of all eight links' returns that name it one cycle later, with any decrement, and decodes their destinations from the same copies, which still hold them because a link cycle lasts at least two core cycles. The largest sum of returns, eight times 31, fits in the 8-bit range, and a result above 255 saturates and sets ``STATUS.credit_overflow``.
 
 Credit loads and reads travel the pipeline as table operations and act at the counters as they leave the link decision stage, ahead of any request in the hold queue, and a load can therefore release a head that is stalled for lack of credit. A load replaces the counter, and the credit stage does not issue in that cycle. The outcomes of each collision are listed in Cowra-FAM interface, Credits.
 
@@ -292,11 +316,11 @@ Egress queues
 
 Each link has one queue of ``EGRESS_DEPTH`` headers, written by the credit stage on ``clk_core`` and read through a mux into the link output register on ``clk_link``. The eight links together drain up to four headers per core cycle, and the credit stage writes at most one. A burst to one link still fills its queue at twice the rate at which the link drains it, and the depth sets how long such a burst, or a link holding ready low, can last before the hold queue stalls on a request for it.
 
-The link side reads the write pointer from a copy loaded at the end of each link strobe cycle, and it reads an entry only once that copy covers it, so no entry is read on the edge that writes it. The core side reads the read pointer directly, and a pop at a link edge frees its entry for a write on the next core edge. With the link ready, an entry is therefore busy for four or five core cycles per header.
+The link side reads the write pointer from a copy loaded at the end of each link strobe cycle, and it reads an entry only once that copy covers it, so no entry is read on the edge that writes it. The core side reads a copy of the read pointer taken on every core edge, so a pop at a link edge frees its entry for a write two core edges later. With the link ready, an entry is therefore busy for five or six core cycles per header.
 
 ``EGRESS_DEPTH`` may be 4 to 8. Each entry adds 576 storage flops with their read mux inputs over the eight queues, and is the largest single lever on block size.
 
-The first synthesis at the planned depth of 6 gave 53,844 cells, of which the 128 credit counters with their return adders took 32,817 and each egress queue 1,523. At a depth of 4 synthesis gave 52,143 cells, and placement, with its tap cells left out and its repair buffers counted, 56,693. The count is therefore above the estimate of about 50,000 placed cells at every accepted depth, and the smallest depth comes nearest. At a depth of 4, however, bursts to one link stall the hold queue often enough that the workload run accepts 999 requests per 1000 cycles against the throughput limit of 1000, while a depth of 5 accepts 1000. The depth is set to 5, the smallest that holds the throughput limit. The figures and runs are in the run record ``egress-depth``.
+The first synthesis at the planned depth of 6 gave 53,844 cells, of which the 128 credit counters with their return adders took 32,817 and each egress queue 1,523. At a depth of 4 synthesis gave 52,143 cells, and placement, with its tap cells left out and its repair buffers counted, 56,693. The count is therefore above the estimate of about 50,000 placed cells at every accepted depth, and the smallest depth comes nearest. At a depth of 4, however, bursts to one link stall the hold queue often enough that the workload run accepts 999 requests per 1000 cycles against the throughput limit of 1000, while a depth of 5 accepts 1000. The depth is set to 5, the smallest that holds the throughput limit. The figures and runs are in the run record ``egress-depth``. These runs predate the core copy of the read pointer that the room check now reads. With the copy, the workload run at a depth of 5 still accepts 1000 requests per 1000 cycles (run record ``rtl-freeze``, Changes after the freeze).
 
 Floorplan
 ---------
@@ -542,7 +566,7 @@ The self-checking testbench drives the ports and compares the outputs with the r
    * - ``tables``
      - Table writes and reads under traffic, including invalidating and rewriting way entries and stripe rows, are seen by the lookups after them and not by those before. An operation written during the clear waits for it.
    * - ``credits``
-     - All eight links return to one destination in one link cycle while requests to it continue, a counter saturates and sets ``credit_overflow``, a load meets returns, and a starved destination fills the hold queue until a credit load releases it. Every counter is swept with returns, a decrement and saturation. Requests to destinations that differ in one bit pass back to back without a gap and never at a zero counter, and a starved head leaves in the core cycle after the link edge that captured its return. Each counter matches the reference model.
+     - All eight links return to one destination in one link cycle while requests to it continue, a counter saturates and sets ``credit_overflow``, a load meets returns, and a starved destination fills the hold queue until a credit load releases it. Every counter is swept with returns, a decrement and saturation. Requests to destinations that differ in one bit pass back to back without a gap and never at a zero counter, and a starved head is written to its egress queue on the third core edge after the link edge that captured its return. Each counter matches the reference model.
    * - ``ports``
      - Back-to-back transfers and random ready on all output ports lose and repeat nothing, and the valid and ready rules hold.
    * - ``disable``

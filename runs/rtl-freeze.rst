@@ -73,4 +73,92 @@ The blob hashes below are those that ``git ls-tree a1e4114 rtl/`` prints, cut to
 Changes after the freeze
 ------------------------
 
-None so far.
+Three changes were made after route-repair, each for setup failures of its routed database. ``EGRESS_DEPTH`` stays 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report line
+     - Files
+   * - Credit returns land in core registers (``landed_*``) that copy the link registers on every core edge with nothing in front, and a copy of ``link_strobe`` one edge later marks them. All credit logic reads only core registers, so a return is applied one core cycle later.
+     - route-repair, ``clk_link`` to ``clk_core``, and the sign-off line below
+     - ``rtl/fam_credit.sv``
+   * - ``head_kept``, ``head_taken`` and ``next_kept`` come from tests of the registered counts through the 128-way select, and from 7-bit compares of the head's and the next entry's destination with the returns and the load, in place of the 128-way select of the counters' next flags.
+     - route-repair, ``clk_core`` to ``clk_core``, and credit-fold
+     - ``rtl/fam_credit.sv``, ``rtl/fam_hold.sv``, ``rtl/fam.sv``
+   * - Egress room reads a core copy of ``{read_wrap, read_index}`` taken on every core edge. A pop frees its entry two core edges later instead of one.
+     - route-repair, ``clk_link`` to ``clk_core``
+     - ``rtl/fam_egress.sv``
+
+.. code-block:: text
+
+   route-repair, worst slack per clock pair on the routed database (launch, capture, setup slow, failing)
+     clk_link  clk_core  -188.2  789   (768 endpoints from g_egress[*].u_egress/return_destination[*], 21 from g_egress[*].u_egress/read_index[*])
+     clk_core  clk_core  -136.0   75
+   route-repair, sign-off
+     fail setup/func/SS: -0.18817 ns (at least 0), g_egress[3].u_egress/return_destination[6]$_DFF_P_/QN to u_hold/head_nonzero$_DFF_P_/D; 930 of 22769 endpoints miss, by 29.21 ns in all
+   credit-fold, after the tree's repair
+     from fold_total through the adder and the 128-way non-zero reduction into u_hold/head_nonzero (-74.0 ps)
+
+The new flags were proven bit-identical to the old ones by formal equivalence, both with the landing registers. The reference is ``fam_credit`` with only the landing registers added, and both sides take ``head_select`` and ``next_select`` as the decode of the destination inputs. ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` in Yosys 0.69 with ``read_slang`` proved all 7,598 ``$equiv`` cells (11 minutes). A second proof cut all 159 registers into free inputs and compared outputs (``expose -evert-dff``, ``miter -equiv``, ``sat -prove-asserts``) and reported ``SAT proof finished - no model found: SUCCESS!``. The same proof found each of three faults put into copies of the new logic. That ``head_select`` is the decode of the head's destination from the second edge after a reset was proven on ``fam_hold`` by k-induction (SymbiYosys, stored entries left free).
+
+.. list-table:: Bench and synthesis, frozen RTL against the changed RTL
+   :header-rows: 1
+
+   * - Check
+     - Frozen
+     - Changed
+   * - ``signoff run --only lock,design,bench``, eleven runs
+     - all pass
+     - ten pass, ``credits`` fails (below)
+   * - ``throughput_milli``, ``latency_cycles``
+     - 1000, 10
+     - 1000, 10
+   * - cells after synthesis (credit counters)
+     - 52,939 (32,671)
+     - 50,905 (30,613)
+   * - E9 head flag, synthesized netlist, slow corner, ideal clocks (delay, slack)
+     - 787.1 ps, 174.6 ps
+     - 712.6 ps, 249.1 ps
+   * - worst path from the returns into ``u_hold/head_nonzero``
+     - 746.9 ps, 214.9 ps
+     - 523.5 ps, 430.5 ps
+   * - worst path from ``clk_link`` into ``clk_core``
+     - 790.4 ps, 170.9 ps (``read_index`` to a counter)
+     - 110.1 ps, 843.8 ps (``read_index`` to ``read_copy_index``)
+   * - worst path inside ``clk_core``
+     - 787.1 ps, 174.6 ps (``table_select`` to ``head_nonzero``)
+     - 744.9 ps, 204.7 ps (``write_index`` through the room check to a counter)
+
+The bench was not changed. The ``credits`` run stops at its first failure, on the timing of a starved head, so the rest of that run was not exercised on the changed RTL.
+
+.. code-block:: text
+
+   BENCH FAIL starved head at destination 43: request 1 of 4 reached lnk1 at edge 61392, expected 61390 (return captured at edge 61386) (test credits, core edge 61396)
+
+The throughput of the workload run at the current depth of 5 did not change. A depth of 4 was not run again.
+
+Paths from ``clk_link`` and ``clk_cfg`` registers into ``clk_core`` registers were listed from a generic Yosys netlist (``read_slang``, ``flatten``, ``techmap``) by tracing each core register's fan-in. On the frozen RTL the ``clk_link`` ones start at ``return_valid``, ``return_destination``, ``return_count``, ``read_index`` and ``read_wrap`` and pass 2 to 44 gates. On the changed RTL every one of them reaches a plain core flop with no gate between. The ``clk_cfg`` ones are unchanged. They start at ``handover``, ``write_pin``, ``address_pin`` and ``data_pin`` of ``fam_regs`` and pass up to 15 gates into the core side of the register port.
+
+The reset rule of Cowra-FAM interface, Resets, was checked on ``fam_clocks`` with SymbiYosys (bounded to 24 core edges, any two-state start, at most one realignment of the divider). Edges are counted from the first core edge after the reset input fell.
+
+.. list-table:: First core edge from which the ports are low
+   :header-rows: 1
+
+   * - Case
+     - NoC
+     - Link
+     - Register port
+   * - one reset input falls while the divider runs
+     - 3
+     - 9
+     - 15
+   * - power-up with every reset input low
+     - 3
+     - 13
+     - 13
+
+A four-state simulation under Icarus gives the link ports low from edge m + 6 and the register port from edge m + 10 after a release at edge m, whichever inputs are released.
+
+Mutants, coverage, the four-state reset check of CI, placement and routing were not run on the changed RTL.
