@@ -73,7 +73,7 @@ Each domain has an asynchronous active-low reset input. Each one is synchronized
    * - ``rst_core_n``
      - The pipeline, the hold queue, the error queue, the 128 credit counters, ``LINK_DISABLE``, ``STATUS``, ``ERR_COUNT``, the staging registers and the storage and pointers of every egress queue are cleared. Queued headers are dropped. A link output register that is presenting a header keeps it until the link accepts it, and that handshake takes nothing from the new queue. The credit-return registers ignore returns. ``noc_req_ready`` is low. ``noc_rsp_valid`` is low. After release, the clear engine writes zero to every row of the ten tables (256 core cycles), and ``noc_req_ready`` stays low until it ends. Credit counters are zero after the reset, so requests wait at the credit stage until credits are loaded.
    * - ``rst_link_n``
-     - Only the eight link output registers are cleared, so every ``lnk{i}_valid`` is low. Queued headers stay in their queues. A header leaves its queue only on a handshake at a ``clk_link`` edge, so a header that was presented but not accepted is presented again after the reset, and none is lost or sent twice. Credit returns are still captured and applied, because the credit-return registers belong to the core domain. The queues keep filling while the link is in reset, and once one is full the hold queue stalls at a request for it.
+     - Only the eight link output registers are cleared, so every ``lnk{i}_valid`` is low. Queued headers stay in their queues. A header leaves its queue only on a handshake at a ``clk_link`` edge, so a header that was presented but not accepted is presented again after the reset, and none is lost or sent twice. Credit returns are still captured and applied, because the credit-return registers are reset only with the core domain. The queues keep filling while the link is in reset, and once one is full the hold queue stalls at a request for it.
    * - ``rst_cfg_n``
      - The register port's handshake state is cleared and ``cfg_ack`` is low. Configuration, tables and staging registers are in the core domain and are kept. A register operation that has already been handed to the core domain completes, and its acknowledge is discarded. After release the port takes no new request until the core domain has no operation pending.
 
@@ -430,13 +430,13 @@ The block accepts one request per core cycle without a gap as long as the links 
 Credits
 -------
 
-Each of the 128 destinations has an 8-bit credit counter. All eight links' credit returns of one link cycle, the credit stage's decrement and a credit load can meet on one counter in one core cycle, with these outcomes:
+Each of the 128 destinations has an 8-bit credit counter. A credit return captured on a ``clk_link`` edge is applied to its counter in the third core cycle after that edge, and the counter holds the new value from the third core edge after it. The non-zero flag that the credit stage reads takes the return one core cycle earlier, so a request that waits at the head of the hold queue for that return passes the credit stage in the cycle in which the return is applied and is written to its egress queue on the third core edge after the ``clk_link`` edge. A return with a count of zero changes nothing. Each return is applied exactly once.
 
-- Returns and the decrement all take effect. A sum above 255 is held at 255 and sets ``STATUS.credit_overflow``.
-- A credit load replaces the counter. Returns to the same destination that are applied in the core cycle of the load or in the core cycle after it are lost, and the credit stage does not issue in that cycle.
-- A decrement in the core cycle before a return is applied acts on the counter before that return. The saturation test is made on the sum of the counter, the returns and a decrement in the cycle that applies them, so a sum of exactly 256 with a decrement gives 255 and does not set ``STATUS.credit_overflow``.
+All eight links' credit returns of one link cycle, the credit stage's decrement and a credit load can meet on one counter, with these outcomes:
 
-Each return is applied exactly once, in the second core cycle after the ``clk_link`` edge that captured it. A request that waits at the head of the hold queue for that return is written to its egress queue on the third core edge after that ``clk_link`` edge. A return with a count of zero changes nothing.
+- Returns and a decrement in the cycle in which the returns are applied all take effect. The sum of the counter, the returns and the decrement is held at 255 when it is above 255, and then sets ``STATUS.credit_overflow``. A sum of exactly 256 with a decrement therefore gives 255 and does not set it.
+- A decrement in the cycle before the returns are applied acts on the counter first, and the returns are added to the decremented count.
+- A credit load replaces the counter. Returns to the same destination that are applied in the cycle of the load or in the cycle after it are lost, and the credit stage does not issue in the cycle of the load. Returns applied two or more cycles after the load are added to the loaded value.
 
 Register port
 -------------
@@ -506,10 +506,10 @@ Outcomes where requests meet
      - lookups accepted before the write see the old row, those after it the new row
    * - two writes to one row
      - the later one is kept
-   * - credit load, returns and a decrement on one counter in one core cycle
-     - the load is kept, the returns are lost, the credit stage waits one cycle
-   * - eight returns and a decrement on one counter in one core cycle
-     - all take effect, held at 255 with ``credit_overflow`` set
+   * - credit load and returns to one counter, the returns applied in the cycle of the load or the cycle after it
+     - the load is kept, the returns are lost, the credit stage does not issue in the cycle of the load
+   * - eight returns and a decrement applied to one counter in one core cycle
+     - all take effect; a sum above 255 is held at 255 with ``credit_overflow`` set
    * - a request for a disabled link at the head of the hold queue
      - ``DISABLED`` error, no credit used, order kept behind it
    * - a request stalled at the head for lack of credit, then a credit load
@@ -538,4 +538,4 @@ Outcomes where requests meet
 Scan
 ----
 
-With ``scan_mode`` at 1, ``scan_clk`` clocks all three trees and the dividers are bypassed. ``scan_en`` at 1 shifts the sixteen chains from ``scan_in[c]`` to ``scan_out[c]``. Every chain ends on a scan flop whose output is inverted along the chain, so ``scan_out[c]`` shows the data shifted in, inverted once for each inverting flop in the chain. The chain lengths and inversions are listed with the netlist. In functional mode ``scan_mode`` and ``scan_en`` must be 0, and ``scan_out`` is driven by the chains' last flops.
+With ``scan_mode`` at 1, ``scan_clk`` clocks all three trees and the dividers are bypassed. ``scan_en`` at 1 shifts the sixteen chains from ``scan_in[c]`` to ``scan_out[c]``. Every chain ends on a scan flop whose output is inverted along the chain, so ``scan_out[c]`` shows the data shifted in, inverted once for each inverting flop in the chain. The chain lengths and inversions are listed with the netlist. In functional mode ``scan_mode`` and ``scan_en`` must be 0 and ``scan_clk`` must be held low, and ``scan_out`` is driven by the chains' last flops. In scan mode ``clk_core`` must be held low.

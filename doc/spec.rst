@@ -110,7 +110,7 @@ Modes
    * - ``scan``
      - 1
      - ``scan_clk`` (100 MHz, asynchronous to ``clk_core``) at all three tree roots
-     - scan shift only, with the divider bypassed
+     - scan shift and capture at 100 MHz, with the divider bypassed
 
 In mode ``func`` the scan enable is held at 0, as it is in operation, so that no scan enable pin or clock gate test pin is timed at 1 GHz and no repair effort goes into paths that never toggle in operation. The shift paths are timed in mode ``scan``, and their setup and hold are repaired in sessions of their own with that mode's constraints, at both corners.
 
@@ -294,9 +294,11 @@ Credits
 
 Each of the 128 destinations has an 8-bit counter in flops. The credit stage selects the counter of the head, checks that it is not zero and that the egress queue has room, and on a pass decrements it in the same cycle, so a request to the same destination on the next edge sees the new value. This one-cycle loop is fixed and is not pipelined. The head register holds its destination decoded as well, one bit per counter, and the non-zero flag of that counter in a register beside it. The flag is loaded with the next non-zero flag of the head's counter, or of the counter of the entry that replaces the head, and it takes the decremented value when that entry has the destination of a head that issues. The pass decision then reads only registers and the egress room, and each counter's decrement enable is that decision and its own select bit.
 
-The next flag is not taken from the counter's adder. Two tests of every registered count (not zero, at least 2) pass an AND-OR with the decoded destination. The 7-bit destination is compared with the destinations of the eight returns and with the destination of a credit load, and each return total has the same two tests. A count and an addend sum to at least 2 when either is at least 2 or both are at least 1, and the decrement leaves zero only from a sum of 1. The adders and the return decode therefore stay out of the 128-way select, and the flag is bit for bit the one that the adder's result would give.
+Each link returns at most one credit message per link cycle, without back-pressure. The return is captured at the east pins on ``clk_link`` and copied into core registers on every core edge, and a copy of the strobe delayed by one edge marks the copy taken at the end of the strobe cycle. The core cycle after the strobe cycle, the second after the ``clk_link`` edge, is the arriving cycle. In it the non-zero flags take the return, the returns of all eight links to each destination are summed into one total, which is registered, and a credit load drops the returns to its destination. The counter adds the total in the next cycle, the applying cycle, together with any decrement of that cycle, and decodes the destinations again from the same copies, which still hold them because a link cycle lasts at least two core cycles. A load in the applying cycle replaces the counter, so that total is lost as well. A head that waits for the return passes the credit stage in the applying cycle and is written to its egress queue on the third core edge after the ``clk_link`` edge. The largest total, eight times 31, fits in the 8-bit range, and a sum of the counter, the total and a decrement above 255 saturates and sets ``STATUS.credit_overflow``.
 
-Each link returns at most one credit message per link cycle, without back-pressure. The return is captured at the east pins on ``clk_link`` and copied into core registers on every core edge. The copy taken at the end of the strobe cycle is applied in the next core cycle, the second after the ``clk_link`` edge, so each return is applied in exactly one core cycle. The non-zero flags take it in that cycle, and a head that waits for it passes the credit stage in the next cycle and is written to its egress queue on the third core edge after the ``clk_link`` edge. The counter adds the totals of all eight links' returns that name it one cycle later, with any decrement, and decodes their destinations from the same copies, which still hold them because a link cycle lasts at least two core cycles. The largest sum of returns, eight times 31, fits in the 8-bit range, and a result above 255 saturates and sets ``STATUS.credit_overflow``.
+The next flag is not taken from the counter's adder. It is the non-zero test of what the counter holds once the total being applied and any arriving return are both added, with or without the decrement. Two tests of every registered count (not zero, at least 2) pass an AND-OR with the decoded destination, and each registered total has the same two tests. The 7-bit destination is compared with the destinations of the eight arriving returns and with that of a credit load, which gives the flag of the loaded value. The count and the total sum to at least 2 when either is at least 2 or both are at least 1, and the decrement leaves zero only from a sum of 1. An arriving return with a count above zero sets the flag whether or not the counter is decremented, because it is added in the next cycle. The adders and the return decode therefore stay out of the 128-way select, and the flag is bit for bit the one that the adder's result and the arriving returns would give.
+
+The core copies of the returns and of the egress read pointers have nothing in front of them and are not reset. They follow their sources, which the core reset clears, one core edge later.
 
 Credit loads and reads travel the pipeline as table operations and act at the counters as they leave the link decision stage, ahead of any request in the hold queue, and a load can therefore release a head that is stalled for lack of credit. A load replaces the counter, and the credit stage does not issue in that cycle. The outcomes of each collision are listed in Cowra-FAM interface, Credits.
 
@@ -334,7 +336,7 @@ The outline is derived from 53% utilization of standard cells and macros over th
 
    8 \times 16.72 \times 42 + 16.72 \times 84 + 16.72 \times 21.6 = 5617.9 + 1404.5 + 361.2 = 7383.6\ \mu m^2
 
-The outline script takes the standard cell area of the synthesized netlist, before the scan swap. At commit a1e4114 that is 6,910 µm². The core area is then (6,910 + 7,384) / 0.53 = 26,970 µm². Its width is the square root of 26,970 / 1.25, which is 146.9 µm, and its height 1.25 times that, 183.6 µm. Both are rounded to the 2.16 µm grid on which rows, sites and the M4 and M5 tracks meet, so the core is 146.88 µm wide and 183.60 µm tall, and utilization is 53.0% at the floorplan. The scan swap, repair buffers and tap cells raise it to about 58.6% after placement (run place-ci).
+The standard cell area of the synthesized netlist at commit a1e4114, before the scan swap, was 6,910 µm². The core area is then (6,910 + 7,384) / 0.53 = 26,970 µm². Its width is the square root of 26,970 / 1.25, which is 146.9 µm, and its height 1.25 times that, 183.6 µm. Both are rounded to the 2.16 µm grid on which rows, sites and the M4 and M5 tracks meet, so the core is 146.88 µm wide and 183.60 µm tall, inside a die of 151.20 by 187.92 µm with a margin of 2.16 µm on every side. The outline has been fixed at these figures since then, so that later changes to the RTL do not move it, and the utilization that results is reported with each run.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -539,7 +541,7 @@ Port budgets are given as the delay outside the block, counted from the mean clo
      - 650
      - 320
 
-The test ports are constrained in mode ``scan`` only.
+In mode ``func`` the chain ports ``scan_in`` and ``scan_out`` have a budget of 500 ps on ``clk_core`` each way, and ``scan_en`` and ``scan_mode`` are held at 0. In mode ``scan`` every port has a budget of 2,000 ps on ``scan_clk``, the functional ports included, because the tester drives and strobes them on ``scan_clk`` during capture.
 
 Verification
 ------------
