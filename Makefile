@@ -274,8 +274,8 @@ divider_paths_faults: $(STAMPS)/views.done
 # writes the run's figures to runs/signoff.csv, which later runs are compared with.
 run_measure = $(SCRIPT_ENV) ODB=$(FINAL) MODE=$(1) ANALYSIS_CORNER=$(2) SPEF=$(VIEWS)/fam_$(2).spef \
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_measure.tcl) RUN_LOG_NAME_STEM=clock_measure_$(1)_$(2)
-run_pairs = $(SCRIPT_ENV) ODB=$(FINAL) ANALYSIS_CORNER=$(1) SPEF=$(VIEWS)/fam_$(1).spef \
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/final_timing.tcl) RUN_LOG_NAME_STEM=final_pairs_$(1)
+run_pairs = $(SCRIPT_ENV) ODB=$(FINAL) MODE=$(1) ANALYSIS_CORNER=$(2) SPEF=$(VIEWS)/fam_$(2).spef \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/final_timing.tcl) RUN_LOG_NAME_STEM=final_pairs_$(1)_$(2)
 
 signoff: $(STAMPS)/views.done
 	@mkdir -p $(REPORTS)
@@ -289,8 +289,10 @@ signoff: $(STAMPS)/views.done
 	$(call run_measure,func,fast) || status=1; \
 	$(call run_measure,scan,slow) || status=1; \
 	$(call run_measure,scan,fast) || status=1; \
-	$(call run_pairs,slow) || status=1; \
-	$(call run_pairs,fast) || status=1; \
+	$(call run_pairs,func,slow) || status=1; \
+	$(call run_pairs,func,fast) || status=1; \
+	$(call run_pairs,scan,slow) || status=1; \
+	$(call run_pairs,scan,fast) || status=1; \
 	$(MAKE) --no-print-directory divider_paths || status=1; \
 	$(MAKE) --no-print-directory divider_paths_faults || status=1; \
 	exit $$status
