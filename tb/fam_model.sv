@@ -9,6 +9,13 @@ package fam_model_pkg;
   localparam int ERROR_PORT = 8;
   localparam int CLEAR_CYCLES = 256;
 
+  // credit stage timing in core edges: from acceptance to the hold queue head, from the clk_link edge that
+  // captures a return to the edge at which the non-zero flags take it, and from a pop to the first write into
+  // its entry
+  localparam int HEAD_EDGES = 7;
+  localparam int RETURN_EDGES = 2;
+  localparam int REUSE_EDGES = 2;
+
   // error codes
   localparam logic [3:0] CODE_ROUTED = 4'd0;
   localparam logic [3:0] CODE_RESERVED = 4'd1;
@@ -382,6 +389,240 @@ package fam_model_pkg;
     function void count_error_response();
       if (err_count < 65535) begin
         err_count++;
+      end
+    endfunction
+
+  endclass
+
+  // hold queue entry at the credit stage
+  class hold_entry;
+    int id;
+    int head_edge;
+    bit routed;
+    int destination;
+    int link;
+  endclass
+
+  // egress entries of one link, by write edge and the edge from which a write may reuse them
+  class egress_slots;
+    int written[$];
+    int reusable[$];
+
+    function bit room(int edge_number);
+      int busy;
+      busy = 0;
+      foreach (written[i]) begin
+        if (written[i] < edge_number && (reusable[i] < 0 || reusable[i] > edge_number)) begin
+          busy++;
+        end
+      end
+      return busy < EGRESS_DEPTH;
+    endfunction
+
+    function void pop(int edge_number);
+      foreach (reusable[i]) begin
+        if (reusable[i] < 0) begin
+          reusable[i] = edge_number + REUSE_EDGES;
+          return;
+        end
+      end
+    endfunction
+
+    function void prune(int edge_number);
+      while (reusable.size() != 0 && reusable[0] >= 0 && reusable[0] < edge_number) begin
+        void'(written.pop_front());
+        void'(reusable.pop_front());
+      end
+    endfunction
+  endclass
+
+  // the credit stage edge by edge, from a quiet block and for as long as no table write, LINK_DISABLE change or
+  // core reset comes in and the NoC takes every response at once
+  class issue_model;
+    int counter[DESTINATIONS];
+    bit overflow;
+    hold_entry queue[$];
+    bit head_valid;
+    bit head_flag;
+    int return_edge[$];
+    int return_destination[$];
+    int return_count[$];
+    int landed_total[int];
+    int load_edge[$];
+    int load_destination[$];
+    int load_value[$];
+    egress_slots egress[LINKS];
+    int accepted[int];
+    int issued[int];
+    int landing_meetings;
+    int meetings;
+    int saturations;
+    int lost_landing;
+    int lost_adding;
+
+    function new();
+      for (int l = 0; l < LINKS; l++) begin
+        egress[l] = new();
+      end
+    endfunction
+
+    function void start(int credit[DESTINATIONS], bit credit_overflow);
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        counter[d] = credit[d];
+      end
+      overflow = credit_overflow;
+      queue.delete();
+      head_valid = 0;
+      head_flag = 0;
+      return_edge.delete();
+      return_destination.delete();
+      return_count.delete();
+      landed_total.delete();
+      load_edge.delete();
+      load_destination.delete();
+      load_value.delete();
+      for (int l = 0; l < LINKS; l++) begin
+        egress[l] = new();
+      end
+      accepted.delete();
+      issued.delete();
+      landing_meetings = 0;
+      meetings = 0;
+      saturations = 0;
+      lost_landing = 0;
+      lost_adding = 0;
+    endfunction
+
+    function void accept(int id, int edge_number, outcome_t outcome);
+      hold_entry entry;
+      entry = new();
+      entry.id = id;
+      entry.head_edge = edge_number + HEAD_EDGES;
+      entry.routed = outcome.code == CODE_ROUTED;
+      entry.destination = int'(outcome.destination);
+      entry.link = int'(outcome.link);
+      queue.push_back(entry);
+      accepted[id] = edge_number;
+    endfunction
+
+    function void capture(int destination, int count, int edge_number);
+      return_edge.push_back(edge_number + RETURN_EDGES);
+      return_destination.push_back(destination);
+      return_count.push_back(count);
+    endfunction
+
+    function void pop(int link, int edge_number);
+      egress_slots slots;
+      slots = egress[link];
+      slots.pop(edge_number);
+    endfunction
+
+    // a credit load that reaches the counters at the given edge
+    function void load(int destination, int value, int edge_number);
+      load_edge.push_back(edge_number);
+      load_destination.push_back(destination);
+      load_value.push_back(value);
+    endfunction
+
+    function int pending(int destination);
+      return landed_total.exists(destination) ? landed_total[destination] : 0;
+    endfunction
+
+    function bit idle();
+      return queue.size() == 0 && return_edge.size() == 0 && landed_total.size() == 0 && load_edge.size() == 0;
+    endfunction
+
+    function void step(int edge_number);
+      hold_entry head;
+      egress_slots slots;
+      int taken;
+      int result;
+      int loaded;
+      int value;
+      taken = -1;
+      loaded = -1;
+      value = 0;
+
+      // a credit load at this edge
+      for (int i = load_edge.size() - 1; i >= 0; i--) begin
+        if (load_edge[i] == edge_number) begin
+          loaded = load_destination[i];
+          value = load_value[i];
+          load_edge.delete(i);
+          load_destination.delete(i);
+          load_value.delete(i);
+        end
+      end
+
+      // pass decision of the cycle that ends at this edge, none in the cycle of a load
+      if (head_valid && loaded < 0) begin
+        head = queue[0];
+        slots = egress[head.link];
+        if (!head.routed || (head_flag && slots.room(edge_number))) begin
+          issued[head.id] = edge_number;
+          if (head.routed) begin
+            taken = head.destination;
+            slots.written.push_back(edge_number);
+            slots.reusable.push_back(-1);
+          end
+          void'(queue.pop_front());
+        end
+      end
+
+      // totals registered at the edge before, added with this cycle's decrement in one saturating sum
+      foreach (landed_total[d]) begin
+        if (d == loaded) begin
+          if (landed_total[d] != 0) begin
+            lost_adding++;
+          end
+          continue;
+        end
+        if (d == taken && landed_total[d] != 0) begin
+          meetings++;
+        end
+        result = counter[d] + landed_total[d] - (d == taken ? 1 : 0);
+        if (result > 255) begin
+          result = 255;
+          overflow = 1'b1;
+          saturations++;
+        end
+        counter[d] = result;
+      end
+      if (taken >= 0 && !landed_total.exists(taken)) begin
+        counter[taken] -= 1;
+      end
+      // the load replaces the counter, and returns to it in either step are lost
+      if (loaded >= 0) begin
+        counter[loaded] = value;
+      end
+      landed_total.delete();
+
+      // returns landing now only register their totals, so a decrement here acts on the count alone
+      for (int i = return_edge.size() - 1; i >= 0; i--) begin
+        if (return_edge[i] == edge_number) begin
+          if (return_destination[i] != loaded) begin
+            if (!landed_total.exists(return_destination[i])) begin
+              landed_total[return_destination[i]] = 0;
+            end
+            landed_total[return_destination[i]] += return_count[i];
+          end else if (return_count[i] != 0) begin
+            lost_landing++;
+          end
+          return_edge.delete(i);
+          return_destination.delete(i);
+          return_count.delete(i);
+        end
+      end
+      if (taken >= 0 && landed_total.exists(taken) && landed_total[taken] != 0) begin
+        landing_meetings++;
+      end
+
+      // head register for the next cycle
+      head_valid = queue.size() != 0 && queue[0].head_edge <= edge_number;
+      head_flag = head_valid && queue[0].routed && counter[queue[0].destination] + pending(queue[0].destination) != 0;
+      for (int l = 0; l < LINKS; l++) begin
+        slots = egress[l];
+        slots.prune(edge_number - 64);
       end
     endfunction
 

@@ -5,6 +5,8 @@ module fam_tb;
 
   // synchronizer and pipeline allowance after a reset input changes, in cycles of its own clock
   localparam int RESET_SLACK = 6;
+  // ports behind a reset input are quiet from this many core edges after the first edge that sees it low
+  localparam int QUIET_EDGE = 16;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int PROGRESS_CYCLES = 20000;
   localparam int FILLER_BASE = 120;
@@ -244,6 +246,21 @@ module fam_tb;
   bit logging;
   header_list link_log[LINKS];
 
+  // credit stage timing against the edge-by-edge model
+  issue_model timing;
+  bit timing_on;
+  int timing_checked;
+  int timing_start_edge;
+  bit link_edge_seen[64];
+  int last_pop_edge[LINKS];
+  int response_offset;
+  int response_seen;
+  int response_loaded[int];
+  int load_offset;
+  int scheduled_link[$];
+  int scheduled_capture[$];
+  logic [11:0] scheduled_value[$];
+
   // latency probe
   bit latency_probe;
   int latency_max;
@@ -360,6 +377,18 @@ module fam_tb;
       valid_at_last_link_edge[i] = 0;
     end
     previous_link_edge = 0;
+    timing = new();
+    timing_on = 0;
+    timing_checked = 0;
+    for (int e = 0; e < 64; e++) begin
+      link_edge_seen[e] = 0;
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      last_pop_edge[i] = -1;
+    end
+    response_offset = -1;
+    response_seen = -1;
+    load_offset = -1;
     logging = 0;
     earlier_lnk_valid = '0;
     earlier_cfg_ack = 1'b0;
@@ -441,15 +470,35 @@ module fam_tb;
 
   function automatic void drive_links();
     return_list returns;
+    int scheduled;
+    int capture;
+    capture = next_link_edge(div_sync);
     for (int i = 0; i < LINKS; i++) begin
       lnk_ready[i] = !link_hold_low[i] && $urandom_range(99) < link_ready_percent[i];
       returns = return_queue[i];
-      if (returns.items.size() != 0) begin
+      scheduled = -1;
+      foreach (scheduled_link[k]) begin
+        if (scheduled_link[k] == i && scheduled_capture[k] == capture) begin
+          scheduled = k;
+        end
+      end
+      if (scheduled >= 0) begin
+        lnk_crd_valid[i] = 1'b1;
+        lnk_crd[i] = scheduled_value[scheduled];
+        scheduled_link.delete(scheduled);
+        scheduled_capture.delete(scheduled);
+        scheduled_value.delete(scheduled);
+      end else if (returns.items.size() != 0) begin
         lnk_crd_valid[i] = 1'b1;
         lnk_crd[i] = returns.items.pop_front();
       end else begin
         lnk_crd_valid[i] = 1'b0;
         lnk_crd[i] = 12'($urandom);
+      end
+    end
+    foreach (scheduled_capture[k]) begin
+      if (scheduled_capture[k] <= capture) begin
+        fail($sformatf("a credit return planned for the clk_link edge at %0d was not driven", scheduled_capture[k]));
       end
     end
   endfunction
@@ -509,6 +558,10 @@ module fam_tb;
 
     track_resets();
     step_divider();
+    // from a random power-up state the outputs mean nothing until the resets have acted
+    if (cycle < QUIET_EDGE) begin
+      return;
+    end
     check_phase();
     check_outputs();
 
@@ -528,6 +581,9 @@ module fam_tb;
     earlier_cfg_ack = sampled_cfg_ack;
     earlier_cfg_err = sampled_cfg_err;
     earlier_cfg_rdata = sampled_cfg_rdata;
+    if (timing_on) begin
+      timing.step(cycle);
+    end
   endfunction
 
   // reset inputs as seen at this edge
@@ -597,6 +653,7 @@ module fam_tb;
   endfunction
 
   function automatic void core_reset_fall();
+    expect_true(!timing_on, "core reset during a credit stage timing window");
     board.lose_pending();
     keep_presented();
     model.clear_core();
@@ -658,6 +715,7 @@ module fam_tb;
       cfg_rise = 0;
     end
     sync_previous = div_sync;
+    link_edge_seen[cycle % 64] = divider_known && link_rise;
   endfunction
 
   function automatic string phase_trace();
@@ -721,9 +779,12 @@ module fam_tb;
       end
     end
 
-    if (core_rise_edge < core_fall_edge && cycle >= core_fall_edge + RESET_SLACK) begin
-      expect_true(!sampled_noc_req_ready, "noc_req_ready is high while rst_core_n is low");
-      expect_true(!sampled_noc_rsp_valid, "noc_rsp_valid is high while rst_core_n is low");
+    // ports behind a reset input, from the quiet edge until the input rises
+    if (core_rise_edge < core_fall_edge && cycle >= core_fall_edge + QUIET_EDGE) begin
+      expect_true(!sampled_noc_req_ready, $sformatf("noc_req_ready is high %0d core edges after rst_core_n fell",
+                                                    cycle - core_fall_edge));
+      expect_true(!sampled_noc_rsp_valid, $sformatf("noc_rsp_valid is high %0d core edges after rst_core_n fell",
+                                                    cycle - core_fall_edge));
     end
     if (cycle <= ready_low_until && ready_low_until != 1 << 30) begin
       expect_true(!sampled_noc_req_ready, "noc_req_ready rose before the table clear can have ended");
@@ -733,11 +794,14 @@ module fam_tb;
       ready_rise_edge = cycle;
     end
 
-    if (link_rise_edge < link_fall_edge && cycle >= link_fall_edge + 2 * RESET_SLACK + 2) begin
-      expect_true(sampled_lnk_valid == '0, "a lnk valid is high while rst_link_n is low");
+    if (link_rise_edge < link_fall_edge && cycle >= link_fall_edge + QUIET_EDGE) begin
+      expect_true(sampled_lnk_valid == '0, $sformatf("lnk valid %b %0d core edges after rst_link_n fell",
+                                                     sampled_lnk_valid, cycle - link_fall_edge));
     end
-    if (cfg_rise_edge < cfg_fall_edge && cycle >= cfg_fall_edge + 4 * RESET_SLACK + 4) begin
-      expect_true(!sampled_cfg_ack, "cfg_ack is high while rst_cfg_n is low");
+    if (cfg_rise_edge < cfg_fall_edge && cycle >= cfg_fall_edge + QUIET_EDGE) begin
+      expect_true(!sampled_cfg_ack && !sampled_cfg_err,
+                  $sformatf("cfg_ack %0d, cfg_err %0d %0d core edges after rst_cfg_n fell", sampled_cfg_ack,
+                            sampled_cfg_err, cycle - cfg_fall_edge));
     end
   endfunction
 
@@ -772,6 +836,9 @@ module fam_tb;
       end
     end
     board.add(id, cycle, request, alternatives);
+    if (timing_on) begin
+      timing.accept(id, cycle, old_outcome);
+    end
     if (disable_event >= 0) begin
       board.toggle_disable(board.requests[id], disable_event, disable_to_disabled, disable_to_enabled);
     end
@@ -785,6 +852,8 @@ module fam_tb;
   // response port
   function automatic void noc_response_edge();
     string problem;
+    bit fresh;
+    fresh = !response_pending;
     if (response_pending && !core_in_reset(cycle)) begin
       expect_true(sampled_noc_rsp_valid && sampled_noc_rsp_data == response_pending_data,
                   "noc_rsp_valid or noc_rsp_data changed before the response was taken");
@@ -807,6 +876,33 @@ module fam_tb;
     if (!core_in_reset(cycle)) begin
       model.count_error_response();
     end
+    if (fresh) begin
+      response_loaded[board.last_match.id] = cycle - 1;
+    end
+    if (timing_on && fresh) begin
+      response_timing(board.last_match.id, cycle - 1);
+    end
+  endfunction
+
+  // a response loaded at the given edge, against the model's edge for its request leaving the hold queue
+  function automatic void response_timing(int id, int loaded);
+    if (!timing.accepted.exists(id)) begin
+      return;
+    end
+    if (!timing.issued.exists(id)) begin
+      fail($sformatf("response for request %0d loaded at edge %0d, before the model lets it leave the hold queue",
+                     id, loaded));
+      return;
+    end
+    if (response_offset < 0) begin
+      response_seen = loaded - timing.issued[id];
+      return;
+    end
+    if (loaded != timing.issued[id] + response_offset) begin
+      fail($sformatf("response for request %0d loaded at edge %0d, expected %0d (it leaves the hold queue at edge %0d by the model)",
+                     id, loaded, timing.issued[id] + response_offset, timing.issued[id]));
+    end
+    timing_checked++;
   endfunction
 
   // link ports at a clk_link edge
@@ -838,6 +934,10 @@ module fam_tb;
         end
         last_progress = cycle;
         link_taken[i] = 1;
+        last_pop_edge[i] = cycle;
+        if (timing_on) begin
+          timing.pop(i, cycle);
+        end
         if (logging) begin
           header_list log;
           log = link_log[i];
@@ -862,6 +962,9 @@ module fam_tb;
         if (!core_in_reset(cycle)) begin
           model.credit_return(int'(lnk_crd[i][11:5]), int'(lnk_crd[i][4:0]));
         end
+        if (timing_on) begin
+          timing.capture(int'(lnk_crd[i][11:5]), int'(lnk_crd[i][4:0]), cycle);
+        end
       end
     end
     previous_link_edge = cycle;
@@ -870,10 +973,13 @@ module fam_tb;
   function automatic void presented(int link);
     int id;
     presented_edge[link] = previous_link_edge;
+    id = board.front(link);
+    if (timing_on && id >= 0) begin
+      header_timing(link, id);
+    end
     if (!latency_probe) begin
       return;
     end
-    id = board.front(link);
     if (id >= 0) begin
       int latency;
       latency = presented_edge[link] - int'(board.requests[id].accepted);
@@ -886,6 +992,43 @@ module fam_tb;
     end
   endfunction
 
+  function automatic int first_link_edge_after(int edge_number);
+    for (int e = edge_number + 1; e <= cycle; e++) begin
+      if (link_edge_seen[e % 64]) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  // a header is loaded at the first clk_link edge after its egress write, or at the pop of the header before it
+  function automatic void header_timing(int link, int id);
+    int written;
+    int expected;
+    if (!timing.accepted.exists(id)) begin
+      return;
+    end
+    if (!timing.issued.exists(id)) begin
+      fail($sformatf("lnk%0d presented request %0d at edge %0d, before the model lets it leave the hold queue", link, id,
+                     presented_edge[link]));
+      return;
+    end
+    written = timing.issued[id];
+    // a link reset since the write moves the header to the end of the reset
+    if (link_rise_edge < link_fall_edge || written <= link_rise_edge + 2 * RESET_SLACK + 2) begin
+      return;
+    end
+    expected = first_link_edge_after(written);
+    if (last_pop_edge[link] > expected) begin
+      expected = last_pop_edge[link];
+    end
+    if (presented_edge[link] != expected) begin
+      fail($sformatf("lnk%0d presented request %0d at edge %0d, expected %0d (egress write at edge %0d by the model, last pop at edge %0d)",
+                     link, id, presented_edge[link], expected, written, last_pop_edge[link]));
+    end
+    timing_checked++;
+  endfunction
+
   // register port at a clk_cfg edge
   function automatic void cfg_edge();
     if (sampled_cfg_ack) begin
@@ -895,7 +1038,7 @@ module fam_tb;
       if (cfg_current == null) begin
         // the synchronizer lets an operation finish in the first cfg cycles after rst_cfg_n falls
         if (abandoned_operation != null) begin
-          if (!abandoned_operation.acked && cycle <= cfg_fall_edge + 4 * RESET_SLACK + 8) begin
+          if (!abandoned_operation.acked && cycle < cfg_fall_edge + QUIET_EDGE) begin
             complete(abandoned_operation);
             last_ack_edge = cycle;
             return;
@@ -934,6 +1077,12 @@ module fam_tb;
       return;
     end
     table_write_command = operation.address == ADDR_CMD && model.cmd_valid(operation.wdata) && operation.wdata[12];
+    if (timing_on && table_write_command && int'(operation.wdata[11:8]) == TABLE_CREDIT && load_offset >= 0) begin
+      timing.load(int'(operation.wdata[7:0]), int'(model.data[0][7:0]), cycle + load_offset);
+    end else if (timing_on && (operation.address == ADDR_LINK_DISABLE || operation.address == ADDR_STATUS
+                               || (operation.address == ADDR_CMD && operation.wdata[12]))) begin
+      fail($sformatf("register write of %h during a credit stage timing window", operation.address));
+    end
     if (table_write_command && int'(operation.wdata[11:8]) < TABLE_CREDIT) begin
       table_event = board.new_event();
       model.open_overlay(operation.wdata);
@@ -1190,11 +1339,13 @@ module fam_tb;
   task automatic wait_quiet(int limit = 20000);
     int start;
     bit returning;
+    return_list returns;
     start = cycle;
     forever begin
-      returning = 0;
+      returning = scheduled_capture.size() != 0 || lnk_crd_valid != '0;
       for (int i = 0; i < LINKS; i++) begin
-        returning |= return_queue[i].items.size() != 0;
+        returns = return_queue[i];
+        returning |= returns.items.size() != 0;
       end
       if (board.pending() == 0 && noc_queue.size() == 0 && !noc_req_valid && !returning && cfg_current == null
           && cfg_queue.size() == 0 && cycle > last_return_edge + 8 && !sampled_noc_rsp_valid) begin
@@ -2204,6 +2355,7 @@ module fam_tb;
 
     sweep_counters();
     credit_neighbours();
+    credit_cases();
   endtask
 
   // every counter: returns from each link, all links at once, a decrement, saturation and reads
@@ -2325,6 +2477,29 @@ module fam_tb;
     end
   endtask
 
+  // credit and egress cases against the credit stage model
+  task automatic credit_cases();
+    int fan_page[3];
+    for (int k = 0; k < 3; k++) begin
+      add_fan_page(100 + k, 50 + k, fan_page[k]);
+    end
+    credit_meetings(100, fan_page[0]);
+    credit_link_reset(102, fan_page[2]);
+    load_timing(102, fan_page[2]);
+
+    // returns are captured only on clk_link edges, so the leads of the other parity need a one-cycle realignment
+    for (int realign = 0; realign < 2; realign++) begin
+      for (int lead = 1; lead <= 4; lead++) begin
+        if ((load_offset - lead) % 2 == realign) begin
+          load_steps(100, fan_page[0], realign, lead);
+        end
+      end
+    end
+    egress_reuse(2);
+    credit_traffic();
+    credit_saturation(101, fan_page[1]);
+  endtask
+
   function automatic logic [95:0] filler_request(int link);
     return request_to(FILLER_BASE + link, link, filler_page);
   endfunction
@@ -2401,41 +2576,386 @@ module fam_tb;
     credit_check(second);
   endtask
 
-  // the return is applied in the core cycle after its clk_link edge, and the head leaves in the next one
+  // a starved head leaves once its return is applied, and the requests behind it follow edge by edge
   task automatic starved_release(int destination, int page_index, int return_link);
     logic [95:0] head;
-    int link[4];
-    int captured;
-    int expected;
+    int link;
     credit_load(destination, 0);
-    wait_quiet();
+    timing_begin();
     head = request_to(destination, -1, page_index);
-    link[0] = int'(model.predict(head).link);
+    link = int'(model.predict(head).link);
     send(head);
     for (int k = 1; k < 4; k++) begin
-      link[k] = (link[0] + k) % LINKS;
-      send(filler_request(link[k]));
+      send(filler_request((link + k) % LINKS));
     end
     step(40);
     expect_true(board.pending() == 4, $sformatf("a request left before the return to destination %0d", destination));
-
-    captured = last_return_edge;
     push_return(return_link, {7'(destination), 5'd1});
-    while (last_return_edge == captured) begin
+    timing_end(4);
+    credit_check(destination);
+  endtask
+
+  // credit stage timing windows
+  task automatic timing_begin();
+    expect_true(response_ready_percent == 100, "a credit stage timing window needs noc_rsp_ready held high");
+    wait_quiet();
+    timing.start(model.credit, model.credit_overflow);
+    timing_checked = 0;
+    timing_start_edge = cycle;
+    timing_on = 1;
+  endtask
+
+  // the block is quiet again, and the model's counters become the reference for the reads after it
+  task automatic timing_end(int checks);
+    wait_quiet();
+    expect_true(timing.idle(), "the credit stage model still holds requests once the block is quiet");
+    timing_on = 0;
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      model.credit[d] = timing.counter[d];
+    end
+    model.credit_overflow = timing.overflow;
+    $display("credit stage model: %0d output edges checked from edge %0d to %0d", timing_checked, timing_start_edge, cycle);
+    expect_true(timing_checked >= checks, $sformatf("%0d output edges checked against the credit stage model, expected %0d",
+                                                    timing_checked, checks));
+  endtask
+
+  // a return driven so that it is captured at the given clk_link edge
+  function automatic void schedule_return(int link, logic [11:0] value, int capture);
+    scheduled_link.push_back(link);
+    scheduled_value.push_back(value);
+    scheduled_capture.push_back(capture);
+  endfunction
+
+  // clk_link edges ahead from the bench divider, with the div_sync level sampled at the next edge and none later
+  function automatic bit link_edge_ahead(int edge_number, logic first_sync);
+    logic [1:0] count;
+    logic [1:0] reference;
+    logic [1:0] next_count;
+    logic sync;
+    bit rise;
+    count = divider_count;
+    reference = divider_reference;
+    sync = sync_previous;
+    rise = 0;
+    for (int e = cycle + 1; e <= edge_number; e++) begin
+      next_count = count == reference ? count - 2'd1 : count;
+      reference = sync ? 2'd3 : reference - 2'd1;
+      sync = e == cycle + 1 ? first_sync : 1'b0;
+      rise = next_count != count && next_count[0];
+      count = next_count;
+    end
+    return rise;
+  endfunction
+
+  function automatic int next_link_edge(logic first_sync);
+    for (int e = cycle + 1; e <= cycle + 8; e++) begin
+      if (link_edge_ahead(e, first_sync)) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  // a stripe row whose bucket b leads to the destination on link b, and a page on it
+  task automatic add_fan_page(int destination, int group, output int page_index);
+    logic [127:0] row;
+    page_t page;
+    for (int b = 0; b < 8; b++) begin
+      row[16 * b +: 16] = make_bucket(1'b1, 3'(b), 7'(destination));
+    end
+    table_write(TABLE_STRIPE, group, row);
+    page = new_page(8'(group));
+    pages.push_back(page);
+    write_page(page);
+    page_index = pages.size() - 1;
+  endtask
+
+  // back-to-back requests to one destination, with returns that land offset edges after the decrement of the
+  // target request and are added to the counter one edge later
+  // the requests under test go to links 0 to 3 and the filler traffic around them to links 4 to 7
+  task automatic credit_burst(int destination, int page_index, int count, int target, int offset, logic [4:0] credits,
+                              int return_links, output int first_id);
+    int leading;
+    int first;
+    int capture;
+    leading = 2;
+    first = cycle + 1 + leading;
+    capture = first + target + HEAD_EDGES + 1 + offset - RETURN_EDGES;
+    if (!link_edge_ahead(capture, next_div_sync)) begin
+      leading++;
+      first++;
+      capture++;
+    end
+    first_id = next_id + leading;
+    for (int k = 0; k < leading; k++) begin
+      send(filler_request(4 + k));
+    end
+    for (int k = 0; k < count; k++) begin
+      send(request_to(destination, k % 4, page_index));
+    end
+    for (int k = 0; k < 4; k++) begin
+      send(filler_request(4 + k));
+    end
+    for (int l = 0; l < return_links; l++) begin
+      schedule_return(7 - l, {7'(destination), credits}, capture);
+    end
+    while (accepted_count < first_id + count) begin
       step();
     end
-    captured = last_return_edge;
-    wait_quiet();
+    expect_true(timing.accepted[first_id] == first && timing.accepted[first_id + count - 1] == first + count - 1,
+                $sformatf("requests to destination %0d accepted from edge %0d to %0d, expected back to back from edge %0d",
+                          destination, timing.accepted[first_id], timing.accepted[first_id + count - 1], first));
+  endtask
 
-    // the head is written two core edges after the capture and each request behind it one edge later
-    // a header written at a clk_link edge is published an edge later, so two by two they share a pin edge
-    for (int k = 0; k < 4; k++) begin
-      expected = captured + 4 + 2 * (k / 2);
-      expect_true(presented_edge[link[k]] == expected,
-                  $sformatf("starved head at destination %0d: request %0d of 4 reached lnk%0d at edge %0d, expected %0d (return captured at edge %0d)",
-                            destination, k, link[k], presented_edge[link[k]], expected, captured));
+  // counter values 1 and 2, with the decrement that empties the counter in the adding step, in the landing step
+  // or one edge before the landing
+  task automatic credit_meetings(int destination, int page_index);
+    int first_id;
+    int last;
+    for (int value = 1; value <= 2; value++) begin
+      for (int offset = -1; offset < 2; offset++) begin
+        credit_load(destination, value);
+        timing_begin();
+        credit_burst(destination, page_index, value + 2, value - 1, offset, 5'd2, 1, first_id);
+        timing_end(value + 8);
+        credit_check(destination);
+        last = first_id + value - 1;
+        if (offset < 0) begin
+          expect_true(timing.meetings == 1 && timing.landing_meetings == value - 1,
+                      $sformatf("the returns to counter %0d were not added with the decrement", destination));
+        end else if (offset == 0) begin
+          expect_true(timing.landing_meetings == 1 && timing.meetings == 1,
+                      $sformatf("the returns to counter %0d did not land with one decrement and add with the next",
+                                destination));
+        end else begin
+          expect_true(timing.issued[last + 1] == timing.issued[last] + 2,
+                      $sformatf("request to destination %0d at a zero counter did not wait one edge for its return",
+                                destination));
+        end
+      end
     end
+  endtask
+
+  // a counter at 255 and past it, alone and while back-to-back requests take from it
+  task automatic credit_saturation(int destination, int page_index);
+    logic [31:0] rdata;
+    int first_id;
+    credit_load(destination, 250);
+    cfg_write(ADDR_STATUS, 32'h0000_0002);
+
+    // 250 and 5 is 255 without overflow, one more goes past it
+    timing_begin();
+    push_return(3, {7'(destination), 5'd5});
+    timing_end(0);
     credit_check(destination);
+    cfg_read(ADDR_STATUS, rdata);
+    timing_begin();
+    push_return(4, {7'(destination), 5'd1});
+    timing_end(0);
+    credit_check(destination);
+    cfg_read(ADDR_STATUS, rdata);
+    expect_true(model.credit[destination] == 255 && model.credit_overflow, "model: 255 and 1 did not saturate");
+
+    // eight returns of 31 added with a decrement, far past 255
+    saturation_case(destination, page_index, 20, 1, 0, -1, 1, 0, 1);
+
+    // 8 and 248 make exactly 256, and the decrement added with them leaves 255 without overflow
+    saturation_case(destination, page_index, 8, 1, 0, -1, 1, 0, 0);
+
+    // a decrement in each step: the landing step's acts first, so 9 and 248 end at 255 without overflow
+    saturation_case(destination, page_index, 9, 2, 0, 0, 1, 1, 0);
+
+    // one credit more, and the adding step goes one over 255
+    saturation_case(destination, page_index, 10, 2, 0, 0, 1, 1, 1);
+
+    // the second of four back-to-back decrements added with the returns, the first in the landing step
+    saturation_case(destination, page_index, 10, 4, 1, -1, 1, 1, 1);
+    cfg_write(ADDR_STATUS, 32'h0000_0002);
+  endtask
+
+  // eight returns of 31 around back-to-back decrements, with the meetings and saturations the model must see
+  // and an exact counter and credit_overflow after them
+  task automatic saturation_case(int destination, int page_index, int start, int count, int target, int offset,
+                                 int added, int landed, int saturated);
+    logic [31:0] rdata;
+    int first_id;
+    credit_load(destination, start);
+    cfg_write(ADDR_STATUS, 32'h0000_0002);
+    timing_begin();
+    credit_burst(destination, page_index, count, target, offset, 5'd31, LINKS, first_id);
+    timing_end(count + 6);
+    credit_check(destination);
+    cfg_read(ADDR_STATUS, rdata);
+    expect_true(timing.meetings == added && timing.landing_meetings == landed && timing.saturations == saturated,
+                $sformatf("model: %0d decrements in the adding step, %0d in the landing step and %0d saturations, expected %0d, %0d and %0d",
+                          timing.meetings, timing.landing_meetings, timing.saturations, added, landed, saturated));
+  endtask
+
+  // returns captured during a link reset release a starved head, and the failed requests behind it answer on time
+  task automatic credit_link_reset(int destination, int page_index);
+    int value;
+    timing_begin();
+    response_offset = -1;
+    response_seen = -1;
+    send(miss_request());
+    timing_end(0);
+    expect_true(response_seen >= 0, "no response seen for the lone failed request");
+    response_offset = response_seen;
+
+    credit_load(destination, 0);
+    timing_begin();
+    send(request_to(destination, 2, page_index));
+    send(miss_request());
+    send(miss_request());
+    send(filler_request(5));
+    step(30);
+    expect_true(board.pending() == 4, $sformatf("a request left before the return to destination %0d", destination));
+    next_rst_link_n = 1'b0;
+    step(QUIET_EDGE + 4);
+    push_return(6, {7'(destination), 5'd1});
+    step(24);
+    expect_true(board.pending() == 2, "the failed requests behind the released head did not answer during the link reset");
+    push_return(1, {7'(destination), 5'd3});
+    step(16);
+    credit_read(destination, value);
+    expect_true(!rst_link_n, "link reset ended before the credit read");
+    expect_true(value == timing.counter[destination],
+                $sformatf("credit counter %0d reads %0d during the link reset, expected %0d", destination, value,
+                          timing.counter[destination]));
+    next_rst_link_n = 1'b1;
+    timing_end(2);
+    credit_check(destination);
+  endtask
+
+  // the edge at which a credit load reaches the counters, counted from the edge that samples its CMD write
+  // the load releases a starved head, and the failed request behind the head leaves on the second edge after it
+  task automatic load_timing(int destination, int page_index);
+    cfg_operation operation;
+    int id;
+    int reached;
+    credit_load(destination, 0);
+    wait_quiet();
+    id = next_id;
+    send(request_to(destination, 2, page_index));
+    send(miss_request());
+    step(40);
+    expect_true(board.pending() == 2, $sformatf("a request left before the load of destination %0d", destination));
+    stage(TABLE_CREDIT, 128'(1));
+    step(24);
+    operation = cfg_start(1'b1, ADDR_CMD, make_cmd(TABLE_CREDIT, destination, 1'b1));
+    wait_quiet();
+    expect_true(response_offset >= 0 && response_loaded.exists(id + 1),
+                "no response timing for the failed request behind the head that the load released");
+    reached = response_loaded[id + 1] - response_offset - 2;
+    load_offset = reached - operation.seen_edge;
+    $display("credit load: CMD write sampled at edge %0d, counter loaded at edge %0d", operation.seen_edge, reached);
+    expect_true(load_offset > 8 && load_offset < 48,
+                $sformatf("credit load reaches the counters %0d core edges after its CMD write", load_offset));
+    credit_check(destination);
+  endtask
+
+  // a load of 250 at edge X, and eight returns of 31 captured lead edges before X
+  // lead 1 lands after the load and is added, lead 2 lands in the cycle of the load and lead 3 is added in it, so
+  // both are lost, and lead 4 is added before the load replaces the counter
+  // a head at the zero counter, a filler and a failed request behind it show the edges at which they leave
+  task automatic load_steps(int destination, int page_index, bit realign, int lead);
+    cfg_operation operation;
+    logic [31:0] rdata;
+    int reached;
+    int capture;
+    int held;
+    credit_load(destination, 0);
+    cfg_write(ADDR_STATUS, 32'h0000_0002);
+    timing_begin();
+    send(request_to(destination, 2, page_index));
+    send(filler_request(5));
+    send(miss_request());
+    step(40);
+    expect_true(board.pending() == 3, $sformatf("a request left before the load of destination %0d", destination));
+    stage(TABLE_CREDIT, 128'(250));
+    step(24);
+    operation = cfg_start(1'b1, ADDR_CMD, make_cmd(TABLE_CREDIT, destination, 1'b1));
+    while (!operation.seen) begin
+      step();
+    end
+    reached = operation.seen_edge + load_offset;
+
+    // a sync pulse at the next common edge holds the divider for one core cycle, so every later clk_link edge
+    // moves by one core cycle against the load
+    held = hold_cycles;
+    if (realign) begin
+      while (divider_count != 2'd0 || divider_reference != 2'd0) begin
+        step();
+      end
+      next_div_sync = 1'b1;
+    end
+    capture = reached - lead;
+    expect_true(capture > cycle && link_edge_ahead(capture, next_div_sync),
+                $sformatf("edge %0d, %0d before the credit load, is not a clk_link edge ahead", capture, lead));
+    for (int l = 0; l < LINKS; l++) begin
+      schedule_return(l, {7'(destination), 5'd31}, capture);
+    end
+    cfg_wait(operation);
+    timing_end(3);
+    expect_true(hold_cycles - held == int'(realign), $sformatf("the divider held for %0d core cycles around the load",
+                                                               hold_cycles - held));
+    $display("credit load at edge %0d, returns captured at edge %0d: counter %0d, credit_overflow %0d", reached,
+             capture, timing.counter[destination], timing.overflow);
+    credit_check(destination);
+    cfg_read(ADDR_STATUS, rdata);
+    expect_true(timing.lost_landing == (lead == 2 ? LINKS : 0) && timing.lost_adding == (lead == 3 ? 1 : 0),
+                $sformatf("model: %0d returns lost in the landing step and %0d in the adding step with a lead of %0d",
+                          timing.lost_landing, timing.lost_adding, lead));
+  endtask
+
+  // a head that waits for room in a full egress queue, and the requests behind it
+  task automatic egress_reuse(int link);
+    timing_begin();
+    link_hold_low[link] = 1;
+    for (int k = 0; k < EGRESS_DEPTH; k++) begin
+      send(filler_request(link));
+    end
+    step(30);
+    send(filler_request(link));
+    for (int k = 1; k < 4; k++) begin
+      send(filler_request((link + k) % LINKS));
+    end
+    step(30);
+    expect_true(board.pending() == EGRESS_DEPTH + 4,
+                $sformatf("%0d requests outstanding behind a full egress queue, expected %0d", board.pending(),
+                          EGRESS_DEPTH + 4));
+    link_hold_low[link] = 0;
+    timing_end(EGRESS_DEPTH + 4);
+  endtask
+
+  // random traffic with few credits, returns and random ready, edge by edge
+  task automatic credit_traffic();
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      credit_load(d, 3);
+    end
+    set_ready(60);
+    response_ready_percent = 100;
+    auto_return = 1;
+    miss_percent = 2;
+    error_percent = 3;
+    hot_pages = '{0, 1};
+    hot_percent = 40;
+    timing_begin();
+    feed_on = 1;
+    step(3000);
+    stop_traffic();
+    set_ready(100);
+    timing_end(1500);
+    auto_return = 0;
+    miss_percent = 0;
+    error_percent = 0;
+    hot_percent = 0;
+    for (int d = 0; d < 4; d++) begin
+      credit_check(d);
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      credit_load(FILLER_BASE + l, 200);
+    end
   endtask
 
   // output ports and error codes

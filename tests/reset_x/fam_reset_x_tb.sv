@@ -3,6 +3,7 @@
 module fam_reset_x_tb;
 
   localparam int RESET_CYCLES = 24;
+  localparam int QUIET_EDGE = 16;
   localparam int FIRST_CHECK = 20;
   localparam int LAST_CHECK = 16 + 256 + 64;
 
@@ -67,6 +68,8 @@ module fam_reset_x_tb;
   int release_edge = -1;
   int checked = 0;
   int unknown = 0;
+  int quiet_checked = 0;
+  int loud = 0;
   int ready_rise = -1;
   int acks = 0;
   bit cfg_edge_coming = 0;
@@ -76,6 +79,19 @@ module fam_reset_x_tb;
     @(posedge clk_core);
     edge_count++;
   endtask
+
+  // NoC ports from the quiet edge to the release, which must be low and not unknown
+  // the phase outputs follow the divider, which is unknown until the release load, so they are left out here
+  function automatic void check_quiet();
+    quiet_checked++;
+    if ({noc_req_ready, noc_rsp_valid} !== 2'b00) begin
+      loud++;
+      if (loud <= 10) begin
+        $display("edge %0d before the release: noc_req_ready %b noc_rsp_valid %b", edge_count, noc_req_ready,
+                 noc_rsp_valid);
+      end
+    end
+  endfunction
 
   // control outputs, sampled in mid-cycle away from the clock edges
   function automatic void check_outputs();
@@ -103,8 +119,13 @@ module fam_reset_x_tb;
     rst_link_n = 1'b1;
     rst_cfg_n = 1'b1;
 `endif
-    repeat (RESET_CYCLES + 1) next_edge();
-    #0.25;
+    repeat (RESET_CYCLES + 1) begin
+      next_edge();
+      #0.25;
+      if (edge_count >= QUIET_EDGE) begin
+        check_quiet();
+      end
+    end
     rst_core_n = 1'b1;
     rst_link_n = 1'b1;
     rst_cfg_n = 1'b1;
@@ -132,18 +153,26 @@ module fam_reset_x_tb;
       next_edge();
     end
 
+    $display("checked noc_req_ready and noc_rsp_valid low in %0d core cycles, edges %0d to %0d",
+             quiet_checked, QUIET_EDGE, RESET_CYCLES + 1);
+    $display("after power-up, before the release");
     $display("checked lnk0..7_valid, noc_req_ready, noc_rsp_valid, cfg_ack, cfg_err, phase_link and phase_cfg");
     $display("in %0d core cycles, edges m+%0d to m+%0d after the release at edge m (resets held low %0d edges)",
              checked, FIRST_CHECK, LAST_CHECK - 1, RESET_CYCLES + 1);
     if (ready_rise >= 0) begin
       $display("noc_req_ready rose at m+%0d, STATUS read acknowledged %0d times", ready_rise, acks);
     end
+    if (loud != 0) begin
+      $display("RESET_X FAIL: a NoC port was not low in %0d of %0d core cycles between the quiet edge and the release",
+               loud, quiet_checked);
+    end
     if (unknown != 0) begin
       $display("RESET_X FAIL: a control output was unknown in %0d of %0d core cycles", unknown, checked);
-      $fatal(1);
     end
     if (ready_rise < 0 || acks == 0) begin
       $display("RESET_X FAIL: the block did not come out of reset (noc_req_ready or cfg_ack never rose)");
+    end
+    if (loud != 0 || unknown != 0 || ready_rise < 0 || acks == 0) begin
       $fatal(1);
     end
     $display("RESET_X PASS");
