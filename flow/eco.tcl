@@ -28,17 +28,24 @@ proc report_slack {stage} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Only hold misses start a repair, which then takes the endpoints to a margin that covers the
-# parasitics of the rerouted nets, since they are not extracted in this session. Hold is met
-# before detailed routing (hold.tcl), so that this stage reroutes few nets or none.
+# Hold misses, setup misses at the slow corner and design-rule misses start a repair, which takes
+# the endpoints to a margin that covers the parasitics of the rerouted nets, since they are not
+# extracted in this session. Timing is met before detailed routing, so that this stage reroutes
+# few nets.
 set hold_margin 5
+set setup_margin 5
 report_slack "routed"
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max 0]]
+set setup_misses 0
+if {$corner eq "slow"} {
+  set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+}
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-puts "eco $corner: $hold_misses hold endpoints below 0 ps, $slew_misses slew and $capacitance_misses capacitance misses"
-if {$hold_misses + $slew_misses + $capacitance_misses == 0} {
+puts "eco $corner: $setup_misses setup and $hold_misses hold endpoints below 0 ps, $slew_misses slew and $capacitance_misses capacitance misses"
+if {$setup_misses + $hold_misses + $slew_misses + $capacitance_misses == 0} {
   puts "eco $corner: nothing to repair"
   write_db $::env(ECO_OUT)
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
@@ -62,11 +69,30 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+# The resizer takes the parasitics of the nets that it changes from global routes. Routes read
+# back from the routed database do not reach every pin (RSZ-0074), so the layout is routed
+# globally again, and the extracted parasitics are read once more over the estimate.
 source $::env(FLOW_DIR)/route.tcl
+pin_access
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+read_spef -corner $corner $::env(SPEF)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# The setup misses of the routed layout sit on few paths, so the repair may take more moves than
+# the cap of the earlier stages: closing -62 ps over 254 endpoints took some 380.
+if {$setup_misses} {
+  repair_timing -setup -setup_margin $setup_margin -max_iterations 600 -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
-repair_design -verbose
+
+# repair_design can still meet a net without a complete route and stop with RSZ-0074. Its
+# repairs up to that net stand, and the design rules are counted again below.
+if {[catch {repair_design -verbose} message]} {
+  puts "eco $corner: repair_design stopped: $message"
+}
+puts "eco $corner: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+report_slack "repaired before routing"
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that nothing
 # else moves under the routing.
