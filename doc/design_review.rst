@@ -104,3 +104,55 @@ The plan was reviewed before any design work by reading it against the requireme
      - bench ``tables``
 
 The second pass also confirmed as sound the field widths, the lone-request latency, the link drain rate against the write rate, a realignment that only stretches, the outline, the macro columns and their pin pitch, and hold from the core clock into the link clock through the egress read mux.
+
+Credit pipeline change
+----------------------
+
+The change that copies the credit returns and the egress read pointers into core registers before any logic, and applies each return in two core cycles, was reviewed in the same way, against the requirements and the amended specification alone. Cases C1 to C7 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Count 1 for destination d, requests H1, H2 to d behind another request, and a return of 1 for d. H1 passes in the cycle in which the counter adds the return. If the next flag saw only the registered count and the arriving returns, H2 would read zero and leave a cycle late, and with the other reading a starved head would leave a cycle after the time that the specification states.
+     - high
+     - The next flag is defined as the test of the count with the total being applied and the arriving returns, with or without the decrement, and the applied totals have the same two tests as the count.
+     - bench ``credits`` (case R-C1)
+   * - C2
+     - "Applied" named the arriving cycle in the interface and the adding cycle in the datapath, so a count of 255 with a return of 1 and a decrement read either 254 with ``credit_overflow`` set or 255 without it, and a load one cycle before the arriving cycle either kept or lost the return.
+     - medium
+     - A return is applied in the third core cycle after its ``clk_link`` edge, the flags take it one cycle earlier, and the load, decrement and saturation outcomes are stated on those cycles in both documents.
+     - bench ``credits`` (case R-C2 and the load and saturation cases)
+   * - C3
+     - Count 0, a starved head to d, a return of 1 for d and a load of 0 to d in the arriving cycle. The interface lost the return while the datapath text added it one cycle later and released the head.
+     - medium
+     - A load drops the returns to its destination in the arriving cycle and replaces the counter in the applying cycle, and the flag takes the loaded value.
+     - bench ``credits`` (case R-C3)
+   * - C4
+     - The longest-stage table gave delay plus slack of 950 ps for two E9 rows and 961 to 962 ps for the others.
+     - low
+     - No fault. The sum is the required time, which is 949.6 ps at the counter flops (LVT, 20.4 ps setup) and 961.8 ps at ``u_hold/head_nonzero``, from the synthesized netlist of the closing build at the slow corner.
+     - none needed
+   * - C5
+     - The outcomes table still described a load meeting returns in one core cycle, and eight returns with a decrement as always saturating.
+     - low
+     - Both rows restated on the applying cycle, with saturation only above 255.
+     - bench ``credits``
+   * - C6
+     - Count 0 and two links returning 1 each for d. Testing each return on its own against the count would clear the flag after one decrement with one credit left.
+     - low
+     - The returns of all eight links to one destination are summed into one total before the tests.
+     - bench ``credits`` (case R-C6)
+   * - C7
+     - The core copies of the returns and read pointers can take no reset, while the specification said that a core reset clears every core register.
+     - low
+     - The copies are stated to be unreset and to follow their cleared sources one core edge later.
+     - four-state reset simulation
+
+The same pass found the step overlap, the egress room with the delayed read pointer, the sustained drain, the latency, the hold queue depth, link-only and core-only resets during returns, realignment during returns, the reset quiet count and ``scan_en`` held at 0 in mode ``func`` sound.

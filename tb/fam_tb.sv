@@ -10,6 +10,11 @@ module fam_tb;
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int PROGRESS_CYCLES = 20000;
   localparam int FILLER_BASE = 120;
+  // core edges from the acceptance edge E1 to the credit stage E9, and from the clk_link edge that captures a credit
+  // return to the ends of its arriving and applying cycles
+  localparam int CREDIT_STAGE_EDGE = 8;
+  localparam int ARRIVING_EDGE = 2;
+  localparam int APPLYING_EDGE = 3;
 
   class cfg_operation;
     logic write;
@@ -260,6 +265,15 @@ module fam_tb;
   int scheduled_link[$];
   int scheduled_capture[$];
   logic [11:0] scheduled_value[$];
+
+  // directed credit cases: the edge at which each watched request leaves the hold queue, or -1 while it must wait
+  string directed_tag;
+  int directed_leave[int];
+  string directed_name[int];
+  string directed_reason[int];
+  bit directed_routed[int];
+  bit directed_modelled[int];
+  bit directed_seen[int];
 
   // latency probe
   bit latency_probe;
@@ -583,6 +597,12 @@ module fam_tb;
     earlier_cfg_rdata = sampled_cfg_rdata;
     if (timing_on) begin
       timing.step(cycle);
+      if (directed_leave.size() != 0) begin
+        directed_model();
+      end
+    end
+    if (directed_leave.size() != 0) begin
+      directed_due();
     end
   endfunction
 
@@ -878,6 +898,7 @@ module fam_tb;
     end
     if (fresh) begin
       response_loaded[board.last_match.id] = cycle - 1;
+      directed_response(board.last_match.id, cycle - 1);
     end
     if (timing_on && fresh) begin
       response_timing(board.last_match.id, cycle - 1);
@@ -974,6 +995,9 @@ module fam_tb;
     int id;
     presented_edge[link] = previous_link_edge;
     id = board.front(link);
+    if (id >= 0) begin
+      directed_presented(link, id);
+    end
     if (timing_on && id >= 0) begin
       header_timing(link, id);
     end
@@ -1027,6 +1051,116 @@ module fam_tb;
                      link, id, presented_edge[link], expected, written, last_pop_edge[link]));
     end
     timing_checked++;
+  endfunction
+
+  // directed credit cases
+  function automatic void directed_watch(int id, string name, bit routed, int leave, string reason);
+    directed_leave[id] = leave;
+    directed_name[id] = name;
+    directed_routed[id] = routed;
+    directed_reason[id] = reason;
+  endfunction
+
+  function automatic void directed_clear();
+    directed_leave.delete();
+    directed_name.delete();
+    directed_reason.delete();
+    directed_routed.delete();
+    directed_modelled.delete();
+    directed_seen.delete();
+  endfunction
+
+  // a header written at an edge is published at the first edge from it that ends a clk_link strobe cycle, and the
+  // clk_link edge after that presents it
+  function automatic int pin_edge(int written);
+    for (int e = written; e <= cycle; e++) begin
+      if (link_edge_seen[(e - 1) % 64]) begin
+        return first_link_edge_after(e);
+      end
+    end
+    return -1;
+  endfunction
+
+  // the credit stage model against the edges of the directed case
+  function automatic void directed_model();
+    foreach (directed_leave[id]) begin
+      if (!directed_modelled.exists(id)) begin
+        if (timing.issued.exists(id)) begin
+          directed_modelled[id] = 1;
+          if (directed_leave[id] < 0) begin
+            fail($sformatf("%s: the model lets %s leave the hold queue at edge %0d, expected it to wait because %s",
+                           directed_tag, directed_name[id], timing.issued[id], directed_reason[id]));
+          end else if (timing.issued[id] != directed_leave[id]) begin
+            fail($sformatf("%s: the model lets %s leave the hold queue at edge %0d, expected edge %0d, %s",
+                           directed_tag, directed_name[id], timing.issued[id], directed_leave[id],
+                           directed_reason[id]));
+          end
+        end else if (directed_leave[id] >= 0 && cycle >= directed_leave[id]) begin
+          fail($sformatf("%s: the model keeps %s in the hold queue at edge %0d, expected it to leave there, %s",
+                         directed_tag, directed_name[id], directed_leave[id], directed_reason[id]));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void directed_presented(int link, int id);
+    int expected;
+    if (!directed_leave.exists(id)) begin
+      return;
+    end
+    directed_seen[id] = 1;
+    if (directed_leave[id] < 0) begin
+      fail($sformatf("%s: lnk%0d presented %s at edge %0d, expected it to wait because %s", directed_tag, link,
+                     directed_name[id], presented_edge[link], directed_reason[id]));
+      return;
+    end
+    expected = pin_edge(directed_leave[id]);
+    if (presented_edge[link] != expected) begin
+      fail($sformatf("%s: lnk%0d presented %s at edge %0d, expected edge %0d for an egress write at edge %0d, %s",
+                     directed_tag, link, directed_name[id], presented_edge[link], expected, directed_leave[id],
+                     directed_reason[id]));
+    end else begin
+      $display("%s: lnk%0d presented %s at edge %0d, written at edge %0d", directed_tag, link, directed_name[id],
+               presented_edge[link], directed_leave[id]);
+    end
+  endfunction
+
+  function automatic void directed_response(int id, int loaded);
+    if (!directed_leave.exists(id)) begin
+      return;
+    end
+    directed_seen[id] = 1;
+    if (directed_leave[id] < 0) begin
+      fail($sformatf("%s: response for %s loaded at edge %0d, expected it to wait because %s", directed_tag,
+                     directed_name[id], loaded, directed_reason[id]));
+    end else if (loaded != directed_leave[id] + response_offset) begin
+      fail($sformatf("%s: response for %s loaded at edge %0d, expected edge %0d, %0d edges after it leaves the hold queue at edge %0d, %s",
+                     directed_tag, directed_name[id], loaded, directed_leave[id] + response_offset, response_offset,
+                     directed_leave[id], directed_reason[id]));
+    end else begin
+      $display("%s: response for %s loaded at edge %0d, left the hold queue at edge %0d", directed_tag,
+               directed_name[id], loaded, directed_leave[id]);
+    end
+  endfunction
+
+  // outputs that are due and have not come
+  function automatic void directed_due();
+    int expected;
+    foreach (directed_leave[id]) begin
+      if (!directed_seen.exists(id) && directed_leave[id] >= 0) begin
+        if (directed_routed[id]) begin
+          expected = pin_edge(directed_leave[id]);
+          if (expected >= 0 && first_link_edge_after(expected) >= 0) begin
+            fail($sformatf("%s: %s not presented at edge %0d, expected there for an egress write at edge %0d, %s",
+                           directed_tag, directed_name[id], expected, directed_leave[id], directed_reason[id]));
+          end
+        end else if (cycle > directed_leave[id] + response_offset + 1) begin
+          fail($sformatf("%s: no response for %s loaded at edge %0d, expected there, %0d edges after it leaves the hold queue at edge %0d, %s",
+                         directed_tag, directed_name[id], directed_leave[id] + response_offset, response_offset,
+                         directed_leave[id], directed_reason[id]));
+        end
+      end
+    end
   endfunction
 
   // register port at a clk_cfg edge
@@ -2498,6 +2632,7 @@ module fam_tb;
     egress_reuse(2);
     credit_traffic();
     credit_saturation(101, fan_page[1]);
+    credit_directed();
   endtask
 
   function automatic logic [95:0] filler_request(int link);
@@ -2956,6 +3091,294 @@ module fam_tb;
     for (int l = 0; l < LINKS; l++) begin
       credit_load(FILLER_BASE + l, 200);
     end
+  endtask
+
+  // directed cases whose edges and counts follow from the credit outcomes, checked on the model and the block
+  task automatic credit_directed();
+    int fan_page[5];
+    for (int k = 0; k < 5; k++) begin
+      add_fan_page(104 + k, 53 + k, fan_page[k]);
+    end
+    expect_true(response_offset >= 0 && load_offset >= 0, "directed credit cases without a response or load offset");
+    applying_flow(104, fan_page[0], 1);
+    applying_flow(105, fan_page[1], 2);
+    load_drops_return(106, fan_page[2]);
+    paired_returns(107, fan_page[3]);
+    saturated_decrement(108, fan_page[4]);
+  endtask
+
+  // back-to-back acceptances from the next edge, one edge later where needed so that the edge to_capture after the
+  // first of them is a clk_link edge
+  task automatic plan_acceptance(int to_capture, output int first, output int capture);
+    if (!link_edge_ahead(cycle + 1 + to_capture, next_div_sync)) begin
+      step();
+    end
+    first = cycle + 1;
+    capture = first + to_capture;
+    expect_true(link_edge_ahead(capture, next_div_sync),
+                $sformatf("%s: edge %0d is not a clk_link edge ahead", directed_tag, capture));
+  endtask
+
+  task automatic check_acceptance(int first_id, int count, int first);
+    while (accepted_count < first_id + count) begin
+      step();
+    end
+    for (int k = 0; k < count; k++) begin
+      expect_true(timing.accepted[first_id + k] == first + k,
+                  $sformatf("%s: request %0d of the case accepted at edge %0d, expected back to back from edge %0d",
+                            directed_tag, k, timing.accepted[first_id + k], first));
+    end
+  endtask
+
+  function automatic int link_edge_from(int edge_number);
+    for (int e = edge_number; e < edge_number + 8; e++) begin
+      if (link_edge_ahead(e, next_div_sync)) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  // H0 to a filler destination, H1 and H2 to the destination, H3 to another filler destination with one credit or
+  // to the destination with two, and a failed request behind them, each routed request on a link of its own
+  task automatic applying_flow(int destination, int page_index, int count);
+    logic [95:0] requests[5];
+    string names[5];
+    string reasons[5];
+    int first;
+    int capture;
+    int first_id;
+    int expected;
+    int value;
+    directed_tag = "R-C1";
+    credit_load(destination, count);
+    timing_begin();
+    plan_acceptance(1 + CREDIT_STAGE_EDGE - (count == 1 ? APPLYING_EDGE : ARRIVING_EDGE), first, capture);
+    first_id = next_id;
+    requests[0] = filler_request(4);
+    requests[1] = request_to(destination, 0, page_index);
+    requests[2] = request_to(destination, 1, page_index);
+    requests[3] = count == 1 ? filler_request(5) : request_to(destination, 2, page_index);
+    requests[4] = miss_request();
+    names[0] = $sformatf("H0 to destination %0d", FILLER_BASE + 4);
+    names[1] = $sformatf("H1 to destination %0d", destination);
+    names[2] = $sformatf("H2 to destination %0d", destination);
+    names[3] = $sformatf("H3 to destination %0d", count == 1 ? FILLER_BASE + 5 : destination);
+    names[4] = "the failed request behind H3";
+    reasons[0] = $sformatf("E9 of its acceptance at edge %0d", first);
+    reasons[4] = "the edge after H3";
+    if (count == 1) begin
+      reasons[1] = $sformatf("the applying cycle of the return of 1 captured at clk_link edge %0d, in which it passes on the one credit",
+                             capture);
+      reasons[2] = "the edge after H1, because the counter holds 1 + 1 - 1 and the flag covers the return being applied";
+      reasons[3] = "the edge after H2";
+    end else begin
+      reasons[1] = $sformatf("the arriving cycle of the return of 1 captured at clk_link edge %0d, in which it passes on the first of two credits",
+                             capture);
+      reasons[2] = "the applying cycle of that return, with the counter at 1 after H1";
+      reasons[3] = "the edge after H2, because the counter holds 1 + 1 - 1 and the flag covers the return being applied";
+    end
+    for (int k = 0; k < 5; k++) begin
+      send(requests[k]);
+      directed_watch(first_id + k, names[k], k < 4, first + k + CREDIT_STAGE_EDGE, reasons[k]);
+    end
+    schedule_return(7, {7'(destination), 5'd1}, capture);
+    $display("R-C1: count %0d for destination %0d, requests accepted from edge %0d, return of 1 captured at edge %0d",
+             count, destination, first, capture);
+    check_acceptance(first_id, 5, first);
+    timing_end(5);
+
+    expected = count + 1 - (count == 1 ? 2 : 3);
+    expect_true(timing.counter[destination] == expected,
+                $sformatf("R-C1: the model ends with counter %0d at %0d, expected %0d from %0d credits, a return of 1 and %0d decrements",
+                          destination, timing.counter[destination], expected, count, count == 1 ? 2 : 3));
+    credit_read(destination, value);
+    expect_true(value == expected,
+                $sformatf("R-C1: counter %0d reads %0d, expected %0d from %0d credits, a return of 1 and %0d decrements",
+                          destination, value, expected, count, count == 1 ? 2 : 3));
+    $display("R-C1: counter %0d reads %0d", destination, value);
+    directed_clear();
+  endtask
+
+  // a starved head, a return of 1 and a load of 0 acting in the arriving cycle of that return
+  task automatic load_drops_return(int destination, int page_index);
+    cfg_operation operation;
+    string name;
+    int head_id;
+    int reached;
+    int capture;
+    int value;
+    directed_tag = "R-C3";
+    credit_load(destination, 0);
+    timing_begin();
+    head_id = next_id;
+    name = $sformatf("H1 to destination %0d", destination);
+    send(request_to(destination, 2, page_index));
+    send(miss_request());
+    directed_watch(head_id, name, 1, -1, "its counter is 0");
+    directed_watch(head_id + 1, "the failed request behind H1", 0, -1, "H1 waits");
+    step(40);
+    expect_true(board.pending() == 2, $sformatf("R-C3: %0d requests outstanding at the zero counter, expected 2",
+                                                board.pending()));
+
+    operation = cfg_start(1'b1, ADDR_CMD, make_cmd(TABLE_CREDIT, destination, 1'b1));
+    while (!operation.seen) begin
+      step();
+    end
+    reached = operation.seen_edge + load_offset;
+    capture = reached - ARRIVING_EDGE;
+    // only a sync pulse moves the clk_link edges against a load
+    if (!link_edge_ahead(capture, next_div_sync)) begin
+      while (divider_count != 2'd0 || divider_reference != 2'd0) begin
+        step();
+      end
+      next_div_sync = 1'b1;
+    end
+    expect_true(capture > cycle + 2 && link_edge_ahead(capture, next_div_sync),
+                $sformatf("R-C3: edge %0d, the arriving cycle of a load at edge %0d, is not a clk_link edge ahead",
+                          capture, reached));
+    schedule_return(6, {7'(destination), 5'd1}, capture);
+    $display("R-C3: load of 0 to destination %0d at edge %0d, return of 1 captured at edge %0d", destination, reached,
+             capture);
+    directed_reason[head_id] = $sformatf("the load of 0 at edge %0d acts in the arriving cycle of the return of 1 captured at clk_link edge %0d, so the return is lost",
+                                         reached, capture);
+    cfg_wait(operation);
+    step(40);
+    expect_true(timing.counter[destination] == 0 && timing.lost_landing == 1,
+                $sformatf("R-C3: the model holds counter %0d at %0d with %0d returns lost, expected 0 with the return lost to the load of 0 at edge %0d",
+                          destination, timing.counter[destination], timing.lost_landing, reached));
+    credit_read(destination, value);
+    expect_true(value == 0, $sformatf("R-C3: counter %0d reads %0d, expected 0, because the load of 0 at edge %0d drops the return of 1 that arrives in its cycle",
+                                      destination, value, reached));
+    $display("R-C3: counter %0d reads %0d with H1 waiting", destination, value);
+
+    // a later load releases the head on the next edge
+    cfg_write(ADDR_DATA0, 32'd1);
+    operation = cfg_start(1'b1, ADDR_CMD, make_cmd(TABLE_CREDIT, destination, 1'b1));
+    while (!operation.seen) begin
+      step();
+    end
+    reached = operation.seen_edge + load_offset;
+    directed_leave[head_id] = reached + 1;
+    directed_reason[head_id] = $sformatf("the edge after the load of 1 at edge %0d", reached);
+    $display("R-C3: load of 1 at edge %0d", reached);
+    directed_leave[head_id + 1] = reached + 2;
+    directed_reason[head_id + 1] = "the edge after H1";
+    cfg_wait(operation);
+    timing_end(2);
+    expect_true(timing.counter[destination] == 0,
+                $sformatf("R-C3: the model ends with counter %0d at %0d, expected 0 from the load of 1 and H1",
+                          destination, timing.counter[destination]));
+    credit_read(destination, value);
+    expect_true(value == 0, $sformatf("R-C3: counter %0d reads %0d, expected 0 from the load of 1 and H1", destination,
+                                      value));
+    $display("R-C3: counter %0d reads %0d", destination, value);
+    directed_clear();
+  endtask
+
+  // two links return 1 each in one link cycle to a zero counter with H1, H2 and H3 waiting for it
+  // the pins cannot tell H2 at the edge after H1 from one edge later, so the hold queue is kept full and the two
+  // requests admitted in the slots that H1 and H2 free must come on consecutive edges
+  // a failed request right behind H3 gives its edge, and filler traffic on links 3 to 7 fills the queue, because a
+  // run of failed requests would also test the error queue
+  task automatic paired_returns(int destination, int page_index);
+    int head_id;
+    int stalled;
+    int admitted;
+    int capture;
+    int value;
+    directed_tag = "R-C6";
+    credit_load(destination, 0);
+    timing_begin();
+    head_id = next_id;
+    for (int k = 0; k < 3; k++) begin
+      send(request_to(destination, k, page_index));
+      directed_watch(head_id + k, $sformatf("H%0d to destination %0d", k + 1, destination), 1, -1, "its counter is 0");
+    end
+    send(miss_request());
+    for (int k = 0; k < 11; k++) begin
+      send(filler_request(3 + k % 5));
+    end
+    directed_watch(head_id + 3, "the failed request behind H3", 0, -1, "H3 waits");
+    step(60);
+    expect_true(noc_req_valid && !sampled_noc_req_ready,
+                "R-C6: noc_req_ready high behind three requests at a zero counter, expected a full hold queue");
+    stalled = accepted_count;
+    admitted = next_id;
+
+    capture = link_edge_from(cycle + 3);
+    schedule_return(6, {7'(destination), 5'd1}, capture);
+    schedule_return(7, {7'(destination), 5'd1}, capture);
+    directed_leave[head_id] = capture + APPLYING_EDGE;
+    directed_reason[head_id] = $sformatf("the applying cycle of the two returns of 1 captured at clk_link edge %0d",
+                                         capture);
+    directed_leave[head_id + 1] = capture + APPLYING_EDGE + 1;
+    directed_reason[head_id + 1] = "the edge after H1, because the counter holds 0 + 2 - 1 and the flag covers the returns being applied";
+    directed_reason[head_id + 2] = "the counter is 0 again after H1 and H2";
+    step(capture + 20 - cycle);
+    expect_true(accepted_count == stalled + 2 && timing.accepted.exists(admitted + 1)
+                && timing.accepted[admitted + 1] == timing.accepted[admitted] + 1,
+                $sformatf("R-C6: the slots that H1 and H2 free admitted %0d requests, the first two at edges %0d and %0d, expected two on consecutive edges",
+                          accepted_count - stalled, timing.accepted.exists(admitted) ? timing.accepted[admitted] : -1,
+                          timing.accepted.exists(admitted + 1) ? timing.accepted[admitted + 1] : -1));
+    $display("R-C6: returns captured at edge %0d, the slots freed by H1 and H2 admit requests at edges %0d and %0d",
+             capture, timing.accepted[admitted], timing.accepted[admitted + 1]);
+    credit_read(destination, value);
+    expect_true(value == 0, $sformatf("R-C6: counter %0d reads %0d with H3 waiting, expected 0 + 2 - 2", destination,
+                                      value));
+    $display("R-C6: counter %0d reads %0d with H3 waiting", destination, value);
+
+    // one more credit releases H3
+    capture = link_edge_from(cycle + 3);
+    schedule_return(5, {7'(destination), 5'd1}, capture);
+    directed_leave[head_id + 2] = capture + APPLYING_EDGE;
+    directed_reason[head_id + 2] = $sformatf("the applying cycle of the return of 1 captured at clk_link edge %0d", capture);
+    $display("R-C6: return of 1 for H3 captured at edge %0d", capture);
+    directed_leave[head_id + 3] = capture + APPLYING_EDGE + 1;
+    directed_reason[head_id + 3] = "the edge after H3";
+    timing_end(15);
+    expect_true(timing.counter[destination] == 0,
+                $sformatf("R-C6: the model ends with counter %0d at %0d, expected 0 + 2 + 1 - 3", destination,
+                          timing.counter[destination]));
+    credit_read(destination, value);
+    expect_true(value == 0, $sformatf("R-C6: counter %0d reads %0d, expected 0 + 2 + 1 - 3", destination, value));
+    $display("R-C6: counter %0d reads %0d", destination, value);
+    directed_clear();
+  endtask
+
+  // a counter at 255, a return of 1 and a request that passes in its applying cycle
+  task automatic saturated_decrement(int destination, int page_index);
+    logic [31:0] rdata;
+    int first;
+    int capture;
+    int first_id;
+    int value;
+    directed_tag = "R-C2";
+    credit_load(destination, 255);
+    cfg_write(ADDR_STATUS, 32'h0000_0002);
+    timing_begin();
+    plan_acceptance(CREDIT_STAGE_EDGE - APPLYING_EDGE, first, capture);
+    first_id = next_id;
+    send(request_to(destination, 3, page_index));
+    send(miss_request());
+    directed_watch(first_id, $sformatf("H1 to destination %0d", destination), 1, first + CREDIT_STAGE_EDGE,
+                   $sformatf("the applying cycle of the return of 1 captured at clk_link edge %0d", capture));
+    directed_watch(first_id + 1, "the failed request behind H1", 0, first + 1 + CREDIT_STAGE_EDGE, "the edge after H1");
+    schedule_return(7, {7'(destination), 5'd1}, capture);
+    $display("R-C2: count 255 for destination %0d, H1 accepted at edge %0d, return of 1 captured at edge %0d",
+             destination, first, capture);
+    check_acceptance(first_id, 2, first);
+    timing_end(2);
+    expect_true(timing.counter[destination] == 255 && !timing.overflow,
+                $sformatf("R-C2: the model ends with counter %0d at %0d and credit_overflow %0d, expected 255 and 0, because 255 + 1 - 1 is not above 255",
+                          destination, timing.counter[destination], timing.overflow));
+    credit_read(destination, value);
+    expect_true(value == 255, $sformatf("R-C2: counter %0d reads %0d, expected 255 + 1 - 1", destination, value));
+    cfg_read(ADDR_STATUS, rdata, 0);
+    expect_true(rdata[1] == 1'b0,
+                "R-C2: STATUS.credit_overflow reads 1, expected 0, because 255 + 1 - 1 is not above 255");
+    $display("R-C2: counter %0d reads %0d, credit_overflow %0d", destination, value, rdata[1]);
+    directed_clear();
   endtask
 
   // output ports and error codes
