@@ -275,6 +275,13 @@ module fam_tb;
   bit directed_modelled[int];
   bit directed_seen[int];
 
+  // error burst: the first request of the burst, its acceptance edge, the burst length and the first edge at which
+  // noc_req_ready held a burst request back
+  int burst_first_id;
+  int burst_first_edge;
+  int burst_count;
+  string burst_ready_gap;
+
   // latency probe
   bit latency_probe;
   int latency_max;
@@ -452,6 +459,7 @@ module fam_tb;
     feed_limit = -1;
     feed_count = 0;
     link_avoid = -1;
+    burst_count = 0;
   endfunction
 
   // inputs for the cycle after this edge
@@ -898,6 +906,7 @@ module fam_tb;
     end
     if (fresh) begin
       response_loaded[board.last_match.id] = cycle - 1;
+      burst_response(board.last_match.id, cycle - 1);
       directed_response(board.last_match.id, cycle - 1);
     end
     if (timing_on && fresh) begin
@@ -924,6 +933,34 @@ module fam_tb;
                      id, loaded, timing.issued[id] + response_offset, timing.issued[id]));
     end
     timing_checked++;
+  endfunction
+
+  // responses of an error burst follow the first one edge by edge
+  function automatic void burst_response(int id, int loaded);
+    int index;
+    int expected;
+    index = id - burst_first_id;
+    if (burst_count == 0 || index < 0 || index >= burst_count) begin
+      return;
+    end
+    if (index == 0) begin
+      expected = burst_first_edge + CREDIT_STAGE_EDGE + response_offset;
+      if (loaded != expected) begin
+        fail($sformatf("error_burst: response for burst request 0 (request %0d) loaded at edge %0d, expected edge %0d, %0d edges after it leaves the hold queue at edge %0d%s",
+                       id, loaded, expected, response_offset, burst_first_edge + CREDIT_STAGE_EDGE, burst_ready_gap));
+      end
+      return;
+    end
+    if (!response_loaded.exists(id - 1)) begin
+      fail($sformatf("error_burst: response for burst request %0d (request %0d) loaded at edge %0d before that of request %0d",
+                     index, id, loaded, id - 1));
+      return;
+    end
+    expected = response_loaded[id - 1] + 1;
+    if (loaded != expected) begin
+      fail($sformatf("error_burst: first gap in the error responses at edge %0d, where no response is loaded: burst request %0d (request %0d) loaded at edge %0d, after burst request %0d (request %0d) at edge %0d%s",
+                     expected, index, id, loaded, index - 1, id - 1, expected - 1, burst_ready_gap));
+    end
   endfunction
 
   // link ports at a clk_link edge
@@ -1776,6 +1813,7 @@ module fam_tb;
       "credits": run_credits();
       "ports": run_ports();
       "disable": run_disable();
+      "error_burst": run_error_burst();
       "random": run_random();
       default: fail({"unknown test ", test_name});
     endcase
@@ -3609,6 +3647,72 @@ module fam_tb;
     stop_traffic();
     wait_quiet();
     credit_check(destination);
+  endtask
+
+  // back-to-back failed requests with noc_rsp_ready high are accepted and answered one per core edge
+  task automatic run_error_burst();
+    logic [95:0] request;
+    int count;
+    int admitted;
+    if (!$value$plusargs("burst=%d", count)) begin
+      count = 16;
+    end
+    power_up();
+    pages.delete();
+    for (int p = 0; p < 8; p++) begin
+      pages.push_back(new_page(8'(p)));
+      write_page(pages[p]);
+    end
+    set_ready(100);
+    response_ready_percent = 100;
+
+    // a lone failed request gives the edges from the credit stage to the response register
+    timing_begin();
+    response_offset = -1;
+    response_seen = -1;
+    send(miss_request());
+    timing_end(0);
+    expect_true(response_seen >= 0, "error_burst: no response seen for the lone failed request");
+    response_offset = response_seen;
+    $display("error_burst: a lone failed request is loaded %0d edges after it leaves the hold queue", response_offset);
+
+    // the burst, each request with a tag of its own
+    timing_begin();
+    burst_first_id = next_id;
+    burst_first_edge = cycle + 1;
+    burst_count = count;
+    burst_ready_gap = "";
+    for (int k = 0; k < count; k++) begin
+      request = miss_request();
+      request[76:61] = 16'hb000 + 16'(k);
+      send(request);
+    end
+
+    // a gap in acceptance is kept until the responses have shown theirs, because both follow from one stall
+    while (next_id - burst_first_id < count) begin
+      step();
+      admitted = next_id - burst_first_id;
+      if (burst_ready_gap == "" && admitted != cycle - burst_first_edge + 1) begin
+        burst_ready_gap = $sformatf(", and noc_req_ready is first low at edge %0d with burst request %0d (request %0d) offered",
+                                    cycle, admitted, burst_first_id + admitted);
+      end
+      expect_true(cycle < burst_first_edge + 1000,
+                  $sformatf("error_burst: burst request %0d not accepted by edge %0d", admitted, cycle));
+    end
+    timing_end(count);
+    expect_true(burst_ready_gap == "", {"error_burst: the error responses have no gap", burst_ready_gap});
+    burst_count = 0;
+
+    // the model agrees with the edges that the block has shown
+    for (int k = 0; k < count; k++) begin
+      expect_true(timing.issued[burst_first_id + k] == burst_first_edge + CREDIT_STAGE_EDGE + k,
+                  $sformatf("error_burst: the model lets burst request %0d leave the hold queue at edge %0d, expected edge %0d",
+                            k, timing.issued[burst_first_id + k], burst_first_edge + CREDIT_STAGE_EDGE + k));
+    end
+    $display("error_burst: %0d failed requests accepted at edges %0d to %0d, responses loaded at edges %0d to %0d",
+             count, burst_first_edge, burst_first_edge + count - 1, response_loaded[burst_first_id],
+             response_loaded[burst_first_id + count - 1]);
+    check_err_count();
   endtask
 
   // a random mix
