@@ -242,7 +242,36 @@ $(STAMPS)/views.done: $(STAMPS)/views.inputs
 	$(call run_views,MODE=scan,views_sdc.tcl,views_scan)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/fam.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/fam.v
+	cp $(RESULTS)/scan_chains.tsv $(VIEWS)/fam_scan_chains.tsv
 	@touch $@
+
+# the Liberty of each corner in a small top against flat timing of the final netlist with the
+# same budgets, and the pins of the LEF abstract, each corner in a session of its own
+.PHONY: model_check model_check_faults
+MODEL := $(abspath $(BUILD))/model_check
+run_model = $(SCRIPT_ENV) VIEWS=$(VIEWS) CHECK_DIR=$(MODEL) NETLIST=$(RESULTS)/6_final.v ANALYSIS_CORNER=$(1) $(2) \
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/$(3)) RUN_LOG_NAME_STEM=$(4)
+model_corner = $(call run_model,$(1),SPEF=$(VIEWS)/fam_$(1).spef,model_flat.tcl,model_flat_$(1)) && \
+	$(call run_model,$(1),LIBERTY=$(VIEWS)/fam_$(1).lib,model_check.tcl,model_check_$(1))
+model_check: $(STAMPS)/views.done
+	@mkdir -p $(MODEL)
+	@status=0; $(call model_corner,slow) || status=1; $(call model_corner,fast) || status=1; exit $$status
+
+# the faults case must fail, and on each arc and pin that it breaks rather than on a crash
+MODEL_CASE := tests/cases/model_check_faults.tcl
+model_check_faults: $(STAMPS)/views.done
+	@mkdir -p $(MODEL)
+	@rm -f $(LOGS)/model_check_faults.log
+	@$(call run_model,slow,SPEF=$(VIEWS)/fam_slow.spef,model_flat.tcl,model_flat_slow) > /dev/null
+	@if $(call run_model,slow,LIBERTY=$(VIEWS)/fam_slow.lib CASE=$(abspath $(MODEL_CASE)),model_check.tcl,model_check_faults) \
+		> /dev/null 2>&1; then echo "FAIL model_check passed $(MODEL_CASE)"; exit 1; fi
+	@grep -q '^FAIL slow: lnk5_crd\[2\] has no setup arc' $(LOGS)/model_check_faults.log || \
+		{ echo "FAIL model_check missed the setup arc of lnk5_crd[2] in $(MODEL_CASE)"; exit 1; }
+	@grep -q '^FAIL slow: noc_req_valid setup slack is .* better$$' $(LOGS)/model_check_faults.log || \
+		{ echo "FAIL model_check missed the easier setup of noc_req_valid in $(MODEL_CASE)"; exit 1; }
+	@grep -q '^FAIL slow: pin cfg_req is on the east edge, not north' $(LOGS)/model_check_faults.log || \
+		{ echo "FAIL model_check missed cfg_req on the east edge in $(MODEL_CASE)"; exit 1; }
+	@echo "PASS model_check fails on $(MODEL_CASE)"
 
 # data paths out of the divider flops on the final layout, each mode and corner in a session of its own
 run_divider = $(SCRIPT_ENV) ODB=$(FINAL) MODE=$(1) ANALYSIS_CORNER=$(2) SPEF=$(VIEWS)/fam_$(2).spef $(3) \
@@ -295,6 +324,8 @@ signoff: $(STAMPS)/views.done
 	$(call run_pairs,scan,fast) || status=1; \
 	$(MAKE) --no-print-directory divider_paths || status=1; \
 	$(MAKE) --no-print-directory divider_paths_faults || status=1; \
+	$(MAKE) --no-print-directory model_check || status=1; \
+	$(MAKE) --no-print-directory model_check_faults || status=1; \
 	exit $$status
 
 clean:
