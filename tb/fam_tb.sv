@@ -2671,6 +2671,7 @@ module fam_tb;
     credit_traffic();
     credit_saturation(101, fan_page[1]);
     credit_directed();
+    flag_cases();
   endtask
 
   function automatic logic [95:0] filler_request(int link);
@@ -2830,13 +2831,17 @@ module fam_tb;
   endfunction
 
   // a stripe row whose bucket b leads to the destination on link b, and a page on it
-  task automatic add_fan_page(int destination, int group, output int page_index);
+  function automatic logic [127:0] fan_row(int destination);
     logic [127:0] row;
-    page_t page;
     for (int b = 0; b < 8; b++) begin
       row[16 * b +: 16] = make_bucket(1'b1, 3'(b), 7'(destination));
     end
-    table_write(TABLE_STRIPE, group, row);
+    return row;
+  endfunction
+
+  task automatic add_fan_page(int destination, int group, output int page_index);
+    page_t page;
+    table_write(TABLE_STRIPE, group, fan_row(destination));
     page = new_page(8'(group));
     pages.push_back(page);
     write_page(page);
@@ -3382,6 +3387,98 @@ module fam_tb;
     expect_true(value == 0, $sformatf("R-C6: counter %0d reads %0d, expected 0 + 2 + 1 - 3", destination, value));
     $display("R-C6: counter %0d reads %0d", destination, value);
     directed_clear();
+  endtask
+
+  // the flag of the entry behind a passing head to the same destination, from every link with a return of 2 to a
+  // zero counter and a return of 1 to a counter of 1, then at a count of 2 for every destination
+  task automatic flag_cases();
+    int page_index;
+    for (int l = 0; l < LINKS; l++) begin
+      credit_load(FILLER_BASE + l, 200);
+    end
+    add_fan_page(0, 60, page_index);
+    for (int link = 0; link < LINKS; link++) begin
+      pair_flow("R-M1", 15 * link + 4, page_index, 0, link, 2);
+      pair_flow("R-M1", 15 * link + 9, page_index, 1, link, 1);
+    end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      pair_flow("R-M2", d, page_index, 2, -1, 0);
+    end
+    $display("R-M2: H2 passed on the edge after H1 at a count of 2 for all %0d destinations", DESTINATIONS);
+  endtask
+
+  // H0 to a filler destination, H1 on link 0 and H2 on link 1 to the destination and a failed request behind them,
+  // accepted back to back so that each must leave on the edge after the one ahead
+  // with credits above 0, H1 reaches the credit stage in the applying cycle of a return of that many credits from
+  // return_link, and the counter is 0 at the end in every case
+  task automatic pair_flow(string tag, int destination, int page_index, int count, int return_link, int credits);
+    logic [95:0] requests[4];
+    string names[4];
+    string reasons[4];
+    int filler;
+    int first;
+    int capture;
+    int first_id;
+    int value;
+    directed_tag = tag;
+    table_write(TABLE_STRIPE, int'(pages[page_index].group), fan_row(destination));
+    credit_load(destination, count);
+    timing_begin();
+    capture = -1;
+    if (credits > 0) begin
+      plan_acceptance(1 + CREDIT_STAGE_EDGE - APPLYING_EDGE, first, capture);
+    end else begin
+      // the sweep alternates the clk_link phase of the edge at which H1 passes
+      if (link_edge_ahead(cycle + 2 + CREDIT_STAGE_EDGE, next_div_sync) != destination % 2) begin
+        step();
+      end
+      first = cycle + 1;
+    end
+    filler = destination == FILLER_BASE + 4 ? 5 : 4;
+    first_id = next_id;
+    requests[0] = filler_request(filler);
+    requests[1] = request_to(destination, 0, page_index);
+    requests[2] = request_to(destination, 1, page_index);
+    requests[3] = miss_request();
+    names[0] = $sformatf("H0 to destination %0d", FILLER_BASE + filler);
+    names[1] = $sformatf("H1 to destination %0d", destination);
+    names[2] = $sformatf("H2 to destination %0d", destination);
+    names[3] = "the failed request behind H2";
+    reasons[0] = $sformatf("E9 of its acceptance at edge %0d", first);
+    reasons[3] = "the edge after H2";
+    if (credits > 0) begin
+      reasons[1] = $sformatf("the applying cycle of the return of %0d from link %0d captured at clk_link edge %0d, at a count of %0d",
+                             credits, return_link, capture, count);
+      reasons[2] = $sformatf("the edge after H1, because the counter holds %0d + %0d - 1 and the flag covers the return being applied",
+                             count, credits);
+    end else begin
+      reasons[1] = $sformatf("the edge after H0, at a count of %0d", count);
+      reasons[2] = $sformatf("the edge after H1, because the counter holds %0d - 1", count);
+    end
+    for (int k = 0; k < 4; k++) begin
+      send(requests[k]);
+      directed_watch(first_id + k, names[k], k < 3, first + k + CREDIT_STAGE_EDGE, reasons[k]);
+    end
+    if (credits > 0) begin
+      schedule_return(return_link, {7'(destination), 5'(credits)}, capture);
+      $display("%s: count %0d for destination %0d, requests accepted from edge %0d, return of %0d from link %0d captured at edge %0d",
+               tag, count, destination, first, credits, return_link, capture);
+    end
+    check_acceptance(first_id, 4, first);
+    timing_end(4);
+
+    expect_true(timing.counter[destination] == 0,
+                $sformatf("%s: the model ends with counter %0d at %0d, expected 0 from %0d credits, a return of %0d and 2 decrements",
+                          tag, destination, timing.counter[destination], count, credits));
+    credit_read(destination, value);
+    expect_true(value == 0, $sformatf("%s: counter %0d reads %0d, expected 0 from %0d credits, a return of %0d and 2 decrements",
+                                      tag, destination, value, count, credits));
+    directed_clear();
+
+    // filler destinations take part in the sweep, and the fillers that follow need their credits back
+    if (destination >= FILLER_BASE) begin
+      credit_load(destination, 200);
+    end
   endtask
 
   // a counter at 255, a return of 1 and a request that passes in its applying cycle
