@@ -8,48 +8,45 @@ The pictures show the placed design of run place-ci, with the eight way macros i
 
 ## Status
 
-The block is not signed off. Every stage of the flow has run on the frozen RTL, from synthesis to GDS and the hand-off views, and the whole sign-off run has been made on the result (run route-repair, from commit 217b41f on). Global routing ends without overflow and detailed routing without a violation, and every clock tree figure is inside its limit after the tree. Setup misses by 188 ps at the slow corner after routing, almost all of it on paths from `clk_link` registers into the core. Hold misses by up to 47 ps at the fast corner, because the hold ECO on the routed database grew into a whole detailed route and was passed over. Once routed, one clock-gated branch of the core tree arrives late and breaks the insertion, skew and crossing limits, and the bench on the final netlist fails from one of its four starting states. DRC, LVS, IR drop, equivalence and the bench on the RTL and the synthesised netlist pass. Each miss has a row in `signoff/pending`, and `runs/route-repair.rst` gives the figures, their causes and the sign-off results. A scratch build with the credit-return change of `runs/credit-fold.rst` took the worst setup after the tree from -116 to -76 ps.
+The block is not signed off. The closing build (run record `closure`) took the RTL of d0df95f, in which the credit returns and the egress read pointers land in core registers before any logic, through every stage with the flow of 7545339, and global and detailed routing ended without overflow or violation. On the routed layout every clock pair meets setup at the slow corner except `clk_core` to `clk_core` (-62.0 ps over 207 endpoints, on weak drivers of wide credit nets), and `clk_link` into the core has +629.9 ps where route-repair had -188.2. Hold is met at the slow corner (+10.3 ps) and misses by 1.1 ps at the fast corner. The ECO stage (8c10cc2) took setup to +5.3 ps before its routing, but its detailed route rerouted the whole layout twice and ended with 1,978 violations, so the final layout is the routed database without the ECO's repairs. Once routed globally, one clock net that crosses the striping macro is detoured and puts the latest `clk_core` registers at 383.7 ps against the insertion limit of 350 ps (skew 80.1 ps against 80). A burst of failed requests is answered at four responses in five core cycles, below the one request per core cycle of the interface (`tests/bench_misses`). Each miss has a row in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | a1e4114 |
-| Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | a1e4114 |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | -188.2 ps (`clk_link` to `clk_core`), 930 endpoints missing by 29.2 ns in all (`signoff` slack, final layout) | route-repair | 44198c9 |
-| Hold at SS and FF | met | -31.3 ps at SS, -33.3 ps at TT, -46.7 ps at FF, mostly on scan paths (`signoff` slack, final layout) | route-repair | 44198c9 |
-| Placed cells | about 50,000 (estimate) | 61,643 without taps, `EGRESS_DEPTH` 5 | route-repair, egress-depth | 217b41f |
-| Starting utilization | 53% | 53.0% (core 146.88 x 183.60 µm) | route-repair | 217b41f |
-| SLVT share | at most 32% of cells | 27.3% of 71,511 cells on the final layout | route-repair | 6e41a7a |
-| Insertion delay | 350 ps core, 420 ps divided | 332.6 ps core (scan, SS), 380.8 ps cfg (func, SS) after the tree; 379.6 ps core (scan, SS) on the final layout | route-repair | dc5339e, 6e41a7a |
-| Skew within each clock | 80 ps | 34.6 ps worst after the tree; 91.0 ps on `clk_core` on the final layout | route-repair | dc5339e, 6e41a7a |
-| Skew, `clk_core` to each divided clock at crossing registers | 80 ps | 70.3 ps worst (widest pair) after the tree; 106.3 ps (`clk_cfg`, scan, SS) on the final layout | route-repair | dc5339e, 6e41a7a |
-| Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 25.1 to 49.5 ps after the tree; `clk_cfg` -16.8 ps at FF on the final layout | route-repair | dc5339e, 6e41a7a |
-| Signal routing | M1 to M7 | no global-route overflow and no detailed-route violation on M2 to M7 | route-repair | 6e41a7a |
-| Static IR drop | 2% per rail | passes on both rails at 44.9 mW (`signoff` ir) | route-repair | 44198c9 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | `signoff` mutants | e4b30d7 |
-| RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage | a1e4114 |
+| Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | 471cb22 |
+| Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | 471cb22 |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | -62.0 ps on `clk_core` to `clk_core` (207 endpoints, TNS -3,455 ps) on the routed layout; +5.3 ps after the ECO's repair, whose routing failed | closure | d0df95f, 8c10cc2 |
+| Hold at SS and FF | met | +10.3 ps at SS, -1.1 ps at FF on the routed layout | closure | d0df95f |
+| Die area (`die_area_um2`) | at most 28,414 µm² | 28,413.5 µm² (151.20 x 187.92 µm) | closure | 6c07faf |
+| Placed cells | about 50,000 (estimate) | 60,739 with the clock tree and hold buffers, `EGRESS_DEPTH` 5 | closure | d0df95f |
+| Utilization | 53% at the floorplan | 52.2% at the floorplan, 58.5% at global route | closure | d0df95f |
+| SLVT share | at most 32% of cells | 28.8% at global route | closure | d0df95f |
+| Insertion delay | 350 ps core, 420 ps divided | 346.1 ps core (scan, SS) after the tree; 383.7 ps core (func, SS) and 394.9 ps (scan, SS) at global route | closure | d0df95f |
+| Skew within each clock | 80 ps | 44.2 ps worst after the tree; 80.1 ps on `clk_core` at global route | closure | d0df95f |
+| Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 27.9 to 56.4 ps after the tree, 33.1 to 56.7 ps at global route | closure | d0df95f |
+| Signal routing | M1 to M7 | no global-route overflow, no detailed-route violation | closure | d0df95f |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, and 20 of 20 in control (5 of them as hangs); the three survivors at c27ad93 (27 of 30) are caught by the cases R-M1 and R-M2 | `signoff` mutants | 3cf2710 |
+| RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage | c27ad93 |
 
 Run names refer to the records in `runs/`, whose table lists every flow run. The bench, mutant and coverage figures come from `signoff run signoff/fam.toml --only` on the named commit.
 
 Closed:
 
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and review table (`doc/design_review.rst`), with cases R1 to R12 and S1 to S6.
-- Full-size RTL of every unit, with the project's own overwrite models of the three macro types in `sim/`. The RTL is frozen at a1e4114 (`runs/rtl-freeze.rst`).
-- Self-checking testbench with reference model, eleven runs, all passing, with a directed check for each review case that the table names.
+- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes (`doc/integration.rst`) and review table (`doc/design_review.rst`), with cases R1 to R12, S1 to S6 and C1 to C7 of the credit pipeline change.
+- Full-size RTL of every unit, with the project's own overwrite models of the three macro types in `sim/`. The RTL was frozen at a1e4114 and changed after the freeze for the paths into the core (`runs/rtl-freeze.rst`).
+- Self-checking testbench with reference model, eleven runs, all passing, with a directed check for each review case.
 - Four-state reset simulation under Icarus (`make reset_x`), which passes and fails when the resets are withheld.
-- Constraints for modes `func` and `scan`, and the whole flow with the designed floorplan, pins, power grid, scan swap and stitching, clock tree, routing, ECO stage, fill, GDS and hand-off views.
-- Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`) and of the final netlist (`make scan_shift_final`, route-repair).
-- Clock figures after the tree, in both modes at both corners, all inside their limits (`make clock_built`), with a case that must fail. On the final layout several miss (see Open).
-- A check that no data path leaves the divider flops (`make divider_paths`), which passes on the final layout in both modes at both corners, with two cases that must fail.
+- Constraints for modes `func` and `scan`; `scan_en` is held at 0 in `func` and the shift paths are repaired in mode `scan`.
+- The whole flow with the fixed outline, pins, power grid, scan swap and stitching, clock tree, hold repair one corner and one mode a session before detailed routing, routing, ECO stage, fill, GDS and hand-off views.
+- Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`).
+- Clock figures after the tree, in both modes at both corners, all inside their limits (`make clock_built`), with a case that must fail.
 
 Open:
 
-- Setup at the slow corner. The tree costs paths from `clk_link` into the core about 100 ps, because the link tree follows the core tree by about 45 ps at the crossings, as the specification requires, and the derates act on the clock paths that the two registers do not share. The worst of these paths run from the credit-return registers through the credit counters, which the credit-fold change addresses. The routed wires cost about 60 ps more than the placement estimate. The scan enable paths of mode func, with their 500 ps input budget, fail after the tree as well.
-- Hold. The repair at global route times both corners in one session and stops on the divided clocks' latency artefact, and the hold ECO on the routed database changed 1,930 cells and had to route the whole layout again. Hold needs repairing before detailed routing with each corner in a session of its own, including the inputs at the slow corner.
-- The gate tree's long wires, which put the register port's gated registers 60 ps late once routed, and the clock slew at `u_clocks/u_cfg_sync/first`.
-- Slew and capacitance on 39 pins at SS, not analysed.
-- The bench on the final netlist from the first random start, which sees a valid error response at core edge 1, before the reset synchronizers act.
-- `make signoff` from a clean checkout has not run end to end in one go: in route-repair the hold ECO was stopped and the stage run again with `ECO_SKIP=1`, after which `make signoff` ran to its end.
-- The placed count is 23% above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take 40,000 cells. Nothing was cut or padded.
+- The clock insertion and skew of `clk_core` at the slow corner once routed, from a clock net that crosses the striping macro where its signals fill M6 (`runs/closure.rst`, with the two remedies tried).
+- Setup inside `clk_core` (-62.0 ps) and hold at the fast corner (-1.1 ps) on the routed layout. The ECO stage repairs both, but its detailed route reroutes the whole layout (80 to 90 minutes a pass) and did not converge after a `DRT-1231` retry. The stage must check its own routing violations, and the two corners' repairs must share one route.
+- The burst of failed requests (`tests/bench_misses`), from an error queue of four entries behind a credit loop of five core cycles.
+- `make signoff` from a clean checkout has not run end to end on the closing build.
+- The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Tools
 
@@ -65,7 +62,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, the scan shift simulation with its cut-chain case, and the four-state reset simulation with its withheld-reset case. From an empty `build/` and an empty `HOME` it passed in 21 minutes at commit f56400a.
+It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, the scan shift simulation with its cut-chain case, and the four-state reset simulation with its withheld-reset case. From an empty `build/` and an empty `HOME` it passed in 49 minutes at commit c27ad93, on a machine that was running a detailed route beside it (21 minutes on an idle machine at f56400a).
 
 Other targets:
 
@@ -78,9 +75,12 @@ Other targets:
 | `make scan_shift` | the scan shift simulation on the placed design |
 | `make clock_built` | clock insertion, skew, crossing offsets, utilization and SLVT share after the tree, both modes and corners |
 | `make cts` | the clock tree and its timing repair |
-| `make route`, `make eco`, `make final`, `make views` | global and detailed routing, the hold ECO on the routed database, fill and GDS, and the hand-off views in `build/fam/views` |
+| `make grt`, `make route`, `make eco`, `make final`, `make views` | global routing with hold repair, detailed routing, the ECO on the routed database, fill and GDS, and the hand-off views in `build/fam/views` |
 | `make scan_shift_final` | the scan shift simulation on the final netlist |
 | `make divider_paths`, `make divider_paths_faults` | no data path out of the divider flops, both modes and corners, and its two fault cases |
+| `make model_check`, `make model_check_faults` | the Liberty models of both corners in a small top against flat timing of the final netlist, and the LEF pins by side and layer, with a case that must fail |
+| `make clock_grt` | the clock figures with global-route parasitics |
+| `tests/bench_misses/run.sh` | the bench cases that fail on the current design (`error_burst`) |
 | `make signoff` | the whole flow, `signoff run signoff/fam.toml` and the project's own scripts (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and can be deleted.
