@@ -185,3 +185,18 @@ The second pass did not converge. From its fourth iteration on it stayed at 1,97
    eco slow: repaired: setup 5.3 hold 10.3 ps
 
 The stage checks only that every net is routed, so it wrote that database as its result. A layout with 1,978 routing violations cannot be handed on, and a third whole-layout pass for the fast corner would not have ended in this session. The ECO's database was therefore set aside (``5_3_eco_drt_failed.odb``), the routed database was copied in its place by hand, and fill, GDS, views and sign-off ran on the routed layout without the ECO's repairs. The stage must check the routing violations of its own result, and the slow and fast repairs must share one detailed route. Both are the next work on this stage.
+
+Final layout
+------------
+
+Fill and GDS took 8 minutes on the routed database, and ``closure.png`` in this folder is the final layout drawn from the GDS, M2 to M7. The clock figures on the final layout, with the extracted parasitics of the views (``scripts/clock_measure.tcl``), come out better than the global-route estimate but still miss the insertion limit of ``clk_core`` at the slow corner:
+
+.. code-block:: text
+
+   FAIL func slow: clk_core insertion (ps)                         358.9  limit at most 350  u_credit/count[542]$_SDFF_PP0_
+   PASS func slow: clk_core skew over 6614 sinks (ps)               77.4  limit at most 80
+   PASS func slow: clk_link after clk_core at crossings (ps)        52.4  limit 20 to 60
+   PASS func slow: clk_cfg after clk_core at crossings (ps)         46.7  limit 20 to 60
+   FAIL scan slow: clk_core insertion (ps)                         369.4  limit at most 350  u_credit/count[542]$_SDFF_PP0_
+
+Every other clock figure passes at both corners in both modes, with 58.5% utilization and 28.8% SLVT of 60,739 cells.
