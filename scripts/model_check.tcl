@@ -23,8 +23,10 @@ proc give_up {message} {
 }
 
 # a case under tests/cases writes faulty copies of the views and points the check at them
+set table_file $check_dir/ports_$corner.tsv
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   source $::env(CASE)
+  set table_file $check_dir/ports_${corner}_case.tsv
 }
 
 # ports of the final netlist, a bus by its bits
@@ -400,7 +402,7 @@ foreach port [get_ports *] {
 }
 
 # every port in a file, each bus in the log
-set table [open $check_dir/ports_$corner.tsv w]
+set table [open $table_file w]
 puts $table [join {port direction clock setup_model setup_flat hold_model hold_flat} \t]
 set groups {}
 foreach row [lsort -dictionary -index 0 $rows] {
