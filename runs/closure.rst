@@ -200,3 +200,5 @@ Fill and GDS took 8 minutes on the routed database, and ``closure.png`` in this 
    FAIL scan slow: clk_core insertion (ps)                         369.4  limit at most 350  u_credit/count[542]$_SDFF_PP0_
 
 Every other clock figure passes at both corners in both modes, with 58.5% utilization and 28.8% SLVT of 60,739 cells.
+
+The worst slack of every clock pair on the final layout, in both modes at both corners, is in ``closure-pairs/`` in this folder, as ``flow/final_timing.tcl`` writes it. Setup misses only on ``clk_core`` to ``clk_core`` at the slow corner in mode ``func`` (-62.0 ps). Hold misses at the fast corner by 1.1 ps inside ``clk_core`` in both modes, and in mode ``scan`` by 3.6 ps from the link tree into the core tree and by 1.9 ps from the inputs into the core tree. These are the misses that the ECO's fast pass would have repaired.

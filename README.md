@@ -27,6 +27,26 @@ The block is not signed off. The closing build (run record `closure`) took the R
 | Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, and 20 of 20 in control (5 of them as hangs); the three survivors at c27ad93 (27 of 30) are caught by the cases R-M1 and R-M2 | `signoff` mutants | 3cf2710 |
 | RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage | c27ad93 |
 
+Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure, with extracted parasitics, one mode and one corner a session (`flow/final_timing.tcl`, reports in `runs/closure-pairs/`). In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path.
+
+| Launch | Capture | func SS setup | func SS hold | func FF setup | func FF hold | scan SS setup | scan SS hold | scan FF setup | scan FF hold |
+|---|---|---|---|---|---|---|---|---|---|
+| clk_core | clk_core | -62.0 | 17.2 | 339.1 | -1.1 | 8668.0 | 17.2 | 9069.1 | -1.1 |
+| clk_core | clk_link | 206.4 | 29.1 | 513.7 | 2.9 | 8884.1 | 100.3 | 9232.9 | 38.4 |
+| clk_core | clk_cfg | 296.8 | 47.7 | 547.4 | 1.6 | 9033.7 | 119.9 | 9326.1 | 37.7 |
+| clk_link | clk_core | 629.9 | 93.6 | 784.7 | 37.3 | 9431.1 | 11.3 | 9550.2 | -3.6 |
+| clk_link | clk_link | 1185.2 | 25.7 | 1510.7 | 4.6 | 8945.2 | 25.7 | 9270.7 | 4.6 |
+| clk_link | clk_cfg | 1673.1 | 58.5 | 1770.4 | 10.0 | 9502.2 | 69.3 | 9595.2 | 15.7 |
+| clk_cfg | clk_core | 327.6 | 112.8 | 598.4 | 50.8 | 9129.7 | 29.7 | 9364.4 | 9.4 |
+| clk_cfg | clk_link | - | - | - | - | - | - | - | - |
+| clk_cfg | clk_cfg | 3291.7 | 28.1 | 3527.7 | 6.8 | 9111.7 | 28.1 | 9347.7 | 6.8 |
+| ports | clk_core | 46.7 | 10.3 | 160.8 | 3.7 | 53.2 | 7.1 | 176.3 | -1.9 |
+| clk_core | ports | 116.4 | 109.9 | 216.2 | 48.4 | 7367.7 | 110.8 | 7502.4 | 53.0 |
+| ports | clk_link | 62.2 | 43.9 | 178.8 | 7.0 | 53.0 | 41.0 | 176.3 | 3.7 |
+| clk_link | ports | 144.9 | 83.2 | 297.9 | 28.3 | 7457.0 | 78.7 | 7565.7 | 38.9 |
+| ports | clk_cfg | 71.0 | 49.2 | 178.2 | 12.9 | 61.8 | 53.2 | 175.7 | 7.8 |
+| clk_cfg | ports | 88.9 | 100.2 | 251.9 | 45.2 | 7402.0 | 86.5 | 7520.2 | 44.3 |
+
 Run names refer to the records in `runs/`, whose table lists every flow run. The bench, mutant and coverage figures come from `signoff run signoff/fam.toml --only` on the named commit.
 
 Closed:
