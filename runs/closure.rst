@@ -202,3 +202,24 @@ Fill and GDS took 8 minutes on the routed database, and ``closure.png`` in this 
 Every other clock figure passes at both corners in both modes, with 58.5% utilization and 28.8% SLVT of 60,739 cells.
 
 The worst slack of every clock pair on the final layout, in both modes at both corners, is in ``closure-pairs/`` in this folder, as ``flow/final_timing.tcl`` writes it. Setup misses only on ``clk_core`` to ``clk_core`` at the slow corner in mode ``func`` (-62.0 ps). Hold misses at the fast corner by 1.1 ps inside ``clk_core`` in both modes, and in mode ``scan`` by 3.6 ps from the link tree into the core tree and by 1.9 ps from the inputs into the core tree. These are the misses that the ECO's fast pass would have repaired.
+
+Sign-off
+--------
+
+``signoff run signoff/fam.toml -j 8 --record`` on the final layout took 78 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fam (not signed off): 24 passed; failed: gatesim; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.062013 ns (at least 0), u_credit/fold_valid[5]$_SDFF_PP0_/QN to u_credit/saturated_group[2]$_SDFF_PP0_/D; 207 of 15701 endpoints miss, by 3.455 ns in all
+   fail hold/func/FF: -0.001127 ns (at least 0), s5_remote_base[4]$_DFF_P_/QN to u_hold/g_store[3].stored[36]$_DFF_P_/SI; 2 of 15696 endpoints miss
+   fail hold/scan/FF: -0.003554 ns (at least 0), g_egress[2].u_egress/return_count[1]$_DFF_P_/QN to u_credit/landed_count[11]$_DFF_P_/D; 3 of 23175 endpoints miss
+   fail slew/func/SS: 32 pins over; worst u_credit/_44104_/B1 0.352 ns (at most 0.32)
+   fail slew/func/TT: 143.1 ps (at most 60), u_clocks/u_cfg_sync/first$_DFF_P_/CLK; 16 of 7424 pins over
+   fail pending/final/*: nothing fails under the pending row fam:gatesim:final/*: remove the row
+
+The bench passes on the RTL and on the netlists from every start, so the gate-level miss of route-repair is closed and its row is removed. Bench, coverage (100% of lines and branches), mutants (100%, and 100% in control), equivalence, crossings, placement, routing, grid, IR drop (0.86% worst, at 44.2 mW with 28.3 mW of typical-only SRAM power, an estimate), power, DRC (no marker outside the classes that stock blocks break), LVS, corners, parasitics and the goals (throughput 1000, latency 10, die area 28,413.5 µm²) pass. The clock pin slew at TT is new against route-repair (69.8 ps on the same pin) and was not analysed.
+
+The project's scripts ran after it on the same layout: the scan shift through all 16 chains of the final netlist (7,422 flops), the four-state reset simulation, no data path out of the divider flops in both modes at both corners with both fault cases, and the model check of the views at both corners (942 ports within 10 ps of flat timing and never better, 948 LEF pins on their edges and layers) with its fault case, all pass. The clock measures fail on the insertion of ``clk_core`` at SS in both modes.
+
+What this run leaves undone: a clean ``make signoff`` end to end, since the ECO's database was replaced by hand; the ECO's fast pass; and an analysis of the clock pin slew at TT.

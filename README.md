@@ -2,30 +2,33 @@
 
 Cowra-FAM is the fabric address mapper of a scale-up GPU's link endpoint. It takes request headers from the memory NoC, translates each 57-bit fabric virtual address through an 8-way table of 2 MB pages, stripes the page's destination group over eight buckets, picks a reachable link, checks the destination's reassembly credits and queues a 72-bit header for one of eight link ports. Failed requests return a 24-bit error response. The block is implemented flat on ASAP7 as the single level `fam`, with a 1.00 GHz core clock, link and register clocks divided from it on the block, a scan shift mode and ten SRAM macros.
 
-<img src="runs/place.png" width="400" alt="placed design, cells coloured by unit"> <img src="runs/route-repair.png" width="400" alt="final layout, M2 to M7">
+<img src="runs/closure.png" width="400" alt="final layout of closure, M2 to M7"> <img src="runs/place.png" width="400" alt="placed design, cells coloured by unit">
 
-The pictures show the placed design of run place-ci, with the eight way macros in two columns, the striping and link state macros east of them, the credit counters in red and the egress queues in green along the east edge, and the final layout of run route-repair.
+The pictures show the final layout of the closing run closure, drawn from its GDS with M2 to M7, in which the eight way macros stand in two columns with the striping and link state macros east of them under the M5 to M7 grid, and the placed design of run place-ci with its cells coloured by unit: the credit counters in red, the egress queues in green along the east edge, the hold queue in orange and the translation in blue.
 
 ## Status
 
-The block is not signed off. The closing build (run record `closure`) took the RTL of d0df95f, in which the credit returns and the egress read pointers land in core registers before any logic, through every stage with the flow of 7545339, and global and detailed routing ended without overflow or violation. On the routed layout every clock pair meets setup at the slow corner except `clk_core` to `clk_core` (-62.0 ps over 207 endpoints, on weak drivers of wide credit nets), and `clk_link` into the core has +629.9 ps where route-repair had -188.2. Hold is met at the slow corner (+10.3 ps) and misses by 1.1 ps at the fast corner. The ECO stage (8c10cc2) took setup to +5.3 ps before its routing, but its detailed route rerouted the whole layout twice and ended with 1,978 violations, so the final layout is the routed database without the ECO's repairs. Once routed globally, one clock net that crosses the striping macro is detoured and puts the latest `clk_core` registers at 383.7 ps against the insertion limit of 350 ps (skew 80.1 ps against 80). A burst of failed requests is answered at four responses in five core cycles, below the one request per core cycle of the interface (`tests/bench_misses`). Each miss has a row in `signoff/pending`.
+The block is not signed off. The closing run (run record `closure`) took the RTL of d0df95f, in which the credit returns and the egress read pointers land in core registers before any logic, through every stage with the flow of 7545339 and the ECO stage of 8c10cc2, and `signoff run signoff/fam.toml` on its final layout gave SIGNOFF FAIL: 24 checks pass (bench on the RTL and on the netlists, coverage, mutants, equivalence, crossings, placement, routing, grid, IR drop, power, DRC, LVS, corners, parasitics and the goals among them), and slack, clocks and electrical stay open, with gatesim failing only because its pending row could be removed. On the final layout every clock pair meets setup at the slow corner except `clk_core` to `clk_core` (-62.0 ps over 207 endpoints, on weak drivers of wide credit nets), and `clk_link` into the core has +629.9 ps where route-repair had -188.2. Hold misses by 1.1 ps (func) and 3.6 ps (scan) at the fast corner on five endpoints in all, and 32 pins are over the slew limit at SS. The ECO stage repaired setup and slew on the routed database, but its detailed route rerouted the whole layout twice and ended with 1,978 violations, so the final layout is the routed database without those repairs. The `clk_core` tree is 8.9 ps over its insertion limit at SS (19.4 ps in scan), because one clock net that crosses the striping macro is detoured, and one clock pin of the register port's reset synchronizer has a slew of 143.1 ps at TT. A burst of failed requests is answered at four responses in five core cycles, below the one request per core cycle of the interface (`tests/bench_misses`). Each miss has a row in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | 471cb22 |
 | Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | 471cb22 |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | -62.0 ps on `clk_core` to `clk_core` (207 endpoints, TNS -3,455 ps) on the routed layout; +5.3 ps after the ECO's repair, whose routing failed | closure | d0df95f, 8c10cc2 |
-| Hold at SS and FF | met | +10.3 ps at SS, -1.1 ps at FF on the routed layout | closure | d0df95f |
-| Die area (`die_area_um2`) | at most 28,414 µm² | 28,413.5 µm² (151.20 x 187.92 µm) | closure | 6c07faf |
-| Placed cells | about 50,000 (estimate) | 60,739 with the clock tree and hold buffers, `EGRESS_DEPTH` 5 | closure | d0df95f |
-| Utilization | 53% at the floorplan | 52.2% at the floorplan, 58.5% at global route | closure | d0df95f |
-| SLVT share | at most 32% of cells | 28.8% at global route | closure | d0df95f |
-| Insertion delay | 350 ps core, 420 ps divided | 346.1 ps core (scan, SS) after the tree; 383.7 ps core (func, SS) and 394.9 ps (scan, SS) at global route | closure | d0df95f |
-| Skew within each clock | 80 ps | 44.2 ps worst after the tree; 80.1 ps on `clk_core` at global route | closure | d0df95f |
-| Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 27.9 to 56.4 ps after the tree, 33.1 to 56.7 ps at global route | closure | d0df95f |
-| Signal routing | M1 to M7 | no global-route overflow, no detailed-route violation | closure | d0df95f |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, and 20 of 20 in control (5 of them as hangs); the three survivors at c27ad93 (27 of 30) are caught by the cases R-M1 and R-M2 | `signoff` mutants | 3cf2710 |
-| RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage | c27ad93 |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | -62.0 ps on `clk_core` to `clk_core` (207 endpoints, TNS -3,455 ps); every other pair met | closure (`signoff` slack) | d0df95f |
+| Hold at SS and FF | met | +17.2 ps at SS; -1.1 ps (func) and -3.6 ps (scan) at FF, 5 endpoints | closure (`signoff` slack) | d0df95f |
+| Die area (`die_area_um2`) | at most 28,414 µm² | 28,413.5 µm² (151.20 x 187.92 µm) | closure (`signoff` goals) | 6c07faf |
+| Placed cells | about 50,000 (estimate) | 60,739 with the clock tree and repair buffers (46,034 logic cells), `EGRESS_DEPTH` 5 | closure | d0df95f |
+| Utilization | 53% at the floorplan | 52.2% at the floorplan, 58.5% on the final layout | closure | d0df95f |
+| SLVT share | at most 32% of cells | 28.8% | closure | d0df95f |
+| Insertion delay | 350 ps core, 420 ps divided | 358.9 ps core (func, SS), 369.4 ps (scan, SS); 367.0 ps link, 384.8 ps cfg | closure (`scripts/clock_measure.tcl`) | d0df95f |
+| Skew within each clock | 80 ps | 77.4 ps on `clk_core`, 28.2 ps `clk_link`, 43.8 ps `clk_cfg` | closure | d0df95f |
+| Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 52.4 and 46.7 ps at SS | closure | d0df95f |
+| Clock pin slew | 60 ps | 143.1 ps at TT at `u_clocks/u_cfg_sync/first`, 16 pins over | closure (`signoff` clocks) | d0df95f |
+| Signal slew | 320 ps at SS | 352 ps, 32 pins over, all in `u_credit` | closure (`signoff` electrical) | d0df95f |
+| Signal routing | M1 to M7 | no global-route overflow, no detailed-route violation, no DRC error outside the stock classes | closure | d0df95f |
+| Static IR drop | 2% per rail | 0.85% VDD, 0.86% VSS at 44.2 mW (estimate, 28.3 mW of it typical-only SRAM power) | closure (`signoff` ir) | d0df95f |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 100% and 100% (the three survivors at c27ad93 are caught by the cases R-M1 and R-M2) | `signoff` mutants, closure | 3cf2710 |
+| RTL coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, closure | 3cf2710 |
 
 Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure, with extracted parasitics, one mode and one corner a session (`flow/final_timing.tcl`, reports in `runs/closure-pairs/`). In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path.
 
@@ -47,7 +50,7 @@ Worst slack in ps of every clock pair, both ways, and of the ports, on the final
 | ports | clk_cfg | 71.0 | 49.2 | 178.2 | 12.9 | 61.8 | 53.2 | 175.7 | 7.8 |
 | clk_cfg | ports | 88.9 | 100.2 | 251.9 | 45.2 | 7402.0 | 86.5 | 7520.2 | 44.3 |
 
-Run names refer to the records in `runs/`, whose table lists every flow run. The bench, mutant and coverage figures come from `signoff run signoff/fam.toml --only` on the named commit.
+Run names refer to the records in `runs/`, whose table lists every flow run. The figures of closure come from `signoff run signoff/fam.toml` on its final layout, recorded in `runs/signoff.csv`, with the bench, mutants and coverage of the bench at 3cf2710.
 
 Closed:
 
@@ -57,16 +60,36 @@ Closed:
 - Four-state reset simulation under Icarus (`make reset_x`), which passes and fails when the resets are withheld.
 - Constraints for modes `func` and `scan`; `scan_en` is held at 0 in `func` and the shift paths are repaired in mode `scan`.
 - The whole flow with the fixed outline, pins, power grid, scan swap and stitching, clock tree, hold repair one corner and one mode a session before detailed routing, routing, ECO stage, fill, GDS and hand-off views.
-- Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`).
+- Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`) and of the final netlist of closure (`make scan_shift_final`, 7,422 flops).
+- The bench on the final netlist of closure, from every start (`signoff` gatesim).
+- Hand-off views of closure (`make views`): GDS, netlist, LEF, Liberty at the slow and fast corners timed to `clk_core`, SPEF and the constraints of both modes, with the model check against flat timing at both corners (`make model_check`, 942 ports within 10 ps and never better) and its fault case.
+- No data path out of the divider flops on the final layout in both modes at both corners (`make divider_paths`), with its two fault cases.
 - Clock figures after the tree, in both modes at both corners, all inside their limits (`make clock_built`), with a case that must fail.
 
 Open:
 
-- The clock insertion and skew of `clk_core` at the slow corner once routed, from a clock net that crosses the striping macro where its signals fill M6 (`runs/closure.rst`, with the two remedies tried).
-- Setup inside `clk_core` (-62.0 ps) and hold at the fast corner (-1.1 ps) on the routed layout. The ECO stage repairs both, but its detailed route reroutes the whole layout (80 to 90 minutes a pass) and did not converge after a `DRT-1231` retry. The stage must check its own routing violations, and the two corners' repairs must share one route.
+- The clock insertion of `clk_core` at the slow corner once routed (358.9 ps func, 369.4 ps scan), from a clock net that crosses the striping macro where its signals fill M6 (`runs/closure.rst`, with the remedies tried), and the clock pin slew of 143.1 ps at TT at `u_clocks/u_cfg_sync/first`, not analysed yet.
+- Setup inside `clk_core` (-62.0 ps), hold at FF (-1.1 and -3.6 ps) and 32 slew misses on the final layout. The ECO stage repairs them, but its detailed route reroutes the whole layout (80 to 90 minutes a pass) and did not converge after a `DRT-1231` retry. The stage must check its own routing violations, and the two corners' repairs must share one route. Repair at global route with the routed capacitance of weak drivers in view would leave the ECO less to do.
 - The burst of failed requests (`tests/bench_misses`), from an error queue of four entries behind a credit loop of five core cycles.
-- `make signoff` from a clean checkout has not run end to end on the closing build.
+- `make signoff` from a clean checkout has not run end to end. The closing run made its stages one `make` target at a time in one build folder, and after the ECO's failed route its database was replaced by the routed one and `eco.done` written by hand, then fill, GDS, views, the sign-off command and the project's scripts ran on it.
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
+
+## Release 1.0
+
+Release 1.0 is the final layout of the closing run closure (RTL d0df95f, flow 7545339, ECO stage 8c10cc2), tagged `v1.0`. It is not signed off: `signoff run signoff/fam.toml` gave SIGNOFF FAIL, with slack, clocks and electrical open and the rows of `signoff/pending` standing, so `signoff run --release` was not made. It goes out from the best routed database, which is the routed layout without the ECO's repairs, because the ECO's own route failed.
+
+`make views` writes the views into `build/fam/views`, and none of them is committed:
+
+| View | Files | Corners |
+|---|---|---|
+| layout | `fam.gds` with fill | – |
+| netlist | `fam.v`, and the chain list `fam_scan_chains.tsv` | – |
+| abstract | `fam.lef`, pins by side and layer, supplies on M7 | slow |
+| timing model, mode `func` | `fam_slow.lib`, `fam_fast.lib`, every signal port timed to `clk_core` | slow, fast |
+| parasitics | `fam_slow.spef`, `fam_fast.spef` | slow, fast |
+| constraints | `fam_func.sdc`, `fam_scan.sdc` | slow |
+
+The rows that stand with their best figures are setup inside `clk_core` at SS (-62.0 ps), hold at FF (-1.1 ps in func, -3.6 ps in scan), 32 slew misses at SS, the `clk_core` insertion at SS (358.9 ps) and the clock pin slew at TT (143.1 ps), and the burst of failed requests. The integration notes are `doc/integration.rst`.
 
 ## Tools
 
