@@ -218,8 +218,8 @@ Sign-off
    fail slew/func/TT: 143.1 ps (at most 60), u_clocks/u_cfg_sync/first$_DFF_P_/CLK; 16 of 7424 pins over
    fail pending/final/*: nothing fails under the pending row fam:gatesim:final/*: remove the row
 
-The bench passes on the RTL and on the netlists from every start, so the gate-level miss of route-repair is closed and its row is removed. Bench, coverage (100% of lines and branches), mutants (100%, and 100% in control), equivalence, crossings, placement, routing, grid, IR drop (0.86% worst, at 44.2 mW with 28.3 mW of typical-only SRAM power, an estimate), power, DRC (no marker outside the classes that stock blocks break), LVS, corners, parasitics and the goals (throughput 1000, latency 10, die area 28,413.5 µm²) pass. The clock pin slew at TT is new against route-repair (69.8 ps on the same pin) and was not analysed.
+The bench passes on the RTL and on the netlists from every start, so the gate-level miss of route-repair is closed and its row is removed. Bench, coverage (100% of lines and branches), mutants (100%, and 100% in control), equivalence, crossings, placement, routing, grid, IR drop (0.86% worst, at 44.2 mW with 28.3 mW of typical-only SRAM power, an estimate), power, DRC (no marker outside the classes that stock blocks break), LVS, corners, parasitics and the goals (throughput 1000, latency 10, die area 28,413.5 µm²) pass. The clock pin slew at TT is worse than in route-repair (69.8 ps on the same pin). Timed with the TT libraries on the final layout, the leaf buffer ``clkbuf_3_2_0_cfg_clock`` has an output slew of 15.3 ps, and the wire to ``u_clocks/u_cfg_sync/first`` brings it to 143.1 ps. That leaf net carries the two flops of the ``clk_cfg`` reset synchronizer, which sit by the reset pins at the south edge, together with registers of the register port at the north edge, and spans 160 µm. The synchronizer needs a leaf of its own, or a place beside the register port.
 
 The project's scripts ran after it on the same layout: the scan shift through all 16 chains of the final netlist (7,422 flops), the four-state reset simulation, no data path out of the divider flops in both modes at both corners with both fault cases, and the model check of the views at both corners (942 ports within 10 ps of flat timing and never better, 948 LEF pins on their edges and layers) with its fault case, all pass. The clock measures fail on the insertion of ``clk_core`` at SS in both modes.
 
-What this run leaves undone: a clean ``make signoff`` end to end, since the ECO's database was replaced by hand; the ECO's fast pass; and an analysis of the clock pin slew at TT.
+What this run leaves undone: a clean ``make signoff`` end to end, since the ECO's database was replaced by hand; the ECO's fast pass; and the fix of the clock pin slew at TT.

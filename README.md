@@ -68,7 +68,7 @@ Closed:
 
 Open:
 
-- The clock insertion of `clk_core` at the slow corner once routed (358.9 ps func, 369.4 ps scan), from a clock net that crosses the striping macro where its signals fill M6 (`runs/closure.rst`, with the remedies tried), and the clock pin slew of 143.1 ps at TT at `u_clocks/u_cfg_sync/first`, not analysed yet.
+- The clock insertion of `clk_core` at the slow corner once routed (358.9 ps func, 369.4 ps scan), from a clock net that crosses the striping macro where its signals fill M6 (`runs/closure.rst`, with the remedies tried), and the clock pin slew of 143.1 ps at TT at `u_clocks/u_cfg_sync/first`, whose leaf net also reaches the register port at the north edge and spans 160 µm.
 - Setup inside `clk_core` (-62.0 ps), hold at FF (-1.1 and -3.6 ps) and 32 slew misses on the final layout. The ECO stage repairs them, but its detailed route reroutes the whole layout (80 to 90 minutes a pass) and did not converge after a `DRT-1231` retry. The stage must check its own routing violations, and the two corners' repairs must share one route. Repair at global route with the routed capacitance of weak drivers in view would leave the ECO less to do.
 - The burst of failed requests (`tests/bench_misses`), from an error queue of four entries behind a credit loop of five core cycles.
 - `make signoff` from a clean checkout has not run end to end. The closing run made its stages one `make` target at a time in one build folder, and after the ECO's failed route its database was replaced by the routed one and `eco.done` written by hand, then fill, GDS, views, the sign-off command and the project's scripts ran on it.
