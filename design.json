@@ -45,6 +45,7 @@
       "+test=credits",
       "+test=ports",
       "+test=disable",
+      "+test=error_burst",
       "+test=random +seed=1"
     ]
   },

@@ -388,7 +388,7 @@ Every request and every failed request passes the hold queue in acceptance order
 - Any other request leaves when its destination's credit counter is not zero and its link's egress queue is not full. The counter is decremented by one and the header is written to the queue in the same core cycle. A request behind it for the same destination sees the decremented count.
 - A failed request leaves when the error queue has room.
 
-The head waits until it can leave, and everything behind it waits too. Each egress queue holds ``EGRESS_DEPTH`` headers (5 in this build), counting the one presented at the link port, because a header stays in its queue until the link takes it. The entry of a header that the link takes can be written again from the second core edge after that ``clk_link`` edge. The link output register holds a copy of the queue head and takes at most one header per ``clk_link`` cycle. The error queue holds four responses.
+The head waits until it can leave, and everything behind it waits too. Each egress queue holds ``EGRESS_DEPTH`` headers (5 in this build), counting the one presented at the link port, because a header stays in its queue until the link takes it. The entry of a header that the link takes can be written again from the second core edge after that ``clk_link`` edge. The link output register holds a copy of the queue head and takes at most one header per ``clk_link`` cycle. The error queue holds five responses. A response's entry is free again on the fifth core edge after its request leaves the credit stage when the NoC takes it at once, so five entries let a burst of failed requests leave one per core cycle.
 
 Errors
 ~~~~~~

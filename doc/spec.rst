@@ -245,7 +245,7 @@ Admission control counts a hold queue slot as used from the edge that accepts a 
 
 With the stages above, a request accepted at E1 reaches the credit stage at E9. Eight requests are then in flight, and the depth is 8 + 1 + 1 = 10. Each added stage adds one entry. A queue one entry short still works, but ready then falls for one cycle in every ten and the throughput drops to 900 requests per 1000 cycles.
 
-Table operations do not enter the hold queue. Order is kept from ingress into each egress queue and into the error queue.
+Table operations do not enter the hold queue. Order is kept from ingress into each egress queue and into the error queue. The error queue has five entries, counted by a credit count at the credit stage. An entry's credit returns through the push register, the queue write, the response register, the pop and the taken register that carries it back east, five core edges in all, so a burst of failed requests with ``noc_rsp_ready`` high leaves one per core cycle, and four entries would leave four in five.
 
 Latency
 ~~~~~~~

@@ -72,6 +72,11 @@ module fam #(
   // ready, and one more for the slot release that reaches the admission count through a register
   localparam int LOOKUP_STAGES = 8;
   localparam int HOLD_DEPTH = LOOKUP_STAGES + 2;
+  // A failed request's queue entry is credited back to the credit stage five core edges after it
+  // leaves: the push register, the queue write, the response register, the pop and the taken
+  // register on its way back east. Five entries let a burst of failed requests leave one per
+  // core cycle.
+  localparam int ERROR_DEPTH = 5;
 
   logic core_clock;
   logic link_clock;
@@ -218,7 +223,8 @@ module fam #(
 
   // E1 ingress
   fam_ingress #(
-    .HOLD_DEPTH(HOLD_DEPTH)
+    .HOLD_DEPTH(HOLD_DEPTH),
+    .ERROR_DEPTH(ERROR_DEPTH)
   ) u_ingress (
     .clock(core_clock),
     .reset(core_reset),
@@ -398,7 +404,8 @@ module fam #(
 
   // E9 credit stage
   fam_hold #(
-    .DEPTH(HOLD_DEPTH)
+    .DEPTH(HOLD_DEPTH),
+    .ERROR_DEPTH(ERROR_DEPTH)
   ) u_hold (
     .clock(core_clock),
     .reset(core_reset),

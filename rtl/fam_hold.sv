@@ -1,6 +1,6 @@
 module fam_hold #(
   parameter int DEPTH = 10,
-  parameter int ERROR_DEPTH = 4
+  parameter int ERROR_DEPTH = 5
 ) (
   input  logic         clock,
   input  logic         reset,

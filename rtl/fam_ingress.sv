@@ -1,5 +1,6 @@
 module fam_ingress #(
-  parameter int HOLD_DEPTH = 10
+  parameter int HOLD_DEPTH = 10,
+  parameter int ERROR_DEPTH = 5
 ) (
   input  logic        clock,
   input  logic        reset,
@@ -27,10 +28,11 @@ module fam_ingress #(
   logic [3:0]       admitted_next;
   logic             operation_waiting;
 
-  logic [3:0][23:0] error_entry;
-  logic [3:0]       error_clock;
+  logic [ERROR_DEPTH-1:0][23:0] error_entry;
+  logic [ERROR_DEPTH-1:0]       error_clock;
   logic [2:0]       error_write;
   logic [2:0]       error_read;
+  logic [2:0]       error_read_next;
   logic [2:0]       error_used;
   logic             taken;
 
@@ -71,10 +73,15 @@ module fam_ingress #(
   end
 
   // error queue
-  for (genvar e = 0; e < 4; e++) begin : g_error
+  // The pointers count modulo ERROR_DEPTH and the fill count is a register of its own.
+  function automatic logic [2:0] error_next(input logic [2:0] index);
+    return (index == 3'(ERROR_DEPTH - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  for (genvar e = 0; e < ERROR_DEPTH; e++) begin : g_error
     fam_clock_gate u_gate (
       .clock(clock),
-      .enable(error_push & (error_write[1:0] == 2'(e))),
+      .enable(error_push & (error_write == 3'(e))),
       .test_enable(scan_enable),
       .gated_clock(error_clock[e])
     );
@@ -88,18 +95,24 @@ module fam_ingress #(
     assign error_entry[e] = stored;
   end
 
-  assign error_used = error_write - error_read;
+  assign error_read_next = error_next(error_read);
   assign taken = noc_rsp_valid & noc_rsp_ready;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       error_write <= '0;
       error_read <= '0;
+      error_used <= '0;
       noc_rsp_valid <= 1'b0;
       response_taken <= 1'b0;
     end else begin
-      error_write <= error_write + 3'(error_push);
-      error_read <= error_read + 3'(taken);
+      if (error_push) begin
+        error_write <= error_next(error_write);
+      end
+      if (taken) begin
+        error_read <= error_read_next;
+      end
+      error_used <= error_used + 3'(error_push) - 3'(taken);
       if (!noc_rsp_valid || taken) begin
         noc_rsp_valid <= error_used > 3'(taken);
       end
@@ -109,7 +122,7 @@ module fam_ingress #(
 
   always_ff @(posedge clock) begin
     if (!noc_rsp_valid || taken) begin
-      noc_rsp_data <= taken ? error_entry[error_read[1:0] + 2'd1] : error_entry[error_read[1:0]];
+      noc_rsp_data <= taken ? error_entry[error_read_next] : error_entry[error_read];
     end
   end
 
