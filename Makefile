@@ -152,8 +152,8 @@ FINAL := $(RESULTS)/6_final.odb
 VIEWS := $(abspath $(BUILD))/views
 
 $(eval $(call inputs,cts,$(PLACED) $(RESULTS)/3_place.sdc constraints/fam_func.sdc $(CTS_CONFIG) $(CTS_SCRIPTS),$(STAMPS)/place.done,))
-$(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/route_map.py,$(STAMPS)/cts.done,))
-$(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/route_extract.tcl flow/eco.tcl,$(STAMPS)/route.done,))
+$(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_map.py,$(STAMPS)/cts.done,))
+$(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/spef_without.py,$(STAMPS)/route.done,))
 $(eval $(call inputs,final,$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.sdc $(ROUTE_CONFIG) flow/final_fill.tcl flow/final_picture.py,$(STAMPS)/eco.done,))
 $(eval $(call inputs,views,$(FINAL) $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(SDC) flow/views.tcl flow/views_sdc.tcl,$(STAMPS)/final.done,))
 
@@ -207,19 +207,32 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route
 	@touch $@
 
-# the routed layout is extracted in a session of its own, then repaired where it misses, at the
-# slow corner and then at the fast one
+# The routed layout is extracted in a session of its own, then repaired where it misses, at the
+# slow corner and then at the fast one, each in a session of its own and neither routing in
+# detail; the nets that they changed are routed once for both, and the stage fails unless that
+# route ends without a violation.
 run_extract = ODB=$(RESULTS)/$(1) SPEF=$(RESULTS)/$(2) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_extract.tcl) RUN_LOG_NAME_STEM=$(3)
-run_eco = $(SCRIPT_ENV) ECO_IN=$(RESULTS)/$(1) ECO_OUT=$(RESULTS)/5_3_eco.odb SPEF=$(RESULTS)/$(2) ANALYSIS_CORNER=$(3) \
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_$(3)
+run_eco = $(SCRIPT_ENV) ECO_IN=$(RESULTS)/$(1) ECO_OUT=$(RESULTS)/$(2) SPEF=$(RESULTS)/$(3) ANALYSIS_CORNER=$(4) \
+	TOUCHED_IN=$(5) TOUCHED_OUT=$(RESULTS)/$(6) \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_$(4)
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(call run_extract,5_2_route.odb,5_2_route.spef,5_3_extract)
-	$(call run_eco,5_2_route.odb,5_2_route.spef,slow)
-	$(call run_extract,5_3_eco.odb,5_3_eco.spef,5_3_extract_eco)
-	$(call run_eco,5_3_eco.odb,5_3_eco.spef,fast)
+	$(call run_eco,5_2_route.odb,5_3_eco_slow.odb,5_2_route.spef,slow,,5_3_eco_slow.nets)
+	python3 flow/spef_without.py $(RESULTS)/5_2_route.spef $(RESULTS)/5_3_eco_slow.nets $(RESULTS)/5_3_eco_slow.spef
+	$(call run_eco,5_3_eco_slow.odb,5_3_eco_repaired.odb,5_3_eco_slow.spef,fast,$(RESULTS)/5_3_eco_slow.nets,5_3_eco.nets)
+	ECO_IN=$(RESULTS)/5_3_eco_repaired.odb ECO_OUT=$(RESULTS)/5_3_eco.odb TOUCHED_IN=$(RESULTS)/5_3_eco.nets \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_3_eco_route
 	@touch $@
+
+# wire capacitance of the routed layout against the global-route estimate, fitted by layer
+.PHONY: rc_fit
+rc_fit: $(STAMPS)/eco.done
+	@mkdir -p $(REPORTS)
+	$(SCRIPT_ENV) ODB=$(RESULTS)/5_1_grt.odb SPEF=$(RESULTS)/5_2_route.spef CSV=$(REPORTS)/net_rc.csv \
+		$(ORFS) run RUN_SCRIPT=$(abspath scripts/rc_dump.tcl) RUN_LOG_NAME_STEM=rc_dump
+	python3 scripts/rc_fit.py $(REPORTS)/net_rc.csv
 
 # fill, final report and GDS, and the routed layout 800 pixels wide
 final: $(STAMPS)/final.done

@@ -113,6 +113,67 @@ proc trim {root wanted} {
   estimate_parasitics -placement
 }
 
+# leaf buffers beside their registers
+# The tree builder puts a buffer at a branch point of its tree, and the registers of a leaf can lie
+# beyond a macro column from that point: in the closure layout one leaf buffer of a hold queue
+# entry stood east of the eastern way column and drove its 14 registers 30 um away on the other
+# side, which left their clock pins at 64 to 78 ps of slew at TT, against 60 (runs/closure.rst).
+# A leaf buffer whose registers' centre lies more than 20 um away moves there, unless that centre
+# falls on a macro; the wire from its parent, which drives few loads, takes the distance instead.
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getInst] isBlock] || ![[[$iterm getInst] getMaster] isSequential]} {
+      set loads {}
+      break
+    } else {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![llength $loads] || ![string match clkbuf_* [$driver getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set box [$load getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [expr {round($sum_x / [llength $loads])}]
+  set y [expr {round($sum_y / [llength $loads])}]
+  set box [$driver getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
+  if {$distance <= 20} continue
+  set on_macro 0
+  foreach macro $macro_boxes {
+    if {$x >= [$macro xMin] && $x <= [$macro xMax] && $y >= [$macro yMin] && $y <= [$macro yMax]} {
+      set on_macro 1
+    }
+  }
+  if {$on_macro} {
+    puts [format "clock leaves: %s stays, its %d registers' centre %.1f um away lies on a macro" \
+      [$driver getName] [llength $loads] $distance]
+    continue
+  }
+  $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] [expr {$y - [[$driver getMaster] getHeight] / 2}]
+  $driver setPlacementStatus PLACED
+  puts [format "clock leaves: %s moved %.1f um to its %d registers" [$driver getName] $distance [llength $loads]]
+  incr moved
+}
+puts "clock leaves: $moved leaf buffers moved"
+estimate_parasitics -placement
+
 # balance
 # The gated branches are the longest part of the core tree, so the slowest of them sets its target.
 # The divided trees are padded to arrive 52 ps after it at the crossing registers, or the target is

@@ -1,7 +1,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 
-# Hold is repaired one corner a session, the slow corner first for the input ports. With both
+# Repair of the routed layout, one corner a session: the slow corner first (setup, hold of the input
+# ports, slew and capacitance), then the fast one (hold) on the slow session's database. Neither
+# session routes in detail: each leaves the nets that it changed without wires and lists them, and
+# eco_route.tcl routes them once for both (runs/closure.rst: a detailed route after each session
+# cost 90 minutes or more).
+# Hold is repaired one corner a session. With both
 # corners loaded, a divided clock takes the slow latency up to its divider at the fast corner too,
 # and the repair after the tree stalled on such a path, which read -102 ps with both corners and
 # -32.9 ps with the fast corner alone (route-repair).
@@ -13,14 +18,33 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 
+# nets that an earlier session changed: they have no wires and no extracted parasitics, and the
+# extracted file that this session reads leaves them out (spef_without.py)
+set touched_before {}
+if {$::env(TOUCHED_IN) ne ""} {
+  set stream [open $::env(TOUCHED_IN)]
+  set touched_before [split [string trim [read $stream]] \n]
+  close $stream
+}
+
 # The project constraints are read again instead of 5_1_grt.sdc, so that the port budgets count
 # from the routed clock arrivals.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/fam_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/layer_rc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics of the routed database, extracted in a session of their own because extraction
-# drops the router's patches from the database that this session writes
+# drops the router's patches from the database that this session writes. The resizer takes the
+# parasitics of the nets that it changes from global routes, and routes read back from the routed
+# database do not reach every pin (RSZ-0074), so the layout is routed globally again, and the
+# extracted parasitics are read over the estimate. Nets that an earlier session changed keep the
+# estimate.
+source $::env(FLOW_DIR)/route.tcl
+pin_access
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 read_spef -corner $corner $::env(SPEF)
 
 proc report_slack {stage} {
@@ -45,10 +69,18 @@ if {$corner eq "slow"} {
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 puts "eco $corner: $setup_misses setup and $hold_misses hold endpoints below 0 ps, $slew_misses slew and $capacitance_misses capacitance misses"
-if {$setup_misses + $hold_misses + $slew_misses + $capacitance_misses == 0} {
-  puts "eco $corner: nothing to repair"
-  write_db $::env(ECO_OUT)
+proc write_touched {names} {
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
+  set stream [open $::env(TOUCHED_OUT) w]
+  foreach name [lsort -unique $names] {
+    puts $stream $name
+  }
+  close $stream
+}
+if {$setup_misses + $hold_misses + $slew_misses + $capacitance_misses == 0} {
+  puts "eco $corner: nothing to repair, [llength $touched_before] nets of earlier sessions to route"
+  write_db $::env(ECO_OUT)
+  write_touched $touched_before
   exit
 }
 
@@ -69,16 +101,7 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# The resizer takes the parasitics of the nets that it changes from global routes. Routes read
-# back from the routed database do not reach every pin (RSZ-0074), so the layout is routed
-# globally again, and the extracted parasitics are read once more over the estimate.
-source $::env(FLOW_DIR)/route.tcl
-pin_access
-global_route -congestion_iterations 30
-estimate_parasitics -global_routing
-read_spef -corner $corner $::env(SPEF)
 global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
 # The setup misses of the routed layout sit on few paths, so the repair may take more moves than
 # the cap of the earlier stages: closing -62 ps over 254 endpoints took some 380.
 if {$setup_misses} {
@@ -146,44 +169,11 @@ proc unroute {nets} {
   }
 }
 unroute [dict values $touched]
-puts "eco $corner: [llength $changed] cells changed, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$corner.rpt
 
-# Detailed routing can stop with DRT-1231, a pin without an access point, on a net that was not
-# touched. That net is then routed again as well, a few times at most.
-proc pin_net {name} {
-  set split [string last / $name]
-  set inst_name [string range $name 0 [expr {$split - 1}]]
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
-  }
-  return [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-}
-
-for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$round == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
-    error $message
-  }
-  set net [pin_net $pin]
-  puts "eco $corner: no access to $pin, [$net getName] routed again"
-  global_route -start_incremental
-  unroute [list $net]
-  global_route -end_incremental
-}
-if {![design_is_routed]} {
-  error "eco $corner: the design has unrouted nets"
-}
-
-# The touched nets have no extracted parasitics from here on, so this slack is rough. The final
-# report extracts the whole layout again.
+# The changed nets carry the resizer's global-route estimates, so this slack is close but not
+# exact. The final report extracts the whole layout again.
 report_slack "repaired"
+puts "eco $corner: [llength $changed] cells changed, [dict size $touched] nets to route again, [llength [lsort -unique [concat $touched_before [dict keys $touched]]]] with those of earlier sessions"
 write_db $::env(ECO_OUT)
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
+write_touched [concat $touched_before [dict keys $touched]]

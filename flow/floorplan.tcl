@@ -126,6 +126,28 @@ foreach inst $root_cells {
   $region addInst $inst
 }
 puts "floorplan: [llength $root_cells] clock root cells at x $centre um: [lmap inst $root_cells {$inst getName}]"
+
+# The reset synchronizer of clk_cfg sits with the register port's registers at the north end of the
+# compare channel. Left to the placer, it went to the reset pins at the south edge, and the tree
+# hung it on a leaf of the register port 160 um away, whose wire left its clock pins at 143 ps of
+# slew at TT, against 60 (runs/closure.rst). The reset input has 400 ps from its pin.
+set sync_x [on_grid [expr {$west_x + $way_width + $compare_channel / 2}] $site]
+set sync_y [on_grid [expr {$stack_top - 20.0}] $grid]
+set sync_region [odb::dbRegion_create $block cfg_reset_sync]
+odb::dbBox_create $sync_region [expr {int(($sync_x - 4.32) * $dbu)}] [expr {int($sync_y * $dbu)}] \
+  [expr {int(($sync_x + 4.32) * $dbu)}] [expr {int(($sync_y + 2 * $grid) * $dbu)}]
+set sync_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_clocks/u_cfg_sync/* [$inst getName]]} {
+    $sync_region addInst $inst
+    lappend sync_cells [$inst getName]
+  }
+}
+if {[llength $sync_cells] == 0} {
+  error "floorplan: no cells of u_clocks/u_cfg_sync"
+}
+puts [format "floorplan: %d cells of the clk_cfg reset synchronizer at x %.2f, y %.2f um: %s" \
+  [llength $sync_cells] $sync_x $sync_y $sync_cells]
 puts [format "floorplan: west band %.2f, compare channel %.2f, state channel %.2f, eastern region %.2f, south gap %.2f um" \
   [expr {$west_x - $core_x0}] [expr {$east_x - $west_x - $way_width}] [expr {$state_x - $east_x - $way_width}] $east_region $south_gap]
 

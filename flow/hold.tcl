@@ -20,6 +20,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # parasitics of the global routes once they exist, else of the placement with clock wires on M5
 set routed [grt::have_routes]
 if {$routed} {
+  source $::env(FLOW_DIR)/layer_rc.tcl
   estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5
@@ -42,17 +43,29 @@ if {$routed} {
 # Slew and capacitance come first. scan_en is held at 0 in mode func, so the placement's repair
 # leaves its 7,300 loads on one net until the first scan session buffers it, and its hold at the
 # scan enable pins is only known after that.
-repair_design -verbose
+# At global route, slew, capacitance and setup are repaired to margins and hold to a wider one,
+# for the scatter of routed parasitics about the estimate (route.tcl, runs/closure-rc.rst).
+if {$routed} {
+  set design_margins [list -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)]
+  set hold_margin $::env(GRT_HOLD_MARGIN)
+  set setup_margin $::env(GRT_SETUP_MARGIN)
+} else {
+  set design_margins {}
+  set hold_margin $::env(HOLD_MARGIN)
+  set setup_margin 0
+}
+repair_design {*}$design_margins -verbose
 
 # The margin allows for the parasitics that change between here and the routed layout.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Setup is guarded at the slow corner in mode func, which runs last: hold buffers from the other
 # sessions lengthen some setup paths. Slew and capacitance are repaired again after the last buffers.
 if {$corner eq "slow" && $mode eq "func"} {
-  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(REPAIR_MAX_ITERATIONS) -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations $::env(REPAIR_MAX_ITERATIONS) -verbose
 }
-repair_design -verbose
+repair_design {*}$design_margins -verbose
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -34,8 +34,12 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $scan_master $name]
+  if {$region ne "NULL"} {
+    $region addInst $inst
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$inst findITerm $pin] connect $net

@@ -37,6 +37,8 @@ set_wire_rc -clock -layer M5
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef -corner $corner $::env(SPEF)
 } elseif {[grt::have_routes]} {
+  # the layer capacitance that the flow estimates global routes with
+  source $::env(FLOW_DIR)/layer_rc.tcl
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
