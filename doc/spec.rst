@@ -573,6 +573,8 @@ The self-checking testbench drives the ports and compares the outputs with the r
      - Back-to-back transfers and random ready on all output ports lose and repeat nothing, and the valid and ready rules hold.
    * - ``disable``
      - A link that stops taking headers is drained as ``DISABLED`` errors through ``LINK_DISABLE``, without credit use and in order.
+   * - ``error_burst``
+     - Sixteen translation misses back to back with ``noc_rsp_ready`` high are accepted on consecutive core edges and their error responses loaded on consecutive core edges, in order and at the edges that the reference model gives.
    * - ``random``
      - Random traffic, table and credit operations, returns and ready patterns agree with the reference model.
 
