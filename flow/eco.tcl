@@ -41,11 +41,72 @@ set_dont_use $::env(DONT_USE_CELLS)
 # database do not reach every pin (RSZ-0074), so the layout is routed globally again, and the
 # extracted parasitics are read over the estimate. Nets that an earlier session changed keep the
 # estimate.
+# The clk_cfg reset synchronizer goes beside the buffer of its clock leaf, in the slow session,
+# when it lies more than 60 um from it. The floorplan puts its cells in a region, but the region
+# holds no group, so the placer took no notice of it: the synchronizer stood by the reset pins at the
+# south edge on a leaf whose other registers lie at the north end of the compare channel, which
+# left its clock pins at 143 ps of slew at TT in closure, against 60 (runs/closure-clean.rst). Its
+# nets then take the estimate of their new global routes, not the extracted parasitics.
+set relocated {}
+set relocated_nets {}
+if {$corner eq "slow"} {
+  set sync_cells [lsort [lmap inst [$block getInsts] {
+    expr {[string match u_clocks/u_cfg_sync/* [$inst getName]] ? $inst : [continue]}
+  }]]
+  set first {}
+  foreach inst $sync_cells {
+    if {[string match *first* [$inst getName]]} {
+      set first $inst
+    }
+  }
+  if {$first eq ""} {
+    error "eco $corner: no first stage in u_clocks/u_cfg_sync"
+  }
+  set leaf [[$first findITerm CLK] getNet]
+  set driver {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$first getLocation] first_x first_y
+  set dbu [$block getDbUnitsPerMicron]
+  set distance [expr {(abs($driver_x - $first_x) + abs($driver_y - $first_y)) / double($dbu)}]
+  if {$distance > 60} {
+    set relocated $sync_cells
+    foreach inst $sync_cells {
+      $inst setLocation $driver_x $driver_y
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend relocated_nets [$net getName]
+        }
+      }
+    }
+    set relocated_nets [lsort -unique $relocated_nets]
+    puts [format "eco %s: %d cells of u_clocks/u_cfg_sync moved %.1f um to %s, %d nets on estimates" \
+      $corner [llength $sync_cells] $distance [$driver getName] [llength $relocated_nets]]
+  } else {
+    puts [format "eco %s: u_clocks/u_cfg_sync stands %.1f um from its clock leaf's buffer" $corner $distance]
+  }
+}
+set spef $::env(SPEF)
+if {[llength $relocated_nets]} {
+  set names_file $::env(RESULTS_DIR)/5_3_eco_${corner}_relocated.nets
+  set stream [open $names_file w]
+  puts $stream [join $relocated_nets \n]
+  close $stream
+  set spef $::env(RESULTS_DIR)/5_3_eco_${corner}_relocated.spef
+  puts [exec python3 $::env(FLOW_DIR)/spef_without.py $::env(SPEF) $names_file $spef]
+}
+
 source $::env(FLOW_DIR)/route.tcl
 pin_access
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
-read_spef -corner $corner $::env(SPEF)
+read_spef -corner $corner $spef
 
 proc report_slack {stage} {
   puts [format "eco %s: %s: setup %.1f hold %.1f ps" $::corner $stage \
@@ -77,7 +138,7 @@ proc write_touched {names} {
   }
   close $stream
 }
-if {$setup_misses + $hold_misses + $slew_misses + $capacitance_misses == 0} {
+if {$setup_misses + $hold_misses + $slew_misses + $capacitance_misses + [llength $relocated] == 0} {
   puts "eco $corner: nothing to repair, [llength $touched_before] nets of earlier sessions to route"
   write_db $::env(ECO_OUT)
   write_touched $touched_before
@@ -122,7 +183,7 @@ report_slack "repaired before routing"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $inst_before $name]} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $inst_before $name] || $inst in $relocated} continue
   if {[lindex [dict get $inst_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -146,7 +207,10 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-set changed {}
+set changed $relocated
+foreach name $relocated_nets {
+  dict set touched $name [$block findNet $name]
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $inst_before $name] && \
@@ -174,6 +238,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # The changed nets carry the resizer's global-route estimates, so this slack is close but not
 # exact. The final report extracts the whole layout again.
 report_slack "repaired"
-puts "eco $corner: [llength $changed] cells changed, [dict size $touched] nets to route again, [llength [lsort -unique [concat $touched_before [dict keys $touched]]]] with those of earlier sessions"
+puts "eco $corner: [llength [lsort -unique $changed]] cells changed, [dict size $touched] nets to route again, [llength [lsort -unique [concat $touched_before [dict keys $touched]]]] with those of earlier sessions"
 write_db $::env(ECO_OUT)
 write_touched [concat $touched_before [dict keys $touched]]
