@@ -209,21 +209,25 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 
 # The routed layout is extracted in a session of its own, then repaired where it misses, at the
 # slow corner and then at the fast one, each in a session of its own and neither routing in
-# detail; the nets that they changed are routed once for both, and the stage fails unless that
-# route ends without a violation.
+# detail; the nets that they changed are routed once for both, and the route fails unless it ends
+# without a violation. A second round extracts that result and repairs what it still misses, since
+# rerouted nets can come out longer than their estimate.
 run_extract = ODB=$(RESULTS)/$(1) SPEF=$(RESULTS)/$(2) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_extract.tcl) RUN_LOG_NAME_STEM=$(3)
 run_eco = $(SCRIPT_ENV) ECO_IN=$(RESULTS)/$(1) ECO_OUT=$(RESULTS)/$(2) SPEF=$(RESULTS)/$(3) ANALYSIS_CORNER=$(4) \
 	TOUCHED_IN=$(5) TOUCHED_OUT=$(RESULTS)/$(6) \
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_$(4)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(7)
+# round $(2) from $(1).odb to $(3).odb
+eco_round = $(call run_extract,$(1).odb,$(1).spef,5_3_extract_$(2)) && \
+	$(call run_eco,$(1).odb,5_3_eco_$(2)_slow.odb,$(1).spef,slow,,5_3_eco_$(2)_slow.nets,5_3_eco_$(2)_slow) && \
+	python3 flow/spef_without.py $(RESULTS)/$(1).spef $(RESULTS)/5_3_eco_$(2)_slow.nets $(RESULTS)/5_3_eco_$(2)_slow.spef && \
+	$(call run_eco,5_3_eco_$(2)_slow.odb,5_3_eco_$(2)_repaired.odb,5_3_eco_$(2)_slow.spef,fast,$(RESULTS)/5_3_eco_$(2)_slow.nets,5_3_eco_$(2).nets,5_3_eco_$(2)_fast) && \
+	ECO_IN=$(RESULTS)/5_3_eco_$(2)_repaired.odb ECO_OUT=$(RESULTS)/$(3).odb TOUCHED_IN=$(RESULTS)/5_3_eco_$(2).nets \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_3_eco_route_$(2)
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	$(call run_extract,5_2_route.odb,5_2_route.spef,5_3_extract)
-	$(call run_eco,5_2_route.odb,5_3_eco_slow.odb,5_2_route.spef,slow,,5_3_eco_slow.nets)
-	python3 flow/spef_without.py $(RESULTS)/5_2_route.spef $(RESULTS)/5_3_eco_slow.nets $(RESULTS)/5_3_eco_slow.spef
-	$(call run_eco,5_3_eco_slow.odb,5_3_eco_repaired.odb,5_3_eco_slow.spef,fast,$(RESULTS)/5_3_eco_slow.nets,5_3_eco.nets)
-	ECO_IN=$(RESULTS)/5_3_eco_repaired.odb ECO_OUT=$(RESULTS)/5_3_eco.odb TOUCHED_IN=$(RESULTS)/5_3_eco.nets \
-		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_3_eco_route
+	$(call eco_round,5_2_route,1,5_3_eco_1)
+	$(call eco_round,5_3_eco_1,2,5_3_eco)
 	@touch $@
 
 # wire capacitance of the routed layout against the global-route estimate, fitted by layer

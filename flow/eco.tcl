@@ -41,57 +41,116 @@ set_dont_use $::env(DONT_USE_CELLS)
 # database do not reach every pin (RSZ-0074), so the layout is routed globally again, and the
 # extracted parasitics are read over the estimate. Nets that an earlier session changed keep the
 # estimate.
-# The clk_cfg reset synchronizer goes beside the buffer of its clock leaf, in the slow session,
-# when it lies more than 60 um from it. The floorplan puts its cells in a region, but the region
-# holds no group, so the placer took no notice of it: the synchronizer stood by the reset pins at the
-# south edge on a leaf whose other registers lie at the north end of the compare channel, which
-# left its clock pins at 143 ps of slew at TT in closure, against 60 (runs/closure-clean.rst). Its
-# nets then take the estimate of their new global routes, not the extracted parasitics.
-set relocated {}
-set relocated_nets {}
-if {$corner eq "slow"} {
-  set sync_cells [lsort [lmap inst [$block getInsts] {
-    expr {[string match u_clocks/u_cfg_sync/* [$inst getName]] ? $inst : [continue]}
-  }]]
-  set first {}
-  foreach inst $sync_cells {
-    if {[string match *first* [$inst getName]]} {
-      set first $inst
+# Edits before the repair, in the slow session; the cells that they place are legalized with the
+# repair's, and the nets that they change take the estimate of their global routes.
+set placed_early {}
+set edited_nets {}
+set dbu [$block getDbUnitsPerMicron]
+proc net_names_of {insts} {
+  set names {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
     }
   }
-  if {$first eq ""} {
-    error "eco $corner: no first stage in u_clocks/u_cfg_sync"
+  return $names
+}
+
+# The clk_cfg reset synchronizer stays by the reset pins: the budget of 400 ps from a reset pin
+# counts from the tree's arrival and leaves no room for a wire across the core, and moved beside the
+# buffer of its clock leaf (at c2f02e8), its first stage missed it by 55 ps (runs/closure-clean.rst).
+# The tree hangs it on a leaf whose other registers lie at the north end of the compare channel,
+# which left its clock pins at 143 ps of slew at TT in closure, against 60. When the synchronizer
+# lies more than 60 um from that leaf's buffer, its two flops get a clock buffer of their own beside
+# them, at the end of the leaf's long wire.
+if {$corner eq "slow"} {
+  set sync_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match u_clocks/u_cfg_sync/* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend sync_flops $inst
+    }
   }
-  set leaf [[$first findITerm CLK] getNet]
+  if {[llength $sync_flops] != 2} {
+    error "eco $corner: u_clocks/u_cfg_sync has [llength $sync_flops] flops, not 2"
+  }
+  set leaf [[[lindex $sync_flops 0] findITerm CLK] getNet]
   set driver {}
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $sync_flops {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / 2}]
+  set y [expr {$sum_y / 2}]
   lassign [$driver getLocation] driver_x driver_y
-  lassign [$first getLocation] first_x first_y
-  set dbu [$block getDbUnitsPerMicron]
-  set distance [expr {(abs($driver_x - $first_x) + abs($driver_y - $first_y)) / double($dbu)}]
+  set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
   if {$distance > 60} {
-    set relocated $sync_cells
-    foreach inst $sync_cells {
-      $inst setLocation $driver_x $driver_y
-      $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend relocated_nets [$net getName]
-        }
+    set clock_pins [get_pins -of_objects [get_cells u_clocks/u_cfg_sync/*] -filter "name==CLK"]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $clock_pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name cfg_sync_clock -net_name cfg_sync_clock_net
+    set buffer [[sta::sta_to_db_pin [lindex $clock_pins 0]] getNet]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend placed_early [$iterm getInst]
       }
     }
-    set relocated_nets [lsort -unique $relocated_nets]
-    puts [format "eco %s: %d cells of u_clocks/u_cfg_sync moved %.1f um to %s, %d nets on estimates" \
-      $corner [llength $sync_cells] $distance [$driver getName] [llength $relocated_nets]]
+    lappend edited_nets [$leaf getName] [$buffer getName]
+    puts [format "eco %s: u_clocks/u_cfg_sync lies %.1f um from %s, a clock buffer of its own drives its flops" \
+      $corner $distance [$driver getName]]
   } else {
-    puts [format "eco %s: u_clocks/u_cfg_sync stands %.1f um from its clock leaf's buffer" $corner $distance]
+    puts [format "eco %s: u_clocks/u_cfg_sync lies %.1f um from its clock leaf's buffer" $corner $distance]
+  }
+
+  # An input port that meets logic with no buffer between gets one at its pin: the repairs before
+  # routing took the buffer of scan_in[11] out in the run at c2f02e8. Clock inputs are left alone.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_property $source full_name]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || ![llength [$net getITerms]]} continue
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    if {$buffered} continue
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set before [lmap iterm [$net getITerms] {$iterm getInst}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$bterm getName]] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name port_buffer -net_name port_buffer_net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ni $before} {
+        lappend placed_early $inst
+      }
+    }
+    lappend edited_nets {*}[net_names_of [lrange $placed_early end end]]
+    puts "eco $corner: input [$bterm getName] met logic with no buffer, a buffer now stands at its pin"
   }
 }
+set edited_nets [lsort -unique $edited_nets]
+set relocated $placed_early
+set relocated_nets $edited_nets
 set spef $::env(SPEF)
 if {[llength $relocated_nets]} {
   set names_file $::env(RESULTS_DIR)/5_3_eco_${corner}_relocated.nets
@@ -165,7 +224,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # The setup misses of the routed layout sit on few paths, so the repair may take more moves than
 # the cap of the earlier stages: closing -62 ps over 254 endpoints took some 380.
+# A swap of threshold voltage keeps the cell's footprint and pins, so its nets keep their wires, and
+# it comes first. Rerouted nets can come out longer: one that crosses the striping macro took 7.8 fF
+# more after a resize of one of its loads in the run at c2f02e8 (runs/closure-clean.rst).
 if {$setup_misses} {
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_iterations 600 -verbose
+  report_slack "after the threshold swaps"
   repair_timing -setup -setup_margin $setup_margin -max_iterations 600 -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -211,10 +275,24 @@ set changed $relocated
 foreach name $relocated_nets {
   dict set touched $name [$block findNet $name]
 }
+# a cell whose threshold voltage alone changed, in its place, keeps the wires of its nets
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $inst_before $name] && \
       [dict get $inst_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[dict exists $inst_before $name] && $inst ni $relocated} {
+    lassign [dict get $inst_before $name] master_before x_before y_before
+    if {[footprint $master_before] eq [footprint [[$inst getMaster] getName]] && \
+        [list $x_before $y_before] eq [$inst getLocation]} {
+      incr swapped
+      continue
+    }
+  }
   lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -238,6 +316,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # The changed nets carry the resizer's global-route estimates, so this slack is close but not
 # exact. The final report extracts the whole layout again.
 report_slack "repaired"
-puts "eco $corner: [llength [lsort -unique $changed]] cells changed, [dict size $touched] nets to route again, [llength [lsort -unique [concat $touched_before [dict keys $touched]]]] with those of earlier sessions"
+puts "eco $corner: $swapped cells swapped in threshold voltage, [llength [lsort -unique $changed]] cells changed, [dict size $touched] nets to route again, [llength [lsort -unique [concat $touched_before [dict keys $touched]]]] with those of earlier sessions"
 write_db $::env(ECO_OUT)
 write_touched [concat $touched_before [dict keys $touched]]
