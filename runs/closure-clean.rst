@@ -1,0 +1,92 @@
+closure-clean: one make signoff from a clean checkout
+=====================================================
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, started at 18:59 UTC on 2026-12-21 at commit 84474f8. It carries the error queue of five entries (39c343b), the fitted layer capacitance and the margins at global route (``runs/closure-rc.rst``), the clock leaf buffers moved to their registers and the ECO that repairs both corners before one detailed route. The ECO stage was changed twice while the run stood before it, and each time the clone was brought forward to the new commit before the stage ran: c2f02e8 (the first ECO below) and 10058cd (the second). Between 84474f8 and 10058cd no input of synthesis, floorplan, placement, tree or routing changed, so every stage up to the routed layout is that of a clean checkout of 10058cd.
+
+Placement
+---------
+
+The fixed outline gives 52.12% utilization at the floorplan. The scan stitch makes 16 chains of 465 to 466 flops (7,449 in all, 27 more than closure, of which 24 are the fifth error queue entry). Setup repair after detailed placement took -72.7 ps over 337 endpoints to +0.8 ps.
+
+The floorplan's region for the ``clk_cfg`` reset synchronizer (``flow/floorplan.tcl``) had no effect: a region without a group is not read by the placer, and the synchronizer stood by the reset pins as before. Left there, it is the right place (see the first ECO below).
+
+Clock tree and hold
+-------------------
+
+Five leaf buffers lay more than 20 µm from their registers' centre and were moved there (``flow/cts_repair.tcl``), two of ``clk_cfg``, two of the clock gates' root and one of a hold queue entry. The core tree's balance target came down from 306.7 ps in closure to 293.3 ps, because the slowest gated branch is faster with its leaf beside its registers. Setup after the tree: +0.1 ps.
+
+.. list-table:: Hold sessions after the tree and at global route, ps
+   :header-rows: 1
+
+   * - Session
+     - After the tree: hold before (endpoints) / after, buffers
+     - At global route: hold before (endpoints) / after, buffers
+   * - func, fast
+     - -43.1 (1,636) / +0.6, 5,515
+     - -10.4 (23) / +7.4, 1,893
+   * - scan, fast
+     - -27.0 (80) / +3.8, 195
+     - -0.3 (1) / +9.8, 52
+   * - scan, slow
+     - -1.5 (2) / +11.5, 3
+     - +13.8 / +13.8, 0
+   * - func, slow
+     - -12.0 (1) / +17.9, 1
+     - +23.9 / +23.9, 0
+
+The hold margin at global route is 10 ps, so every endpoint below +10 ps was repaired, which is why 1,893 buffers went in for 23 endpoints below 0.
+
+Global route
+------------
+
+No overflow (25.1% of the derated resources, M3 the fullest at 44.6%). With the fitted layer capacitance, setup read -90.3 ps over 686 endpoints below the 15 ps margin, and the capped repair took it to +6.9 ps; the hold buffers of the fast sessions took it to -11.7 ps, and the setup guard of the last session to +15.3 ps. Timing at global route, one mode and corner a session (``estimate_parasitics -global_routing``):
+
+.. code-block:: text
+
+   func slow: setup 15.3 ps (0 below 0), hold 23.9 ps (0 below 0), 0 slew 0 cap
+   func fast: setup 132.5 ps (0 below 0), hold 6.4 ps (0 below 0), 0 slew 0 cap
+   scan slow: setup 25.7 ps (0 below 0), hold 13.8 ps (0 below 0), 0 slew 0 cap
+   scan fast: setup 156.3 ps (0 below 0), hold 6.4 ps (0 below 0), 0 slew 0 cap
+
+Every clock figure of ``scripts/clock_measure.tcl`` passes with the global-route parasitics, in both modes at both corners. ``clk_core`` insertion is 329.1 ps (func, SS) and 339.2 ps (scan, SS), against 383.7 and 394.9 in closure, and its skew 39.4 ps against 80.1.
+
+Detailed route
+--------------
+
+69 minutes and 22.6 GB at 8 threads, violations after each pass 26,171, 5,818, 4,963, 263, 17, 1 and 0.
+
+First ECO (c2f02e8)
+-------------------
+
+The routed layout missed setup at SS by 17.9 ps on 13 endpoints and hold by 2.1 ps on one, with no slew or capacitance miss. The first ECO moved the four cells of the ``clk_cfg`` reset synchronizer 129.4 µm north to the buffer of its clock leaf, repaired setup, hold and design rules at SS, then hold at FF, and routed 58 nets once, in 25 minutes (2,390, 395, 345, 4, 2, 2 and 0 violations). Fill, GDS and views followed, and ``signoff run`` was stopped once its timing had reported, because three of its findings came from that ECO:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.05537 ns (at least 0), rst_cfg_n to u_clocks/u_cfg_sync/first$_DFF_P_/D; 34 of 15755 endpoints miss, by 0.612 ns in all
+   fail setup/scan/SS: -0.062309 ns (at least 0), rst_cfg_n to u_clocks/u_cfg_sync/first$_DFF_P_/D; 1 of 23262 endpoints miss
+   fail pending/hold/*: nothing fails under the pending row fam:slack:hold/*: remove the row
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[11]
+
+Hold was met everywhere, no pin was over the slew limit at SS, and no register clock pin was over 50 ps of slew at TT. Size, structure, placement, crossings, design, grid, LVS, parasitics and corners passed; the other checks had not reported.
+
+- The budget of 400 ps from a reset pin counts from the tree's arrival (284 ps), so the moved first stage, now 150 µm from ``rst_cfg_n``, missed it by 55 ps. The synchronizer belongs by the reset pins, and its clock pin slew needs a clock buffer of its own there instead.
+- The other 33 misses (worst -44.9 ps, all from ``u_credit/landed_destination[42]``) were on paths that the ECO had read at -0.8 ps or better. The ECO had resized one load of ``u_credit/net13365`` (AND4x1 to AND4x2 in place), so the net lost its wires and was routed again, and across the striping macro it came out at 25.7 fF against 17.9 fF routed before.
+- ``scan_in[11]``, ``scan_in[12]`` and ``scan_mode`` met logic with no buffer in the routed layout; the ECO's hold buffer on ``scan_in[12]`` hid that pin.
+
+Second ECO (10058cd)
+--------------------
+
+The synchronizer keeps its place, and its two flops get a clock buffer of their own beside them; each input port that meets logic without a buffer gets one at its pin; setup is repaired by threshold swaps first, which keep a cell's footprint and so the wires of its nets; and a second round extracts the ECO's route and repairs what it still misses. Tried on the routed layout in a session of its own before the stage ran:
+
+.. code-block:: text
+
+   eco slow: u_clocks/u_cfg_sync lies 128.0 um from clkbuf_3_2_0_cfg_clock, a clock buffer of its own drives its flops
+   eco slow: input scan_in[11] met logic with no buffer, a buffer now stands at its pin
+   eco slow: input scan_in[12] met logic with no buffer, a buffer now stands at its pin
+   eco slow: input scan_mode met logic with no buffer, a buffer now stands at its pin
+   eco slow: routed: setup -17.9 hold -32.9 ps
+   eco slow: after the threshold swaps: setup 5.3 hold -32.9 ps
+   eco slow: repaired: setup 5.3 hold 13.8 ps
+   eco slow: 19 cells swapped in threshold voltage, 8 cells changed, 17 nets to route again
+
+The hold miss at SS, on two endpoints after the edits (the session did not list them), was repaired to +13.8 ps.
