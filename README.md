@@ -8,7 +8,7 @@ The pictures show the final layout of the closing run closure, drawn from its GD
 
 ## Status
 
-The block is not signed off. The closing run (run record `closure`) took the RTL of d0df95f, in which the credit returns and the egress read pointers land in core registers before any logic, through every stage with the flow of 7545339 and the ECO stage of 8c10cc2, and `signoff run signoff/fam.toml` on its final layout gave SIGNOFF FAIL: 24 checks pass (bench on the RTL and on the netlists, coverage, mutants, equivalence, crossings, placement, routing, grid, IR drop, power, DRC, LVS, corners, parasitics and the goals among them), and slack, clocks and electrical stay open, with gatesim failing only because its pending row could be removed. On the final layout every clock pair meets setup at the slow corner except `clk_core` to `clk_core` (-62.0 ps over 207 endpoints, on weak drivers of wide credit nets), and `clk_link` into the core has +629.9 ps where route-repair had -188.2. Hold misses by 1.1 ps (func) and 3.6 ps (scan) at the fast corner on five endpoints in all, and 32 pins are over the slew limit at SS. The ECO stage repaired setup and slew on the routed database, but its detailed route rerouted the whole layout twice and ended with 1,978 violations, so the final layout is the routed database without those repairs. The `clk_core` tree is 8.9 ps over its insertion limit at SS (19.4 ps in scan), because one clock net that crosses the striping macro is detoured, and one clock pin of the register port's reset synchronizer has a slew of 143.1 ps at TT. A burst of failed requests is answered at four responses in five core cycles, below the one request per core cycle of the interface (`tests/bench_misses`). Each miss has a row in `signoff/pending`.
+The block is not signed off yet. The closing run from a clean checkout (run record `closure-clean`) is in its ECO's third round; its figures below replace those of closure once its sign-off has run. What it has shown so far, on the layout after the ECO's second round, in the timing of `signoff run signoff/fam.toml` with extracted parasitics: hold met at every corner in both modes, setup met everywhere except 4 `clk_core` endpoints at SS (-4.0 ps), one scan input pin over the slew limit, and size, structure, placement, design, LVS, crossings, equivalence, grid, RTL, parasitics and corners passing. The burst of failed requests now leaves one per core cycle, with an error queue of five entries (the bench case `error_burst` passes on the RTL, and bench, coverage and mutants pass at 39c343b). The table below is still that of closure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
