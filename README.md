@@ -56,7 +56,7 @@ Closed:
 
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes (`doc/integration.rst`) and review table (`doc/design_review.rst`), with cases R1 to R12, S1 to S6 and C1 to C7 of the credit pipeline change.
 - Full-size RTL of every unit, with the project's own overwrite models of the three macro types in `sim/`. The RTL was frozen at a1e4114 and changed after the freeze for the paths into the core (`runs/rtl-freeze.rst`).
-- Self-checking testbench with reference model, eleven runs, all passing, with a directed check for each review case.
+- Self-checking testbench with reference model, twelve runs, all passing, with a directed check for each review case and the burst of failed requests (`error_burst`).
 - Four-state reset simulation under Icarus (`make reset_x`), which passes and fails when the resets are withheld.
 - Constraints for modes `func` and `scan`; `scan_en` is held at 0 in `func` and the shift paths are repaired in mode `scan`.
 - The whole flow with the fixed outline, pins, power grid, scan swap and stitching, clock tree, hold repair one corner and one mode a session before detailed routing, routing, ECO stage, fill, GDS and hand-off views.
@@ -70,7 +70,6 @@ Open:
 
 - The clock insertion of `clk_core` at the slow corner once routed (358.9 ps func, 369.4 ps scan), from a clock net that crosses the striping macro where its signals fill M6 (`runs/closure.rst`, with the remedies tried), and the clock pin slew of 143.1 ps at TT at `u_clocks/u_cfg_sync/first`, whose leaf net also reaches the register port at the north edge and spans 160 µm.
 - Setup inside `clk_core` (-62.0 ps), hold at FF (-1.1 and -3.6 ps) and 32 slew misses on the final layout. The ECO stage repairs them, but its detailed route reroutes the whole layout (80 to 90 minutes a pass) and did not converge after a `DRT-1231` retry. The stage must check its own routing violations, and the two corners' repairs must share one route. Repair at global route with the routed capacitance of weak drivers in view would leave the ECO less to do.
-- The burst of failed requests (`tests/bench_misses`), from an error queue of four entries behind a credit loop of five core cycles.
 - `make signoff` from a clean checkout has not run end to end. The closing run made its stages one `make` target at a time in one build folder, and after the ECO's failed route its database was replaced by the routed one and `eco.done` written by hand, then fill, GDS, views, the sign-off command and the project's scripts ran on it.
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
@@ -123,7 +122,6 @@ Other targets:
 | `make divider_paths`, `make divider_paths_faults` | no data path out of the divider flops, both modes and corners, and its two fault cases |
 | `make model_check`, `make model_check_faults` | the Liberty models of both corners in a small top against flat timing of the final netlist, and the LEF pins by side and layer, with a case that must fail |
 | `make clock_grt` | the clock figures with global-route parasitics |
-| `tests/bench_misses/run.sh` | the bench cases that fail on the current design (`error_burst`) |
 | `make signoff` | the whole flow, `signoff run signoff/fam.toml` and the project's own scripts (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 
 Each stage reruns only when the content of its inputs changes. `build/` holds every result and can be deleted.
