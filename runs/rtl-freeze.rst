@@ -164,3 +164,17 @@ The reset rule of Cowra-FAM interface, Resets, was checked on ``fam_clocks`` wit
 A four-state simulation under Icarus gives the link ports low from edge m + 6 and the register port from edge m + 10 after a release at edge m, whichever inputs are released.
 
 The four-state reset check passes on the changed RTL (``make reset_x``, and ``make reset_x_faults`` fails as it must). Placement, routing and sign-off of the changed RTL are in the run record ``closure``.
+
+A fourth change after closure, for a failing bench case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report line
+     - Files
+   * - The error queue has five entries (``ERROR_DEPTH`` 5, a top-level parameter passed to ``fam_ingress`` and ``fam_hold``), with pointers modulo five and a registered fill count. An entry's credit returns through the push register, the queue write, the response register, the pop and the taken register, five core edges in all, so four entries let a burst of failed requests leave at four in five cycles.
+     - ``BENCH FAIL error_burst: first gap in the error responses at edge 783, where no response is loaded`` (closure, the listed bench miss)
+     - ``rtl/fam.sv``, ``rtl/fam_ingress.sv``, ``rtl/fam_hold.sv``
+
+On the changed RTL (39c343b) ``signoff run --only lock,design,bench,mutants,coverage`` passes: bench 16 of 16 items with ``error_burst`` among the runs, coverage 100% of 486 lines and 210 branches, mutants 30 of 30 and 20 of 20 in control. The burst case passes with ``throughput_milli`` 1000 and ``latency_cycles`` 10 unchanged. The design grows by one 24-bit entry, its clock gate and the wider pointer logic (7,449 scan flops against 7,422 in closure).
