@@ -154,8 +154,7 @@ VIEWS := $(abspath $(BUILD))/views
 $(eval $(call inputs,cts,$(PLACED) $(RESULTS)/3_place.sdc constraints/fam_func.sdc $(CTS_CONFIG) $(CTS_SCRIPTS),$(STAMPS)/place.done,))
 $(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_map.py,$(STAMPS)/cts.done,))
 $(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/spef_without.py,$(STAMPS)/route.done,))
-$(eval $(call inputs,eco_swap,$(RESULTS)/5_3_eco.odb constraints/fam_func.sdc $(ROUTE_CONFIG) flow/layer_rc.tcl flow/route.tcl flow/route_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/spef_without.py,$(STAMPS)/eco.done,))
-$(eval $(call inputs,final,$(RESULTS)/5_3_eco_3.odb $(RESULTS)/5_3_eco.sdc $(ROUTE_CONFIG) flow/final_fill.tcl flow/final_picture.py,$(STAMPS)/eco_swap.done,))
+$(eval $(call inputs,final,$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.sdc $(ROUTE_CONFIG) flow/final_fill.tcl flow/final_picture.py,$(STAMPS)/eco.done,))
 $(eval $(call inputs,views,$(FINAL) $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(SDC) flow/views.tcl flow/views_sdc.tcl,$(STAMPS)/final.done,))
 
 # hold repair on a stage's database, one corner and one mode a session, slow func last
@@ -225,18 +224,10 @@ eco_round = $(call run_extract,$(1).odb,$(1).spef,5_3_extract_$(2)) && \
 	$(call run_eco,5_3_eco_$(2)_slow.odb,5_3_eco_$(2)_repaired.odb,5_3_eco_$(2)_slow.spef,fast,$(RESULTS)/5_3_eco_$(2)_slow.nets,5_3_eco_$(2).nets,5_3_eco_$(2)_fast) && \
 	ECO_IN=$(RESULTS)/5_3_eco_$(2)_repaired.odb ECO_OUT=$(RESULTS)/$(3).odb TOUCHED_IN=$(RESULTS)/5_3_eco_$(2).nets \
 		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_3_eco_route_$(2)
-eco: $(STAMPS)/eco_swap.done
+eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(call eco_round,5_2_route,1,5_3_eco_1)
 	$(call eco_round,5_3_eco_1,2,5_3_eco)
-	@touch $@
-
-# A third round, a stage of its own. Each ECO route so far routed again many nets beside the
-# changed ones (2,390 and 2,667 violations after its first pass for 29 and 5 nets), which left
-# setup at -4.0 ps on 4 endpoints after the second round; threshold swaps alone took that to
-# +5.1 ps, and they need no route (runs/closure-clean.rst).
-$(STAMPS)/eco_swap.done: $(STAMPS)/eco_swap.inputs
-	$(call eco_round,5_3_eco,3,5_3_eco_3)
 	@touch $@
 
 # wire capacitance of the routed layout against the global-route estimate, fitted by layer

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(RESULTS_DIR)/5_3_eco_3.odb
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
 
 # Plain fillers only, because the decap cells carry M1 shapes that can break spacing to wires
 # that are already routed. Each threshold needs its own, since a gap takes the implant of the

@@ -90,3 +90,48 @@ The synchronizer keeps its place, and its two flops get a clock buffer of their 
    eco slow: 19 cells swapped in threshold voltage, 8 cells changed, 17 nets to route again
 
 The hold miss at SS, on two endpoints after the edits (the session did not list them), was repaired to +13.8 ps.
+
+The second ECO ran as a stage of ``make signoff`` at 10058cd. Round 1 made those edits, 19 threshold swaps and 8 other changes at SS and 8 hold changes at FF, and routed 29 nets in 25 minutes (2,390, 395, 345, 4, 2, 2 and 0 violations). Round 2 extracted that route and found setup at SS at -56.8 ps over 126 endpoints and 5 slew misses: the route had also routed many nets beside the 29 again. Threshold swaps (33) took setup to +5.2 ps, and round 2 routed 5 nets (2,667 violations after the first pass, 0 at the end). Fill, GDS and views followed, and ``signoff run`` reported on that layout, the final layout of this run, before it was stopped for a third round:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.004013 ns (at least 0), u_credit/landed_destination[43]$_DFF_P_/QN to u_credit/count[137]$_SDFF_PP0_/D; 4 of 15755 endpoints miss, by 0.00788 ns in all
+   fail pending/hold/*: nothing fails under the pending row fam:slack:hold/*: remove the row
+   fail slew/func/SS: 1 pins over; worst u_xlate/way_entry[310]$_DFF_P_/SI 0.4021 ns (at most 0.32)
+
+.. list-table:: Worst slack in the sign-off's timing of the final layout, ps (endpoints below 0)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func, SS
+     - -4.0 (4)
+     - +25.9
+   * - func, TT
+     - +101.0
+     - +13.8
+   * - func, FF
+     - +139.3
+     - +1.9
+   * - scan, SS
+     - +53.2
+     - +9.8
+   * - scan, FF
+     - +179.0
+     - +0.7
+
+Size, structure, placement, design, LVS, crossings, equivalence, grid, RTL, parasitics and corners passed. The other checks had not reported when the run was stopped.
+
+The four setup misses start at ``u_credit/landed_destination[43]`` and pass an AND4x1 that drives 16.9 fF with 187 ps of slew. The slew miss is a scan input 180 µm from its pin: ``scan_in[12]`` drove it with no buffer in the routed layout, and the ECO's BUFx2 at the pin now drives the whole wire; the design-rule repair stopped at ``RSZ-0074`` (a global route that misses a pin of another net) in every session.
+
+Third round (d6713f6), set aside
+--------------------------------
+
+Threshold swaps alone on the final layout took setup to +5.1 ps and the slew miss to none in a session of its own, with no net to route, so a third round was added as a stage of its own. It swapped 4 cells and routed nothing, and the sign-off's LVS found 14 open nets, all at pins of those cells:
+
+.. code-block:: text
+
+   fail opens: 14 of 61940 nets open: u_credit/_00244_ (u_credit/_51026_/B on M1 at 89.559 61.443 um does not reach u_credit/_33959_/A), u_credit/_27916_ (u_credit/_37212_/A on M1 at 117.909 74.870 um does not reach u_credit/_38241_/A), ...
+
+The pins of a cell differ between its threshold flavours, so a swap needs its nets routed again. In rounds 1 and 2 the route that followed reconnected them (LVS passed on the final layout). The third round was taken out again (commit after d6713f6), so ``make signoff`` ends with the second round's layout, which is the final layout of this run. The rule that a swapped cell keeps its wires (``flow/eco.tcl``) is wrong and is listed as open: a round that swaps must route.
