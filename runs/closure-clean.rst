@@ -135,3 +135,24 @@ Threshold swaps alone on the final layout took setup to +5.1 ps and the slew mis
    fail opens: 14 of 61940 nets open: u_credit/_00244_ (u_credit/_51026_/B on M1 at 89.559 61.443 um does not reach u_credit/_33959_/A), u_credit/_27916_ (u_credit/_37212_/A on M1 at 117.909 74.870 um does not reach u_credit/_38241_/A), ...
 
 The pins of a cell differ between its threshold flavours, so a swap needs its nets routed again. In rounds 1 and 2 the route that followed reconnected them (LVS passed on the final layout). The third round was taken out again (commit after d6713f6), so ``make signoff`` ends with the second round's layout, which is the final layout of this run. The rule that a swapped cell keeps its wires (``flow/eco.tcl``) is wrong and is listed as open: a round that swaps must route.
+
+Final layout
+------------
+
+The final layout is the second round's, with fill, GDS and views made again at 905b764 (whose flow is that of 10058cd). 61,325 cells, 58.6% utilization, 30.3% SLVT, 15,791.5 µm² of cells, taps and macros. ``closure-clean.png`` in this folder is drawn from its GDS, M2 to M7.
+
+The project's clock measures (``scripts/clock_measure.tcl`` with the extracted parasitics of the views) pass every figure in both modes at both corners:
+
+.. code-block:: text
+
+   PASS func slow: clk_core insertion (ps)                         307.5  limit at most 350  u_linkstate/u_table/u_ram
+   PASS func slow: clk_core skew over 6641 sinks (ps)               38.3  limit at most 80
+   PASS func slow: clk_cfg insertion (ps)                          398.8  limit at most 420  u_clocks/u_cfg_sync/synced$_DFF_P_
+   PASS func slow: clk_cfg skew over 88 sinks (ps)                  78.5  limit at most 80
+   PASS func slow: clk_link after clk_core at crossings (ps)        40.9  limit 20 to 60
+   PASS func slow: clk_cfg after clk_core at crossings (ps)         37.6  limit 20 to 60
+   PASS func fast: clk_link after clk_core at crossings (ps)        22.0  limit 20 to 60
+   PASS func fast: clk_cfg after clk_core at crossings (ps)         22.2  limit 20 to 60
+   PASS scan slow: clk_core insertion (ps)                         317.4  limit at most 350  u_linkstate/u_table/u_ram
+
+The latest register of ``clk_cfg`` is now the reset synchronizer behind its own clock buffer, which leaves the skew of ``clk_cfg`` 1.5 ps inside its limit. The worst slack of every clock pair, both ways, in both modes at both corners, is in ``closure-clean-pairs/``; setup misses only inside ``clk_core`` at SS in mode ``func`` (-4.0 ps), and hold is met everywhere (worst +0.7 ps, ``clk_link`` into the core, scan, FF).
