@@ -156,3 +156,21 @@ The project's clock measures (``scripts/clock_measure.tcl`` with the extracted p
    PASS scan slow: clk_core insertion (ps)                         317.4  limit at most 350  u_linkstate/u_table/u_ram
 
 The latest register of ``clk_cfg`` is now the reset synchronizer behind its own clock buffer, which leaves the skew of ``clk_cfg`` 1.5 ps inside its limit. The worst slack of every clock pair, both ways, in both modes at both corners, is in ``closure-clean-pairs/``; setup misses only inside ``clk_core`` at SS in mode ``func`` (-4.0 ps), and hold is met everywhere (worst +0.7 ps, ``clk_link`` into the core, scan, FF).
+
+Sign-off
+--------
+
+``signoff run signoff/fam.toml -j 8 --record`` on the final layout, inside ``make signoff`` at 905b764, took 48 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fam (not signed off): 25 passed; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.004013 ns (at least 0), u_credit/landed_destination[43]$_DFF_P_/QN to u_credit/count[137]$_SDFF_PP0_/D; 4 of 15755 endpoints miss, by 0.00788 ns in all
+   fail slew/func/SS: 1 pins over; worst u_xlate/way_entry[310]$_DFF_P_/SI 0.4021 ns (at most 0.32)
+   pass drop/VDD 0.76257 % (at most 2), 5.34 mV at clkbuf_3_1_0_u_clocks/gate_clock (79.272, 46.71)
+   pass drop/VSS 0.72729 % (at most 2), 5.09 mV at u_linkstate/u_table/clock_macro14157 (91.908, 66.42)
+   pass total 43.89 mW on the run test=workload, mode func, corner TT
+   pass slew/func/TT 48.325 ps (at most 60), u_regs/cfg_rdata[3]$_SDFFE_PP0P_/CLK; 0 of 7451 pins over
+   pass port_skew/func/SS/clk_core 0.014613 ns (at most 0.05), u_hold/g_store[0].stored[25]$_DFF_P_/CLK at 0.2483, mean 0.2629; 0 of 162 port registers over
+
+Both open items are rows of ``signoff/pending``. Bench on the RTL and on the synthesized and final netlists from every start (24 of 24 gate-level items, ``error_burst`` among them), coverage, mutants, equivalence, crossings, placement, routing (no open, no short, no violation), grid, IR drop, power, DRC, LVS, clocks, corners, parasitics, constraints and the goals (throughput 1000, latency 10, die area 28,414 µm²) pass. The clock pin slew at TT, 143.1 ps in closure, is 48.3 ps, and no clock pin is over 60 ps. The lock check reads ``not applicable`` in the clone, which has no lock folder beside it; the limits file is the locked one, unchanged. The power and IR-drop figures take the workload run's activity and the typical-only Liberty of the SRAM macros, so they are estimates.

@@ -1,16 +1,16 @@
 name,figure,value
 fam,bench_latency_cycles,10
 fam,bench_throughput_milli,1000
-fam,cell_area_um2,8216.81
+fam,cell_area_um2,8244.25
 fam,core_area_um2,26967.2
 fam,die_area_um2,28413.5
 fam,excepted_endpoints,20
 fam,exceptions,9
-fam,hold_slack_ns,-0.003554
+fam,hold_slack_ns,0.000737
 fam,max_delays_ns,0.4
 fam,period_ns,1
-fam,power_mw,44.1723
-fam,setup_slack_ns,-0.062013
-fam,synth_cells,50895
-fam,timed_endpoints,40205
-fam,wire_length_um,533857
+fam,power_mw,43.8894
+fam,setup_slack_ns,-0.004013
+fam,synth_cells,50856
+fam,timed_endpoints,40341
+fam,wire_length_um,524503
