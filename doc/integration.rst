@@ -3,7 +3,7 @@ Cowra-FAM integration notes
 
 The fabric address mapper (``fam``) is a hard block on ASAP7, and the GPU carries two copies of it, each serving eight of the sixteen links. A copy takes request headers from the memory NoC on its west edge, sends link headers out of its east edge and is configured through a register port on its north edge. It has one functional clock input, ``clk_core`` at 1.00 GHz, from which it divides the clocks of its link and register ports. It is supplied through VDD and VSS pins on M7 and tested through sixteen scan chains. The two copies are the same block with the same views.
 
-The ports and their protocols are specified in Cowra-FAM interface, and the design inside the block in Cowra-FAM specification. Figures of the final layout are those of run closure, on the RTL of commit d0df95f (runs/closure.rst).
+The ports and their protocols are specified in Cowra-FAM interface, and the design inside the block in Cowra-FAM specification. Figures of the final layout are those of run closure-clean, on the RTL of commit 39c343b and the flow of 10058cd (runs/closure-clean.rst), except where a figure names run closure (runs/closure.rst).
 
 Outline and pins
 ----------------
@@ -21,9 +21,9 @@ Outline
    * - core
      - 146.88 x 183.60 µm, 2.16 µm inside the die on every side
    * - utilization of the core by cells, taps and macros
-     - 53.0% at the floorplan, 58.5% in the final layout
+     - 52.1% at the floorplan, 58.6% in the final layout
    * - standard cells in the final layout, without taps and fill
-     - 60,739, of which 28.8% SLVT
+     - 61,325, of which 30.3% SLVT
    * - macros
      - ten SRAMs (eight ways, the striping map and the link state table)
    * - signal routing
@@ -106,17 +106,17 @@ Power is taken at the typical corner in mode ``func``, with the activity of the 
    * - Figure
      - Value
    * - power of one copy
-     - 44.2 mW (estimate)
+     - 43.9 mW (estimate)
    * - macro power in that figure
-     - 28.3 mW (estimate)
+     - 28.2 mW (estimate)
    * - static IR drop, VDD
-     - 5.9 mV, 0.85% of the supply (estimate)
+     - 5.3 mV, 0.76% of the supply (estimate)
    * - static IR drop, VSS
-     - 6.0 mV, 0.86% of the supply (estimate)
+     - 5.1 mV, 0.73% of the supply (estimate)
    * - limit per rail
      - 2%, 14 mV at 0.7 V
 
-Cowra-FAM specification, Power grid, gives the block 2% of the supply per rail as its share of the chip's IR-drop budget. The block's own drop is 0.85% of the supply on VDD and 0.86% on VSS, from the sign-off run of closure. The drop in the chip grid above the M7 pins adds to these figures, so the chip grid must keep its own drop down to the pins of each copy within what the chip's budget leaves.
+Cowra-FAM specification, Power grid, gives the block 2% of the supply per rail as its share of the chip's IR-drop budget. The block's own drop is 0.76% of the supply on VDD and 0.73% on VSS, from the sign-off run of closure-clean. The drop in the chip grid above the M7 pins adds to these figures, so the chip grid must keep its own drop down to the pins of each copy within what the chip's budget leaves.
 
 The SRAM macros have a typical view only, and the analysis takes the power of their kit Liberty, 2.8 mW for each macro at 1 GHz and 28 mW for the ten. That is well above the 15.5 mW required of the real memories (Cowra-FAM specification, Power grid). The grid is therefore sized and the drop judged at about 28 mW of macro power, and the power and drop figures above are estimates.
 
@@ -128,31 +128,31 @@ Clock pin and trees
 
 ``clk_core`` enters at the centre of the south edge. The clock muxes and the roots of the three trees are kept in a small region right above the pin, so that the trees start close to it. The block builds and balances its core tree and its two divided trees, ``clk_link`` (500 MHz) and ``clk_cfg`` (250 MHz), and the chip sees the single clock pin. The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input, ``clk_core`` included, and 6 fF on every output.
 
-.. list-table:: Clock arrival from the ``clk_core`` pin, mode ``func``, ps
+.. list-table:: Clock arrival from the ``clk_core`` pin, mode ``func``, ps; latest from closure-clean, mean from closure
    :header-rows: 1
 
    * - Clock
      - Limit on the latest register
      - Latest, slow
      - Latest, fast
-     - Mean, slow
-     - Mean, fast
+     - Mean, slow (closure)
+     - Mean, fast (closure)
    * - ``clk_core``
      - 350
-     - 358.9
-     - 248.4
+     - 307.5
+     - 205.7
      - 275.7
      - 181.2
    * - ``clk_link``
      - 420
-     - 367.0
-     - 244.8
+     - 343.1
+     - 226.2
      - 326.2
      - 214.0
    * - ``clk_cfg``
      - 420
-     - 384.8
-     - 258.9
+     - 398.8
+     - 269.1
      - 322.6
      - 210.1
 
@@ -281,9 +281,9 @@ With ``scan_mode`` at 1, ``scan_clk`` passes all three clock muxes and the divid
    * - chains
      - 16, from ``scan_in[c]`` to ``scan_out[c]``
    * - scan flops
-     - 7,422
+     - 7,449
    * - chain length
-     - 463 to 464 flops
+     - 465 to 466 flops
    * - chains that pass from one clock tree to another
      - 2
    * - inversions
