@@ -342,11 +342,11 @@ The model holds the insertion of ``clk_core`` and the arcs of the other pins rel
 - The driving cell of the block's constraints, which the top replaces with its own drivers.
 - A typical corner.
 
-The model was checked against flat timing of the final netlist with the same parasitics (``make model_check``), in a top that holds one copy and ``clk_core`` alone. The budgets of the ``func`` constraints are set on ``clk_core`` and counted from its edge at the pin, with a multicycle path of two cycles on the link ports and four on the register port, and flat timing uses the same convention. Of 942 ports, the model read every one within 10 ps of flat timing and none better. The largest difference was 5.0 ps (``scan_in``), and on every other group it was 1.7 ps or less. The check also reads the abstract back and finds each of its 948 pins on its edge and layer, and it fails on a model with an arc removed, a setup value eased and a pin moved (``make model_check_faults``).
+The model was checked against flat timing of the final netlist with the same parasitics (``make model_check``), in a top that holds one copy and ``clk_core`` alone. The budgets of the ``func`` constraints are set on ``clk_core`` and counted from its edge at the pin, with a multicycle path of two cycles on the link ports and four on the register port, and flat timing uses the same convention. Of 942 ports, the model read every one within 10 ps of flat timing and none better, on the final layout of closure-clean. The largest difference was 4.8 ps (``scan_in[14]``), and on every other port 2.1 ps or less. The check also reads the abstract back and finds each of its 948 pins on its edge and layer, and it fails on a model with an arc removed, a setup value eased and a pin moved (``make model_check_faults``).
 
 Because these budgets count from the ``clk_core`` edge at the pin rather than from the mean arrival of the registers, the slacks below carry the clock insertion: inputs read it as negative hold and outputs as lost setup. A top that balances its own clock to the mean arrivals of the table above, as the budgets of Cowra-FAM specification assume, gets that time back. The block's own timing against the budgets is met at both corners.
 
-.. list-table:: Worst slack of the model at the ports, ps
+.. list-table:: Worst slack of the model at the ports, ps, closure-clean
    :header-rows: 1
 
    * - Ports
@@ -354,34 +354,34 @@ Because these budgets count from the ``clk_core`` edge at the pin rather than fr
      - Hold, slow
      - Hold, fast
    * - NoC inputs (``noc_req_valid``, ``noc_req_hdr``, ``noc_rsp_ready``)
-     - 330.3
-     - -209.4
-     - -154.2
+     - 312.2
+     - -206.1
+     - -155.4
    * - NoC outputs (``noc_req_ready``, ``noc_rsp_valid``, ``noc_rsp_data``)
-     - -168.2
-     - 353.0
-     - 215.2
+     - -156.5
+     - 347.4
+     - 211.3
    * - link inputs (``lnk{i}_ready``, ``lnk{i}_crd_valid``, ``lnk{i}_crd``)
-     - 754.4
-     - -283.4
-     - -198.9
+     - 708.8
+     - -243.6
+     - -174.0
    * - link outputs (``lnk{i}_valid``, ``lnk{i}_hdr``)
-     - 479.1
-     - 391.0
-     - 236.5
+     - 506.5
+     - 369.6
+     - 220.1
    * - register port inputs (``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``)
-     - 2,003.5
-     - -271.8
-     - -195.2
+     - 1,994.9
+     - -254.5
+     - -182.4
    * - register port outputs (``cfg_ack``, ``cfg_err``, ``cfg_rdata``)
-     - 1,351.8
-     - 399.6
-     - 242.4
+     - 1,357.8
+     - 380.6
+     - 228.7
    * - ``div_sync``
-     - 544.9
-     - -179.9
-     - -144.7
+     - 555.3
+     - -181.0
+     - -141.3
    * - ``phase_link``, ``phase_cfg``
-     - -150.7
-     - 376.1
-     - 224.9
+     - -144.9
+     - 384.4
+     - 222.8

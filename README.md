@@ -13,7 +13,7 @@ The block is not signed off. The closing run closure-clean was made by one `make
 - setup at SS in mode `func`: -4.0 ps on 4 of 15,755 endpoints, all `clk_core` to `clk_core` in the credit block (worst `u_credit/landed_destination[43]` to `u_credit/count[137]`), with every other pair, both modes and both corners met;
 - slew: one pin over the limit at SS and TT, the scan input `u_xlate/way_entry[310]/SI` (0.402 ns against 0.32), which the port `scan_in[12]` reaches across 180 µm through the ECO's port buffer.
 
-Hold is met at every corner in both modes (worst +0.7 ps, scan, FF), and every clock figure of the project's clock measures is inside its limit on the final layout, `clk_core` insertion 307.5 ps (func, SS) and 317.4 ps (scan, SS) against 358.9 and 369.4 in closure. The burst of failed requests leaves one per core cycle with an error queue of five entries. Each open row has its figure, cause and attempts in `signoff/pending`.
+The project's scripts that `make signoff` runs after the sign-off all pass on the same layout: the four-state reset simulation, the scan shift through all sixteen chains of the final netlist (7,449 flops), the clock measures after the tree, at global route and on the final layout in both modes at both corners, the per-pair timing, no data path out of the divider flops with both fault cases, and the model check of the views at both corners (942 ports within 10 ps of flat timing and never better, 948 LEF pins on their edges and layers) with its fault case. `make signoff` ended with exit status 0, because the sign-off command treats rows of `signoff/pending` as open rather than failed. Hold is met at every corner in both modes (worst +0.7 ps, scan, FF), and every clock figure of the project's clock measures is inside its limit on the final layout, `clk_core` insertion 307.5 ps (func, SS) and 317.4 ps (scan, SS) against 358.9 and 369.4 in closure. The burst of failed requests leaves one per core cycle with an error queue of five entries. Each open row has its figure, cause and attempts in `signoff/pending`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -93,7 +93,7 @@ Release 1.0 (tag `v1.0`, b4e9cc3) is the final layout of the run closure, not si
 | parasitics | `fam_slow.spef`, `fam_fast.spef` | slow, fast |
 | constraints | `fam_func.sdc`, `fam_scan.sdc` | slow |
 
-The integration notes are `doc/integration.rst`; their figures are still those of closure.
+The integration notes are `doc/integration.rst`, with the figures of closure-clean; the mean clock arrivals there are still those of closure.
 
 ## Tools
 
