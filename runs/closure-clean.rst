@@ -174,3 +174,13 @@ Sign-off
    pass port_skew/func/SS/clk_core 0.014613 ns (at most 0.05), u_hold/g_store[0].stored[25]$_DFF_P_/CLK at 0.2483, mean 0.2629; 0 of 162 port registers over
 
 Both open items are rows of ``signoff/pending``. Bench on the RTL and on the synthesized and final netlists from every start (24 of 24 gate-level items, ``error_burst`` among them), coverage, mutants, equivalence, crossings, placement, routing (no open, no short, no violation), grid, IR drop, power, DRC, LVS, clocks, corners, parasitics, constraints and the goals (throughput 1000, latency 10, die area 28,414 µm²) pass. The clock pin slew at TT, 143.1 ps in closure, is 48.3 ps, and no clock pin is over 60 ps. The lock check reads ``not applicable`` in the clone, which has no lock folder beside it; the limits file is the locked one, unchanged. The power and IR-drop figures take the workload run's activity and the typical-only Liberty of the SRAM macros, so they are estimates.
+
+The project's scripts ran after it, inside the same ``make signoff``, and all pass: the four-state reset simulation, the scan shift through all 16 chains of the final netlist (7,449 flops, 465 to 466 a chain), the clock measures after the tree, at global route and on the final layout in both modes at both corners, the per-pair timing of ``closure-clean-pairs/``, no data path out of the divider flops with both fault cases, and the model check of the views at both corners (942 ports within 10 ps of flat timing and never better, largest difference 4.8 ps at ``scan_in[14]``; 948 LEF pins on their edges and layers) with its fault case. ``make signoff`` ended with exit status 0 at 01:35 UTC on 2026-12-22.
+
+What the run leaves open
+------------------------
+
+- Setup at SS, -4.0 ps on 4 ``clk_core`` endpoints, and one scan input over the slew limit, both rows of ``signoff/pending``. A round of the ECO that swaps thresholds must also route the swapped cells' nets, and the ECO's design-rule repair must get past ``RSZ-0074``.
+- Every ECO route reroutes many nets beside the changed ones; the cause was not traced.
+- The floorplan's region for the ``clk_cfg`` reset synchronizer is without effect and its comment is wrong.
+- ``make signoff`` ran end to end from a clean checkout, but its ECO stage and the stage after it were changed and rerun within the same build folder as described above, so one uninterrupted run of the final commit has not been made.
