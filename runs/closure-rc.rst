@@ -6,7 +6,7 @@ An analysis of the closure layout, with no new layout. The closure run met setup
 Method
 ------
 
-``scripts/rc_dump.tcl`` loads the global-route database of closure (``5_1_grt.odb``, whose netlist is that of the routed layout), estimates every net from its global route with the platform's layer values, reads the extracted parasitics of the routed layout (``5_2_route.spef``) and writes each net's two wire capacitances with the layer lengths of its global route. ``scripts/rc_fit.py`` fits the extracted and the estimated capacitance of every signal net longer than 20 µm against its lengths on M2 to M7 by least squares, and compares the sums by net length. ``make rc_fit`` runs both on a build's routed layout. Resistance is not compared: the platform's helper reports it only for nets of two pins.
+``scripts/rc_dump.tcl`` loads the global-route database of closure (``5_1_grt.odb``, whose netlist is that of the routed layout), estimates every net from its global route with the platform's layer values, reads the extracted parasitics of the routed layout (``5_2_route.spef``) and writes each net's two wire capacitances with the layer lengths of its global route. ``scripts/rc_fit.py`` fits the extracted and the estimated capacitance of every signal net longer than 20 µm against its lengths on M2 to M7 by least squares, and compares the sums by net length. ``make rc_fit`` runs both on a build's routed layout. Resistance is not compared: the platform's utility script reports it only for nets of two pins.
 
 Result
 ------
