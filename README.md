@@ -8,7 +8,7 @@ The pictures show the final layout of the closing run closure-clean, drawn from 
 
 ## Status
 
-The block is not signed off. The closing run closure-clean was made by one `make signoff` from a clean checkout, whose stages up to the routed layout are those of 10058cd and whose ECO is the two rounds of 10058cd; the flow of the current commit is that of 10058cd (run record `closure-clean`). On its final layout `signoff run signoff/fam.toml` gives SIGNOFF OPEN: 25 checks pass (bench on the RTL and on both netlists from every start, coverage, mutants, equivalence, crossings, placement, routing, grid, IR drop, power, DRC, LVS, clocks, corners, parasitics and the goals among them) and two stay open:
+The block is not signed off. The closing run closure-clean was made by `make signoff` in a clean checkout with an empty build folder. Its stages up to the routed layout ran once, on inputs that are those of 10058cd; the ECO stage was changed and `make signoff` run again in the same folder three times (c2f02e8, 10058cd, a third round at d6713f6 that was taken out), and the final layout is that of the ECO of 10058cd, with fill, GDS, views and sign-off made again at 905b764. The flow of the current commit is that of 10058cd, but it has not run uninterrupted from an empty folder (run record `closure-clean`). On its final layout `signoff run signoff/fam.toml` gives SIGNOFF OPEN: 25 checks pass (bench on the RTL and on both netlists from every start, coverage, mutants, equivalence, crossings, placement, routing, grid, IR drop, power, DRC, LVS, clocks, corners, parasitics and the goals among them) and two stay open:
 
 - setup at SS in mode `func`: -4.0 ps on 4 of 15,755 endpoints, all `clk_core` to `clk_core` in the credit block (worst `u_credit/landed_destination[43]` to `u_credit/count[137]`), with every other pair, both modes and both corners met;
 - slew: one pin over the limit at SS and TT, the scan input `u_xlate/way_entry[310]/SI` (0.402 ns against 0.32), which the port `scan_in[12]` reaches across 180 µm through the ECO's port buffer.
