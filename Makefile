@@ -210,16 +210,24 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 # The routed layout is extracted in a session of its own, then repaired where it misses, at the
 # slow corner and then at the fast one, each in a session of its own and neither routing in
 # detail; the nets that they changed are routed once for both, and the route fails unless it ends
-# without a violation. A second round extracts that result and repairs what it still misses, since
-# rerouted nets can come out longer than their estimate.
+# without a violation. Threshold swaps are chosen in a session of their own before the slow one,
+# which applies them before it sets up the global router, so that the swapped cells keep their
+# wires (flow/eco.tcl). A second and a third round extract that result and repair what it still
+# misses, since rerouted nets can come out longer than their estimate; a round with nothing to
+# repair passes the layout on unchanged.
 run_extract = ODB=$(RESULTS)/$(1) SPEF=$(RESULTS)/$(2) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_extract.tcl) RUN_LOG_NAME_STEM=$(3)
 run_eco = $(SCRIPT_ENV) ECO_IN=$(RESULTS)/$(1) ECO_OUT=$(RESULTS)/$(2) SPEF=$(RESULTS)/$(3) ANALYSIS_CORNER=$(4) \
-	TOUCHED_IN=$(5) TOUCHED_OUT=$(RESULTS)/$(6) \
+	TOUCHED_IN=$(5) TOUCHED_OUT=$(RESULTS)/$(6) SWAPS_IN=$(8) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(7)
+# threshold swaps chosen on $(1) with its parasitics $(2), listed in $(3)
+run_swap = $(SCRIPT_ENV) ECO_STEP=swap ECO_IN=$(RESULTS)/$(1) SPEF=$(RESULTS)/$(2) ANALYSIS_CORNER=slow \
+	TOUCHED_IN= SWAPS_OUT=$(RESULTS)/$(3) \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(4)
 # round $(2) from $(1).odb to $(3).odb
 eco_round = $(call run_extract,$(1).odb,$(1).spef,5_3_extract_$(2)) && \
-	$(call run_eco,$(1).odb,5_3_eco_$(2)_slow.odb,$(1).spef,slow,,5_3_eco_$(2)_slow.nets,5_3_eco_$(2)_slow) && \
+	$(call run_swap,$(1).odb,$(1).spef,5_3_eco_$(2).swaps,5_3_eco_$(2)_swap) && \
+	$(call run_eco,$(1).odb,5_3_eco_$(2)_slow.odb,$(1).spef,slow,,5_3_eco_$(2)_slow.nets,5_3_eco_$(2)_slow,$(RESULTS)/5_3_eco_$(2).swaps) && \
 	python3 flow/spef_without.py $(RESULTS)/$(1).spef $(RESULTS)/5_3_eco_$(2)_slow.nets $(RESULTS)/5_3_eco_$(2)_slow.spef && \
 	$(call run_eco,5_3_eco_$(2)_slow.odb,5_3_eco_$(2)_repaired.odb,5_3_eco_$(2)_slow.spef,fast,$(RESULTS)/5_3_eco_$(2)_slow.nets,5_3_eco_$(2).nets,5_3_eco_$(2)_fast) && \
 	ECO_IN=$(RESULTS)/5_3_eco_$(2)_repaired.odb ECO_OUT=$(RESULTS)/$(3).odb TOUCHED_IN=$(RESULTS)/5_3_eco_$(2).nets \
@@ -227,7 +235,8 @@ eco_round = $(call run_extract,$(1).odb,$(1).spef,5_3_extract_$(2)) && \
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(call eco_round,5_2_route,1,5_3_eco_1)
-	$(call eco_round,5_3_eco_1,2,5_3_eco)
+	$(call eco_round,5_3_eco_1,2,5_3_eco_2)
+	$(call eco_round,5_3_eco_2,3,5_3_eco)
 	@touch $@
 
 # wire capacitance of the routed layout against the global-route estimate, fitted by layer

@@ -10,13 +10,64 @@ source $::env(PLATFORM_TCL)
 # corners loaded, a divided clock takes the slow latency up to its divider at the fast corner too,
 # and the repair after the tree stalled on such a path, which read -102 ps with both corners and
 # -32.9 ps with the fast corner alone (route-repair).
+# With ECO_STEP=swap, the session only chooses threshold swaps for the setup misses of the slow
+# corner and lists them (SWAPS_OUT), and the slow repair session applies that list first
+# (SWAPS_IN), before the global router is set up.
 set corner $::env(ANALYSIS_CORNER)
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 define_corners $corner
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $library
 }
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+
+# Threshold swaps chosen by the swap session. The L, R and SL flavours of every cell of the library
+# have the same pin shapes (the PIN sections of the three LEF files compare equal), so a swapped
+# cell in its place keeps its wires, and replace_cell keeps them as long as the global router is not
+# set up. Once it is, it drops the wires of every net at a changed cell, swaps included: the second
+# round of closure-clean left 160 nets without wires against the 5 that it listed, and the resizer's
+# swaps crash in the router's callback when the router has no routes.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+set applied_swaps 0
+if {$step eq "repair" && [info exists ::env(SWAPS_IN)] && $::env(SWAPS_IN) ne ""} {
+  set stream [open $::env(SWAPS_IN)]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco $corner: swapped cell $name is not in the database"
+    }
+    set before [$inst getMaster]
+    replace_cell [sta::find_instance $name] $master
+    if {[[$inst getMaster] getName] ne $master} {
+      error "eco $corner: $name is still [[$inst getMaster] getName], not $master"
+    }
+    if {[footprint [$before getName]] ne [footprint $master] || \
+        [pin_shapes $before] ne [pin_shapes [$inst getMaster]]} {
+      error "eco $corner: $name from [$before getName] to $master is not a threshold swap with the same pins"
+    }
+    incr applied_swaps
+  }
+  close $stream
+  puts "eco $corner: $applied_swaps threshold swaps of the swap session applied"
+}
 
 # nets that an earlier session changed: they have no wires and no extracted parasitics, and the
 # extracted file that this session reads leaves them out (spef_without.py)
@@ -66,7 +117,7 @@ proc net_names_of {insts} {
 # which left its clock pins at 143 ps of slew at TT in closure, against 60. When the synchronizer
 # lies more than 60 um from that leaf's buffer, its two flops get a clock buffer of their own beside
 # them, at the end of the leaf's long wire.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $step eq "repair"} {
   set sync_flops {}
   foreach inst [$block getInsts] {
     if {[string match u_clocks/u_cfg_sync/* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -114,6 +165,8 @@ if {$corner eq "slow"} {
 
   # An input port that meets logic with no buffer between gets one at its pin: the repairs before
   # routing took the buffer of scan_in[11] out in the run at c2f02e8. Clock inputs are left alone.
+  # The buffer is a strong one: the BUFx2 of closure-clean at scan_in[12] drove some 180 um of wire
+  # to its farthest scan input and left it at 0.402 ns of slew at SS, against 0.32.
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -135,7 +188,7 @@ if {$corner eq "slow"} {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set before [lmap iterm [$net getITerms] {$iterm getInst}]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$bterm getName]] \
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets [$bterm getName]] \
       -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
       -buffer_name port_buffer -net_name port_buffer_net
     foreach iterm [$net getITerms] {
@@ -189,6 +242,46 @@ if {$corner eq "slow"} {
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 puts "eco $corner: $setup_misses setup and $hold_misses hold endpoints below 0 ps, $slew_misses slew and $capacitance_misses capacitance misses"
+
+# The swap session: threshold swaps for the setup misses, to a margin of their own, listed for the
+# slow repair session. Swaps keep wires, so this margin costs no routing; it covers the drift of the
+# rerouted nets, which took the second round of closure-clean from +5.2 ps estimated to -4.0 ps
+# routed.
+if {$step eq "swap"} {
+  if {$corner ne "slow"} {
+    error "eco: the swap session runs at the slow corner, not $corner"
+  }
+  set swap_margin 10
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set near [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $swap_margin]]
+  if {$near} {
+    repair_timing -setup -sequence vt_swap -setup_margin $swap_margin -max_iterations 600 -verbose
+  }
+  set stream [open $::env(SWAPS_OUT) w]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      error "eco swap: the repair added $name"
+    }
+    if {[dict get $masters $name] eq $master} continue
+    if {[footprint [dict get $masters $name]] ne [footprint $master]} {
+      error "eco swap: $name went from [dict get $masters $name] to $master"
+    }
+    puts $stream "$name\t$master"
+    incr count
+  }
+  close $stream
+  report_slack "after the threshold swaps"
+  puts "eco swap: $near endpoints below $swap_margin ps, $count threshold swaps listed"
+  exit
+}
+
 proc write_touched {names} {
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
   set stream [open $::env(TOUCHED_OUT) w]
@@ -221,15 +314,14 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-global_route -start_incremental
 # The setup misses of the routed layout sit on few paths, so the repair may take more moves than
 # the cap of the earlier stages: closing -62 ps over 254 endpoints took some 380.
-# A swap of threshold voltage keeps the cell's footprint and pins, so its nets keep their wires, and
-# it comes first. Rerouted nets can come out longer: one that crosses the striping macro took 7.8 fF
-# more after a resize of one of its loads in the run at c2f02e8 (runs/closure-clean.rst).
+# Threshold swaps come from the swap session (above). A swap inside the incremental global route
+# loses the wires of its nets, which are then routed again (below). Rerouted nets can come out
+# longer: one that crosses the striping macro took 7.8 fF more after a resize of one of its loads in
+# the run at c2f02e8 (runs/closure-clean.rst).
+global_route -start_incremental
 if {$setup_misses} {
-  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_iterations 600 -verbose
-  report_slack "after the threshold swaps"
   repair_timing -setup -setup_margin $setup_margin -max_iterations 600 -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
@@ -275,11 +367,8 @@ set changed $relocated
 foreach name $relocated_nets {
   dict set touched $name [$block findNet $name]
 }
-# a cell whose threshold voltage alone changed, in its place, keeps the wires of its nets
-proc footprint {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
-  return $base
-}
+# A cell whose threshold voltage alone changed, in its place, keeps the wires of its nets when its
+# pins have the shapes of the cell that it replaced; otherwise its nets are routed again.
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -288,7 +377,8 @@ foreach inst [$block getInsts] {
   if {[dict exists $inst_before $name] && $inst ni $relocated} {
     lassign [dict get $inst_before $name] master_before x_before y_before
     if {[footprint $master_before] eq [footprint [[$inst getMaster] getName]] && \
-        [list $x_before $y_before] eq [$inst getLocation]} {
+        [list $x_before $y_before] eq [$inst getLocation] && \
+        [pin_shapes [[ord::get_db] findMaster $master_before]] eq [pin_shapes [$inst getMaster]]} {
       incr swapped
       continue
     }
@@ -312,6 +402,19 @@ proc unroute {nets} {
 }
 unroute [dict values $touched]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$corner.rpt
+
+# The incremental global route drops the wires of every net at a cell that changed inside it, so
+# every net left without wires is routed again, whether listed above or not.
+set unlisted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![dict exists $touched [$net getName]] && [$net getName] ni $touched_before} {
+    incr unlisted
+  }
+  dict set touched [$net getName] $net
+}
+puts "eco $corner: $unlisted nets without wires beside the changed ones and those of earlier sessions"
 
 # The changed nets carry the resizer's global-route estimates, so this slack is close but not
 # exact. The final report extracts the whole layout again.

@@ -127,10 +127,12 @@ foreach inst $root_cells {
 }
 puts "floorplan: [llength $root_cells] clock root cells at x $centre um: [lmap inst $root_cells {$inst getName}]"
 
-# The reset synchronizer of clk_cfg sits with the register port's registers at the north end of the
-# compare channel. Left to the placer, it went to the reset pins at the south edge, and the tree
-# hung it on a leaf of the register port 160 um away, whose wire left its clock pins at 143 ps of
-# slew at TT, against 60 (runs/closure.rst). The reset input has 400 ps from its pin.
+# A region for the reset synchronizer of clk_cfg at the north end of the compare channel. It holds no
+# group, and the placers take no notice of a region without one: the synchronizer goes to the reset
+# pins at the south edge, which is where it belongs, since the reset input has 400 ps from its pin
+# counted from the tree's arrival (runs/closure-clean.rst). The tree hangs it on a leaf of the
+# register port some 130 um away, and the ECO gives its flops a clock buffer of their own
+# (flow/eco.tcl). The region is kept so that the placement of the closing runs stays as it was.
 set sync_x [on_grid [expr {$west_x + $way_width + $compare_channel / 2}] $site]
 set sync_y [on_grid [expr {$stack_top - 20.0}] $grid]
 set sync_region [odb::dbRegion_create $block cfg_reset_sync]
