@@ -263,22 +263,24 @@ if {$step eq "swap"} {
   }
   set stream [open $::env(SWAPS_OUT) w]
   set count 0
+  set resized 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {![dict exists $masters $name]} {
-      error "eco swap: the repair added $name"
-    }
-    if {[dict get $masters $name] eq $master} continue
-    if {[footprint [dict get $masters $name]] ne [footprint $master]} {
-      error "eco swap: $name went from [dict get $masters $name] to $master"
+    if {[dict exists $masters $name] && [dict get $masters $name] eq $master} continue
+    # The swap sequence also sizes a few cells up (3 of 27 changes on the routed layout of
+    # closure-clean); those, and any cell it adds, are not listed, and the repair session chooses
+    # its own changes for what the swaps leave.
+    if {![dict exists $masters $name] || [footprint [dict get $masters $name]] ne [footprint $master]} {
+      incr resized
+      continue
     }
     puts $stream "$name\t$master"
     incr count
   }
   close $stream
-  report_slack "after the threshold swaps"
-  puts "eco swap: $near endpoints below $swap_margin ps, $count threshold swaps listed"
+  report_slack "after the threshold swaps and resizes"
+  puts "eco swap: $near endpoints below $swap_margin ps, $count threshold swaps listed, $resized sized or added cells not listed"
   exit
 }
 
