@@ -405,18 +405,34 @@ proc unroute {nets} {
 unroute [dict values $touched]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$corner.rpt
 
-# The incremental global route drops the wires of every net at a cell that changed inside it, so
-# every net left without wires is routed again, whether listed above or not.
+# The global router also drops the wires of nets that the repair only visited: in the first round
+# on the routed layout of closure-clean, 21 nets whose pins and cells were all unchanged lost their
+# wires, the root nets of clk_core among them. Such a net keeps its extracted parasitics in the
+# next session, since its pins and guides are those of its old wires, and eco_route.tcl routes it
+# with the changed nets. A net without wires at a changed cell is routed as a changed net.
 set unlisted 0
+set visited {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![dict exists $touched [$net getName]] && [$net getName] ni $touched_before} {
-    incr unlisted
+  set name [$net getName]
+  if {[dict exists $touched $name] || $name in $touched_before} continue
+  set unchanged [expr {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $inst_before [$inst getName]] || \
+        [dict get $inst_before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      set unchanged 0
+    }
   }
-  dict set touched [$net getName] $net
+  if {$unchanged} {
+    lappend visited $name
+  } else {
+    incr unlisted
+    dict set touched $name $net
+  }
 }
-puts "eco $corner: $unlisted nets without wires beside the changed ones and those of earlier sessions"
+puts "eco $corner: $unlisted nets at changed cells without wires beside the listed ones, [llength $visited] unchanged nets without wires: [lrange $visited 0 9]"
 
 # The changed nets carry the resizer's global-route estimates, so this slack is close but not
 # exact. The final report extracts the whole layout again.

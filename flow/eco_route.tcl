@@ -8,7 +8,16 @@ set block [ord::get_db_block]
 set stream [open $::env(TOUCHED_IN)]
 set names [lsort -unique [split [string trim [read $stream]] \n]]
 close $stream
-if {![llength $names]} {
+# nets that lost their wires in the repair sessions without a change of their own (flow/eco.tcl)
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getName] ni $names} {
+    incr unrouted
+  }
+}
+if {![llength $names] && !$unrouted} {
   puts "eco route: no nets changed, the routed layout stands"
   write_db $::env(ECO_OUT)
   exit
@@ -21,7 +30,7 @@ foreach name $names {
   }
   lappend nets $net
 }
-puts "eco route: [llength $nets] changed nets to route"
+puts "eco route: [llength $nets] changed nets and $unrouted unchanged nets without wires to route"
 
 proc unroute {nets} {
   foreach net $nets {
