@@ -188,6 +188,35 @@ foreach tree {clk_link clk_cfg} {
     [join $widest " to "]
 }
 
+# Mean arrival of each tree for the integration notes, not judged: over the tree's registers,
+# without the divider flops and the macros, each at its arrival midway between early and late,
+# with the register nearest to that mean.
+foreach {tree root} $roots {
+  set sum 0.0
+  set count 0
+  set middle {}
+  foreach pin [dict get $sinks $tree] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} continue
+    dict set middle [get_full_name $cell] [expr {($late + $early) / 2.0}]
+    set sum [expr {$sum + ($late + $early) / 2.0}]
+    incr count
+  }
+  if {!$count} continue
+  set mean [expr {$sum / $count}]
+  set nearest ""
+  dict for {name arrival} $middle {
+    if {$nearest eq "" || abs($arrival - $mean) < abs([dict get $middle $nearest] - $mean)} {
+      set nearest $name
+    }
+  }
+  puts [format "INFO %s: %-46s %8.1f  over %d registers, nearest %s" $label "$tree mean arrival (ps)" $mean \
+    $count $nearest]
+}
+
 # utilization and threshold mix
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
