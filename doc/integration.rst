@@ -3,7 +3,7 @@ Cowra-FAM integration notes
 
 The fabric address mapper (``fam``) is a hard block on ASAP7, and the GPU carries two copies of it, each serving eight of the sixteen links. A copy takes request headers from the memory NoC on its west edge, sends link headers out of its east edge and is configured through a register port on its north edge. It has one functional clock input, ``clk_core`` at 1.00 GHz, from which it divides the clocks of its link and register ports. It is supplied through VDD and VSS pins on M7 and tested through sixteen scan chains. The two copies are the same block with the same views.
 
-The ports and their protocols are specified in Cowra-FAM interface, and the design inside the block in Cowra-FAM specification. Figures of the final layout are those of run closure-clean, on the RTL of commit 39c343b and the flow of 10058cd (runs/closure-clean.rst), except where a figure names run closure (runs/closure.rst).
+The ports and their protocols are specified in Cowra-FAM interface, and the design inside the block in Cowra-FAM specification. Figures of the final layout are those of run closure-swap, on the RTL of commit 39c343b and the flow of cd2e94f (runs/closure-swap.rst).
 
 Outline and pins
 ----------------
@@ -116,7 +116,7 @@ Power is taken at the typical corner in mode ``func``, with the activity of the 
    * - limit per rail
      - 2%, 14 mV at 0.7 V
 
-Cowra-FAM specification, Power grid, gives the block 2% of the supply per rail as its share of the chip's IR-drop budget. The block's own drop is 0.76% of the supply on VDD and 0.73% on VSS, from the sign-off run of closure-clean. The drop in the chip grid above the M7 pins adds to these figures, so the chip grid must keep its own drop down to the pins of each copy within what the chip's budget leaves.
+Cowra-FAM specification, Power grid, gives the block 2% of the supply per rail as its share of the chip's IR-drop budget. The block's own drop is 0.76% of the supply on VDD and 0.73% on VSS, from the sign-off run of closure-swap. The drop in the chip grid above the M7 pins adds to these figures, so the chip grid must keep its own drop down to the pins of each copy within what the chip's budget leaves.
 
 The SRAM macros have a typical view only, and the analysis takes the power of their kit Liberty, 2.8 mW for each macro at 1 GHz and 28 mW for the ten. That is well above the 15.5 mW required of the real memories (Cowra-FAM specification, Power grid). The grid is therefore sized and the drop judged at about 28 mW of macro power, and the power and drop figures above are estimates.
 
@@ -128,35 +128,35 @@ Clock pin and trees
 
 ``clk_core`` enters at the centre of the south edge. The clock muxes and the roots of the three trees are kept in a small region right above the pin, so that the trees start close to it. The block builds and balances its core tree and its two divided trees, ``clk_link`` (500 MHz) and ``clk_cfg`` (250 MHz), and the chip sees the single clock pin. The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input, ``clk_core`` included, and 6 fF on every output.
 
-.. list-table:: Clock arrival from the ``clk_core`` pin, mode ``func``, ps; latest from closure-clean, mean from closure
+.. list-table:: Clock arrival from the ``clk_core`` pin, mode ``func``, ps, final layout of closure-swap
    :header-rows: 1
 
    * - Clock
      - Limit on the latest register
      - Latest, slow
      - Latest, fast
-     - Mean, slow (closure)
-     - Mean, fast (closure)
+     - Mean, slow
+     - Mean, fast
    * - ``clk_core``
      - 350
      - 307.5
      - 205.7
-     - 275.7
-     - 181.2
+     - 262.9
+     - 172.7
    * - ``clk_link``
      - 420
-     - 343.1
-     - 226.2
-     - 326.2
-     - 214.0
+     - 342.9
+     - 226.0
+     - 303.4
+     - 196.2
    * - ``clk_cfg``
      - 420
-     - 398.8
+     - 398.9
      - 269.1
-     - 322.6
-     - 210.1
+     - 303.6
+     - 195.8
 
-The latest arrival is the insertion delay of the clock, late, with the derates of the constraints. The arrival of the divided clocks counts the divider flops and their buffers. The mean is taken over the registers of the clock, each at its arrival midway between early and late, without the divider flops, clock gates and macros. The register nearest to it is the reference register that the hand-off constraints name for the port budgets of that clock.
+The figures are those of ``scripts/clock_measure.tcl`` with the extracted parasitics of the views, one corner a session; the means are its lines that are not judged, which were added after the run and run on its final layout. The latest arrival is the insertion delay of the clock, late, with the derates of the constraints. The arrival of the divided clocks counts the divider flops and their buffers. The mean is taken over the registers of the clock, each at its arrival midway between early and late, without the divider flops, clock gates and macros. The register nearest to it is the reference register that the hand-off constraints name for the port budgets of that clock.
 
 Balance with the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,11 +342,11 @@ The model holds the insertion of ``clk_core`` and the arcs of the other pins rel
 - The driving cell of the block's constraints, which the top replaces with its own drivers.
 - A typical corner.
 
-The model was checked against flat timing of the final netlist with the same parasitics (``make model_check``), in a top that holds one copy and ``clk_core`` alone. The budgets of the ``func`` constraints are set on ``clk_core`` and counted from its edge at the pin, with a multicycle path of two cycles on the link ports and four on the register port, and flat timing uses the same convention. Of 942 ports, the model read every one within 10 ps of flat timing and none better, on the final layout of closure-clean. The largest difference was 4.8 ps (``scan_in[14]``), and on every other port 2.1 ps or less. The check also reads the abstract back and finds each of its 948 pins on its edge and layer, and it fails on a model with an arc removed, a setup value eased and a pin moved (``make model_check_faults``).
+The model was checked against flat timing of the final netlist with the same parasitics (``make model_check``), in a top that holds one copy and ``clk_core`` alone. The budgets of the ``func`` constraints are set on ``clk_core`` and counted from its edge at the pin, with a multicycle path of two cycles on the link ports and four on the register port, and flat timing uses the same convention. Of 942 ports, the model read every one within 10 ps of flat timing and none better, on the final layout of closure-swap. The largest difference was 4.8 ps (a ``scan_in`` port), and on every port outside ``scan_in`` 2.1 ps or less (2.12 ps at ``rst_cfg_n``). The check also reads the abstract back and finds each of its 948 pins on its edge and layer, and it fails on a model with an arc removed, a setup value eased and a pin moved (``make model_check_faults``).
 
 Because these budgets count from the ``clk_core`` edge at the pin rather than from the mean arrival of the registers, the slacks below carry the clock insertion: inputs read it as negative hold and outputs as lost setup. A top that balances its own clock to the mean arrivals of the table above, as the budgets of Cowra-FAM specification assume, gets that time back. The block's own timing against the budgets is met at both corners.
 
-.. list-table:: Worst slack of the model at the ports, ps, closure-clean
+.. list-table:: Worst slack of the model at the ports, ps, closure-swap
    :header-rows: 1
 
    * - Ports
@@ -363,24 +363,24 @@ Because these budgets count from the ``clk_core`` edge at the pin rather than fr
      - 211.3
    * - link inputs (``lnk{i}_ready``, ``lnk{i}_crd_valid``, ``lnk{i}_crd``)
      - 708.8
-     - -243.6
-     - -174.0
+     - -243.5
+     - -173.8
    * - link outputs (``lnk{i}_valid``, ``lnk{i}_hdr``)
-     - 506.5
+     - 506.7
      - 369.6
-     - 220.1
+     - 220.0
    * - register port inputs (``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``)
-     - 1,994.9
-     - -254.5
-     - -182.4
+     - 1,995.2
+     - -254.1
+     - -182.0
    * - register port outputs (``cfg_ack``, ``cfg_err``, ``cfg_rdata``)
-     - 1,357.8
-     - 380.6
-     - 228.7
+     - 1,358.2
+     - 380.9
+     - 228.8
    * - ``div_sync``
      - 555.3
      - -181.0
-     - -141.3
+     - -141.4
    * - ``phase_link``, ``phase_cfg``
      - -144.9
      - 384.4
