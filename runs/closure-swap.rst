@@ -150,3 +150,22 @@ Clock measures on the final layout (``scripts/clock_measure.tcl``, extracted par
    PASS func slow: clk_link after clk_core at crossings (ps)        40.9  limit 20 to 60
    PASS func slow: clk_cfg after clk_core at crossings (ps)         37.7  limit 20 to 60
    PASS scan slow: clk_core insertion (ps)                         317.4  limit at most 350
+
+Release run
+-----------
+
+With the two rows removed from ``signoff/pending`` (f1ad4b2), ``signoff run signoff/fam.toml --release -j 8 --out build/signoff/release`` on the same final layout in the same clone, from 06:15 to 07:02, beside the project's scripts of the ``make signoff`` above:
+
+.. code-block:: text
+
+   SIGNOFF PASS fam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed, slack and electrical among them with the figures above, the record check with every figure within 2% of ``runs/signoff.csv``, and the lock check against the locked limits. The five checks that do not apply have nothing to judge in this project: it freezes nothing, lists no rebuilt view and no fault, the kit has no antenna rules, and no macro is a hardened block.
+
+What the run leaves open
+------------------------
+
+- Each ECO repair session drops the wires of some nets that it does not change, and the route routes them again; putting their old wires back needs a copy of wires between databases, which the database's Tcl interface does not offer.
+- The ECO's ``repair_design`` stops at ``RSZ-0074``; no pin missed a design rule in this run, but the ECO would not repair one.
+- ``DRT-1231`` on a plain detailed route of the final routed database, cause not found.
+- The run is one ``make signoff`` whose clone was brought forward before the ECO stage and again before the clock measures; a fresh clone of the final commit has not been run from end to end, and its ``make signoff`` is expected to give SIGNOFF PASS on the same layout, since every stage repeated closure-clean's figures exactly up to the routed layout.
