@@ -72,7 +72,7 @@ Open:
 - Each repair session of the ECO drops the wires of some nets that it does not change (12 at SS and 15 at FF in the first round of closure-swap, the root nets of `clk_core` among them), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
 - The ECO's design-rule repair stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. No pin missed a slew or capacitance limit in closure-swap, but the ECO does not repair one that would.
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment now says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
-- `detailed_route` on the final routed database with nothing changed stops at once with `DRT-1231` (a pin without an access point); the ECO's routes did not meet it, and its cause was not found (`runs/closure-swap.rst`). The router's own pin access of that run reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access. The ECO route handles it by taking the wires off that pin's net and routing it again (`flow/eco_route.tcl`).
+- `detailed_route` on the final routed database with nothing changed stops at once with `DRT-1231` (a pin without an access point); the ECO's routes did not meet it, and its cause was not found (`runs/closure-swap.rst`). The pin access of the router in that probe reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access. The ECO route handles it by taking the wires off that pin's net and routing it again (`flow/eco_route.tcl`).
 - Hold inside the block is met with little margin: +0.5 ps in mode `scan` and +1.8 ps in mode `func` at FF (closure-swap). It did not move when the clock pin's driving cell was replaced by input transitions of 0 to 60 ps (`scripts/clock_pin_hold_probe.tcl`, record `closure-final`; the probe did not read the pin's slew back), but a top whose flat timing reads internal hold a few ps worse than the block alone would miss, and the block keeps no margin for that.
 - `make signoff` of the final commit in a fresh clone (run closure-final, 205e87f, started 14:12 UTC on 2026-12-22) had reproduced closure-swap's figures through its ECO stage when this was written; its sign-off verdict was not yet known (`runs/closure-final.rst`).
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
