@@ -3,6 +3,13 @@ closure-final: one make signoff of the final commit in a fresh clone
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of 205e87f, with an empty build folder, started at 14:12 UTC on 2026-12-22. Unlike closure-swap, whose clone was brought forward before its ECO stage, this run builds every stage from one commit. The commits after 205e87f change records and documents only, none of them an input of a stage.
 
+Sign-off
+--------
+
+The run's ``signoff run signoff/fam.toml --record`` on its final layout, from 16:56 to 17:43 UTC, gave **SIGNOFF PASS**: 28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable (record, because the run wrote ``runs/signoff.csv``). Its figures are those of the release run on closure-swap's layout: setup +6.06 ps, hold +0.54 ps, power 43.886 mW, wire length 523,934 µm, 50,856 cells after synthesis. ``runs/signoff.csv`` now holds them in place of closure-clean's. This is the sign-off from one ``make signoff`` of one commit in a clean checkout that the closure work asked for.
+
+The project's scripts that ``make signoff`` runs after the sign-off were still running when this was written (the clock measures had passed in mode func); their result is not recorded here.
+
 State at 16:58 UTC
 ------------------
 

@@ -8,6 +8,8 @@ The pictures show the final layout of the closing run closure-swap, drawn from i
 
 ## Status
 
+One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 205e87f with an empty build folder (run closure-final, 14:12 to 17:43 UTC on 2026-12-22 for its stages and sign-off) built every stage once from that one commit and gave **SIGNOFF PASS** (28 passed), with the same figures as closure-swap through the ECO and at sign-off: setup +6.06 ps, hold +0.54 ps, power 43.886 mW. The commits after 205e87f change records and documents only. The project's scripts that follow the sign-off in that run had not finished when this was written, and their result on this run is not recorded; on closure-swap's identical layout they all passed (below).
+
 The block is signed off: `signoff run signoff/fam.toml --release` on the final layout of the closing run closure-swap gives SIGNOFF PASS (release run below). closure-swap was made by one `make signoff` in a clean checkout with an empty build folder, started at ce3fa48; the clone was brought forward to 74ae0cf and cd2e94f while the run stood before its ECO stage, with no change to the inputs of any earlier stage, and every stage ran once (run record `closure-swap`). That run's own `signoff run signoff/fam.toml` passed every check of the layout and failed only on the two rows of `signoff/pending` that closure-clean had left, setup at SS and one slew miss, under which nothing failed any more; the rows were removed at f1ad4b2 and the release run made on the same layout at that commit. Setup is met at every corner in both modes (worst +6.1 ps, `clk_core` to `clk_core`, func, SS), hold too (worst +0.5 ps, scan, FF), and no pin is over the slew or capacitance limit.
 
 The project's scripts that `make signoff` runs after the sign-off all pass on the same layout: the four-state reset simulation, the scan shift through all sixteen chains of the final netlist (7,449 flops), the clock measures after the tree, at global route and on the final layout in both modes at both corners, the per-pair timing, no data path out of the divider flops with both fault cases, and the model check of the views at both corners (942 ports within 10 ps of flat timing and never better, 948 LEF pins on their edges and layers) with its fault case. `make signoff` itself ended with exit status 2, from the sign-off's FAIL on the two stale rows.
@@ -74,7 +76,6 @@ Open:
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment now says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
 - `detailed_route` on the final routed database with nothing changed stops at once with `DRT-1231` (a pin without an access point); the ECO's routes did not meet it, and its cause was not found (`runs/closure-swap.rst`). The pin access of the router in that probe reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access. The ECO route handles it by taking the wires off that pin's net and routing it again (`flow/eco_route.tcl`).
 - Hold inside the block is met with little margin: +0.5 ps in mode `scan` and +1.8 ps in mode `func` at FF (closure-swap). It did not move when the clock pin's driving cell was replaced by input transitions of 0 to 60 ps (`scripts/clock_pin_hold_probe.tcl`, record `closure-final`; the probe did not read the pin's slew back), but a top whose flat timing reads internal hold a few ps worse than the block alone would miss, and the block keeps no margin for that.
-- `make signoff` of the final commit in a fresh clone (run closure-final, 205e87f, started 14:12 UTC on 2026-12-22) had reproduced closure-swap's figures through its ECO stage when this was written; its sign-off verdict was not yet known (`runs/closure-final.rst`).
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
