@@ -8,7 +8,7 @@ Sign-off
 
 The run's ``signoff run signoff/fam.toml --record`` on its final layout, from 16:56 to 17:43 UTC, gave **SIGNOFF PASS**: 28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable (record, because the run wrote ``runs/signoff.csv``). Its figures are those of the release run on closure-swap's layout: setup +6.06 ps, hold +0.54 ps, power 43.886 mW, wire length 523,934 µm, 50,856 cells after synthesis. ``runs/signoff.csv`` now holds them in place of closure-clean's. This is the sign-off from one ``make signoff`` of one commit in a clean checkout that the closure work asked for.
 
-The project's scripts that ``make signoff`` runs after the sign-off were still running when this was written (the clock measures had passed in mode func); their result is not recorded here.
+The project's scripts that ``make signoff`` runs after the sign-off all passed: the four-state reset simulation (``RESET_X PASS``), the scan shift of the final netlist (16 chains, 7,449 flops, a 64-bit pattern through each), the clock measures after the tree, at global route and on the final layout in both modes at both corners (every figure within its limit), the per-pair timing, the divider-path check with its two fault cases, and the model check at both corners (942 ports within 10 ps of flat timing and never better, 948 LEF pins on their edges and layers) with its fault case. ``make signoff`` ended at 17:59 UTC with exit status 0, after 227.5 minutes.
 
 State at 16:58 UTC
 ------------------

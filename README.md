@@ -8,7 +8,7 @@ The pictures show the final layout of the closing run closure-swap, drawn from i
 
 ## Status
 
-One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 205e87f with an empty build folder (run closure-final, 14:12 to 17:43 UTC on 2026-12-22 for its stages and sign-off) built every stage once from that one commit and gave **SIGNOFF PASS** (28 passed), with the same figures as closure-swap through the ECO and at sign-off: setup +6.06 ps, hold +0.54 ps, power 43.886 mW. The commits after 205e87f change records and documents only. The project's scripts that follow the sign-off in that run had not finished when this was written, and their result on this run is not recorded; on closure-swap's identical layout they all passed (below).
+One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 205e87f with an empty build folder (run closure-final, 14:12 to 17:43 UTC on 2026-12-22 for its stages and sign-off) built every stage once from that one commit and gave **SIGNOFF PASS** (28 passed), with the same figures as closure-swap through the ECO and at sign-off: setup +6.06 ps, hold +0.54 ps, power 43.886 mW. The commits after 205e87f change records and documents only. The project's scripts that follow the sign-off all passed in that run too, and `make signoff` ended with exit status 0 after 227.5 minutes (`runs/closure-final.rst`).
 
 The block is signed off: `signoff run signoff/fam.toml --release` on the final layout of the closing run closure-swap gives SIGNOFF PASS (release run below). closure-swap was made by one `make signoff` in a clean checkout with an empty build folder, started at ce3fa48; the clone was brought forward to 74ae0cf and cd2e94f while the run stood before its ECO stage, with no change to the inputs of any earlier stage, and every stage ran once (run record `closure-swap`). That run's own `signoff run signoff/fam.toml` passed every check of the layout and failed only on the two rows of `signoff/pending` that closure-clean had left, setup at SS and one slew miss, under which nothing failed any more; the rows were removed at f1ad4b2 and the release run made on the same layout at that commit. Setup is met at every corner in both modes (worst +6.1 ps, `clk_core` to `clk_core`, func, SS), hold too (worst +0.5 ps, scan, FF), and no pin is over the slew or capacitance limit.
 
