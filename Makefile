@@ -153,7 +153,7 @@ VIEWS := $(abspath $(BUILD))/views
 
 $(eval $(call inputs,cts,$(PLACED) $(RESULTS)/3_place.sdc constraints/fam_func.sdc $(CTS_CONFIG) $(CTS_SCRIPTS),$(STAMPS)/place.done,))
 $(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_map.py,$(STAMPS)/cts.done,))
-$(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/spef_without.py,$(STAMPS)/route.done,))
+$(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc constraints/fam_scan.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/spef_without.py,$(STAMPS)/route.done,))
 $(eval $(call inputs,final,$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.sdc $(ROUTE_CONFIG) flow/final_fill.tcl flow/final_picture.py,$(STAMPS)/eco.done,))
 $(eval $(call inputs,views,$(FINAL) $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(SDC) flow/views.tcl flow/views_sdc.tcl,$(STAMPS)/final.done,))
 
@@ -208,8 +208,8 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	@touch $@
 
 # The routed layout is extracted in a session of its own, then repaired where it misses, at the
-# slow corner and then at the fast one, each in a session of its own and neither routing in
-# detail; the nets that they changed are routed once for both, and the route fails unless it ends
+# slow corner and then at the fast one in mode func and at the fast one in mode scan, each in a
+# session of its own and none routing in detail; the nets that they changed are routed once for both, and the route fails unless it ends
 # without a violation. Threshold swaps are chosen in a session of their own before the slow one,
 # which applies them before it sets up the global router, so that the swapped cells keep their
 # wires (flow/eco.tcl). A second and a third round extract that result and repair what it still
@@ -218,18 +218,20 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 run_extract = ODB=$(RESULTS)/$(1) SPEF=$(RESULTS)/$(2) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_extract.tcl) RUN_LOG_NAME_STEM=$(3)
 run_eco = $(SCRIPT_ENV) ECO_IN=$(RESULTS)/$(1) ECO_OUT=$(RESULTS)/$(2) SPEF=$(RESULTS)/$(3) ANALYSIS_CORNER=$(4) \
-	TOUCHED_IN=$(5) TOUCHED_OUT=$(RESULTS)/$(6) SWAPS_IN=$(8) \
+	TOUCHED_IN=$(5) TOUCHED_OUT=$(RESULTS)/$(6) SWAPS_IN=$(8) MODE=$(9) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(7)
 # threshold swaps chosen on $(1) with its parasitics $(2), listed in $(3)
-run_swap = $(SCRIPT_ENV) ECO_STEP=swap ECO_IN=$(RESULTS)/$(1) SPEF=$(RESULTS)/$(2) ANALYSIS_CORNER=slow \
+run_swap = $(SCRIPT_ENV) ECO_STEP=swap ECO_IN=$(RESULTS)/$(1) SPEF=$(RESULTS)/$(2) ANALYSIS_CORNER=slow MODE=func \
 	TOUCHED_IN= SWAPS_OUT=$(RESULTS)/$(3) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(4)
 # round $(2) from $(1).odb to $(3).odb
 eco_round = $(call run_extract,$(1).odb,$(1).spef,5_3_extract_$(2)) && \
 	$(call run_swap,$(1).odb,$(1).spef,5_3_eco_$(2).swaps,5_3_eco_$(2)_swap) && \
-	$(call run_eco,$(1).odb,5_3_eco_$(2)_slow.odb,$(1).spef,slow,,5_3_eco_$(2)_slow.nets,5_3_eco_$(2)_slow,$(RESULTS)/5_3_eco_$(2).swaps) && \
+	$(call run_eco,$(1).odb,5_3_eco_$(2)_slow.odb,$(1).spef,slow,,5_3_eco_$(2)_slow.nets,5_3_eco_$(2)_slow,$(RESULTS)/5_3_eco_$(2).swaps,func) && \
 	python3 flow/spef_without.py $(RESULTS)/$(1).spef $(RESULTS)/5_3_eco_$(2)_slow.nets $(RESULTS)/5_3_eco_$(2)_slow.spef && \
-	$(call run_eco,5_3_eco_$(2)_slow.odb,5_3_eco_$(2)_repaired.odb,5_3_eco_$(2)_slow.spef,fast,$(RESULTS)/5_3_eco_$(2)_slow.nets,5_3_eco_$(2).nets,5_3_eco_$(2)_fast) && \
+	$(call run_eco,5_3_eco_$(2)_slow.odb,5_3_eco_$(2)_fast.odb,5_3_eco_$(2)_slow.spef,fast,$(RESULTS)/5_3_eco_$(2)_slow.nets,5_3_eco_$(2)_fast.nets,5_3_eco_$(2)_fast,,func) && \
+	python3 flow/spef_without.py $(RESULTS)/$(1).spef $(RESULTS)/5_3_eco_$(2)_fast.nets $(RESULTS)/5_3_eco_$(2)_fast.spef && \
+	$(call run_eco,5_3_eco_$(2)_fast.odb,5_3_eco_$(2)_repaired.odb,5_3_eco_$(2)_fast.spef,fast,$(RESULTS)/5_3_eco_$(2)_fast.nets,5_3_eco_$(2).nets,5_3_eco_$(2)_scan,,scan) && \
 	ECO_IN=$(RESULTS)/5_3_eco_$(2)_repaired.odb ECO_OUT=$(RESULTS)/$(3).odb TOUCHED_IN=$(RESULTS)/5_3_eco_$(2).nets \
 		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_3_eco_route_$(2)
 eco: $(STAMPS)/eco.done

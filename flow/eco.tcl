@@ -1,11 +1,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 
-# Repair of the routed layout, one corner a session: the slow corner first (setup, hold of the input
-# ports, slew and capacitance), then the fast one (hold) on the slow session's database. Neither
-# session routes in detail: each leaves the nets that it changed without wires and lists them, and
-# eco_route.tcl routes them once for both (runs/closure.rst: a detailed route after each session
-# cost 90 minutes or more).
+# Repair of the routed layout, one corner and one mode a session: the slow corner first (setup, hold
+# of the input ports, slew and capacitance), then the fast one (hold) on the slow session's database,
+# then the fast one in mode scan (hold). No session routes in detail: each leaves the nets that it
+# changed without wires and lists them, and eco_route.tcl routes them once for all three
+# (runs/closure.rst: a detailed route after each session cost 90 minutes or more).
 # Hold is repaired one corner a session. With both
 # corners loaded, a divided clock takes the slow latency up to its divider at the fast corner too,
 # and the repair after the tree stalled on such a path, which read -102 ps with both corners and
@@ -13,8 +13,19 @@ source $::env(PLATFORM_TCL)
 # With ECO_STEP=swap, the session only chooses threshold swaps for the setup misses of the slow
 # corner and lists them (SWAPS_OUT), and the slow repair session applies that list first
 # (SWAPS_IN), before the global router is set up.
+# MODE names the constraints: func for the swap and the slow and fast sessions, and scan for a
+# second fast session, which repairs the hold of mode scan (every tree from scan_clk) after the
+# fast one. Setup is repaired at the slow corner in mode func only; mode scan shifts at 10 MHz.
 set corner $::env(ANALYSIS_CORNER)
+set mode $::env(MODE)
+if {$mode ni {func scan}} {
+  error "eco: mode $mode is neither func nor scan"
+}
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+if {$mode eq "scan" && ($corner ne "fast" || $step ne "repair")} {
+  error "eco: mode scan is repaired for hold at the fast corner only, not in a $step session at $corner"
+}
+puts "eco $corner: mode $mode, step $step"
 define_corners $corner
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $library
@@ -81,7 +92,7 @@ if {$::env(TOUCHED_IN) ne ""} {
 # The project constraints are read again instead of 5_1_grt.sdc, so that the port budgets count
 # from the routed clock arrivals.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/fam_func.sdc
+read_sdc $::env(PROJECT_DIR)/constraints/fam_$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/layer_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -225,14 +236,21 @@ proc report_slack {stage} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# Hold misses, setup misses at the slow corner and design-rule misses start a repair, which takes
-# the endpoints to a margin that covers the parasitics of the rerouted nets, since they are not
-# extracted in this session. Timing is met before detailed routing, so that this stage reroutes
-# few nets.
-set hold_margin 5
+# Hold endpoints below the hold target, setup misses at the slow corner and design-rule misses
+# start a repair, which takes the endpoints to a margin that covers the parasitics of the rerouted
+# nets, since they are not extracted in this session. Timing is met before detailed routing, so
+# that this stage reroutes few nets.
+# The hold target is the margin that the block leaves for a top's flat timing, which can read hold
+# inside a block 4 to 6 ps worse than the block timed alone. Closure-swap repaired only endpoints
+# below 0 ps, to 5 ps, and left +1.8 ps in mode func and +0.5 ps in mode scan at FF
+# (runs/closure-final.rst); the repair margin of 8 ps covers the rerouted nets' drift.
+set hold_target 6
+set hold_margin 8
 set setup_margin 5
 report_slack "routed"
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $hold_target]]
+set hold_below_zero [llength [find_timing_paths -path_delay min -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max 0]]
 set setup_misses 0
 if {$corner eq "slow"} {
@@ -241,7 +259,7 @@ if {$corner eq "slow"} {
 }
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-puts "eco $corner: $setup_misses setup and $hold_misses hold endpoints below 0 ps, $slew_misses slew and $capacitance_misses capacitance misses"
+puts "eco $corner: $setup_misses setup and $hold_below_zero hold endpoints below 0 ps, $hold_misses hold endpoints below $hold_target ps, $slew_misses slew and $capacitance_misses capacitance misses"
 
 # The swap session: threshold swaps for the setup misses, to a margin of their own, listed for the
 # slow repair session. Swaps keep wires, so this margin costs no routing; it covers the drift of the
@@ -284,8 +302,12 @@ if {$step eq "swap"} {
   exit
 }
 
+# The constraints written with the database are those of mode func, which the final stage takes
+# over; a scan session leaves the file of the func session before it.
 proc write_touched {names} {
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
+  if {$::mode eq "func"} {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
+  }
   set stream [open $::env(TOUCHED_OUT) w]
   foreach name [lsort -unique $names] {
     puts $stream $name
