@@ -1,3 +1,8 @@
+# Worst setup and hold per clock pair on the placed database (make reports), a diagnostic with
+# ideal clocks. The flow's read_liberty.tcl loads the slow and the fast corner in one session,
+# which is harmless here because no clock is propagated yet. The figures of the final layout come
+# from flow/final_timing.tcl, which loads one corner a session: with both corners loaded, a
+# divided clock takes the slow latency up to its divider at the fast corner too.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
