@@ -15,7 +15,7 @@ source $::env(PLATFORM_TCL)
 # (SWAPS_IN), before the global router is set up.
 # MODE names the constraints: func for the swap and the slow and fast sessions, and scan for a
 # second fast session, which repairs the hold of mode scan (every tree from scan_clk) after the
-# fast one. Setup is repaired at the slow corner in mode func only; mode scan shifts at 10 MHz.
+# fast one. Setup is repaired at the slow corner in mode func only; mode scan shifts at 100 MHz.
 set corner $::env(ANALYSIS_CORNER)
 set mode $::env(MODE)
 if {$mode ni {func scan}} {
