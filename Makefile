@@ -214,7 +214,9 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 # which applies them before it sets up the global router, so that the swapped cells keep their
 # wires (flow/eco.tcl). A second and a third round extract that result and repair what it still
 # misses, since rerouted nets can come out longer than their estimate; a round with nothing to
-# repair passes the layout on unchanged.
+# repair passes the layout on unchanged. A route that stops at a pin without an access point
+# (DRT-1231) lists that pin's net and is run again in a new session, up to four sessions a round
+# (flow/eco_route.tcl).
 run_extract = ODB=$(RESULTS)/$(1) SPEF=$(RESULTS)/$(2) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_extract.tcl) RUN_LOG_NAME_STEM=$(3)
 run_eco = $(SCRIPT_ENV) ECO_IN=$(RESULTS)/$(1) ECO_OUT=$(RESULTS)/$(2) SPEF=$(RESULTS)/$(3) ANALYSIS_CORNER=$(4) \
@@ -232,8 +234,14 @@ eco_round = $(call run_extract,$(1).odb,$(1).spef,5_3_extract_$(2)) && \
 	$(call run_eco,5_3_eco_$(2)_slow.odb,5_3_eco_$(2)_fast.odb,5_3_eco_$(2)_slow.spef,fast,$(RESULTS)/5_3_eco_$(2)_slow.nets,5_3_eco_$(2)_fast.nets,5_3_eco_$(2)_fast,,func) && \
 	python3 flow/spef_without.py $(RESULTS)/$(1).spef $(RESULTS)/5_3_eco_$(2)_fast.nets $(RESULTS)/5_3_eco_$(2)_fast.spef && \
 	$(call run_eco,5_3_eco_$(2)_fast.odb,5_3_eco_$(2)_repaired.odb,5_3_eco_$(2)_fast.spef,fast,$(RESULTS)/5_3_eco_$(2)_fast.nets,5_3_eco_$(2).nets,5_3_eco_$(2)_scan,,scan) && \
-	ECO_IN=$(RESULTS)/5_3_eco_$(2)_repaired.odb ECO_OUT=$(RESULTS)/$(3).odb TOUCHED_IN=$(RESULTS)/5_3_eco_$(2).nets \
-		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_3_eco_route_$(2)
+	rm -f $(RESULTS)/5_3_eco_route_$(2).access && touch $(RESULTS)/5_3_eco_route_$(2).access && \
+	for attempt in 1 2 3 4; do \
+		listed=$$(wc -l < $(RESULTS)/5_3_eco_route_$(2).access); \
+		ECO_IN=$(RESULTS)/5_3_eco_$(2)_repaired.odb ECO_OUT=$(RESULTS)/$(3).odb TOUCHED_IN=$(RESULTS)/5_3_eco_$(2).nets \
+			ACCESS_NETS=$(RESULTS)/5_3_eco_route_$(2).access $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) \
+			RUN_LOG_NAME_STEM=5_3_eco_route_$(2)$$(test $$attempt = 1 || echo _$$attempt) && break; \
+		test $$attempt -lt 4 && test $$(wc -l < $(RESULTS)/5_3_eco_route_$(2).access) -gt $$listed || exit 1; \
+	done
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(call eco_round,5_2_route,1,5_3_eco_1)

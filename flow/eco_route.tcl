@@ -22,6 +22,14 @@ if {![llength $names] && !$unrouted} {
   write_db $::env(ECO_OUT)
   exit
 }
+# nets listed by an earlier session of the same route, which stopped at a pin of theirs
+set stream [open $::env(ACCESS_NETS)]
+set access_names [split [string trim [read $stream]] \n]
+close $stream
+if {[llength $access_names]} {
+  puts "eco route: [llength $access_names] nets of pins without access in an earlier session: $access_names"
+}
+set names [lsort -unique [concat $names $access_names]]
 set nets {}
 foreach name $names {
   set net [$block findNet $name]
@@ -40,9 +48,14 @@ proc unroute {nets} {
     }
   }
 }
+unroute [lmap name $access_names {$block findNet $name}]
 
 # Detailed routing can stop with DRT-1231, a pin without an access point, on a net that was not
-# changed. That net then loses its wires too and is routed again, a few times at most.
+# changed. That net is then added to the list ACCESS_NETS, and the Makefile runs this script
+# again in a new session, which takes the wires off the listed nets too and routes them with the
+# changed ones. A second detailed_route in the session that stopped left 91 violations on gated
+# clock nets that neither route had listed (closure-margin), so the route is never repeated in
+# the same session.
 proc pin_net {name} {
   set split [string last / $name]
   set inst_name [string range $name 0 [expr {$split - 1}]]
@@ -53,21 +66,21 @@ proc pin_net {name} {
   return [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
 }
 
-for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$round == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
-    write_db [file rootname $::env(ECO_OUT)]_failed.odb
-    error $message
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    set net [pin_net $pin]
+    set stream [open $::env(ACCESS_NETS) a]
+    puts $stream [$net getName]
+    close $stream
+    puts "eco route: no access to $pin, [$net getName] listed to be routed again in a new session"
   }
-  set net [pin_net $pin]
-  puts "eco route: no access to $pin, [$net getName] routed again"
-  unroute [list $net]
+  error $message
 }
 
 # The result must be routed without a violation, or it is not passed on.
