@@ -8,6 +8,8 @@ The pictures show the final layout of the closing run closure-swap, drawn from i
 
 ## Status
 
+The flow at the head of this repository (from b06a218) differs from that of the release below in its ECO stage alone: hold at FF is repaired whenever an endpoint is below 6 ps, to a margin of 8 ps, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside it a few ps worse; and a route that stops at a pin without an access point runs again in a new session. Its run closure-margin (`runs/closure-margin.rst`) repeated closure-final exactly up to the routed layout on a machine new to the project, and its final layout gives **SIGNOFF PASS** (29 passed) with setup +6.3 ps at SS and hold +5.0 ps (scan) and +5.4 ps (func) at FF, where closure-swap had +0.5 and +1.8 ps; the worst hold paths now start at input ports, and none between registers is below 6 ps in the sign-off's reports. That run is not one `make signoff` from end to end: its ECO stage stopped in its second round on a route that the old script repeated in the same session, and the run was completed from the route of a new session and the third round by hand before `make signoff` carried on from the final stage. A clean `make signoff` of b06a218 has not been run, and the release stays that of closure-swap's layout.
+
 One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 205e87f with an empty build folder (run closure-final, 14:12 to 17:43 UTC on 2026-12-22 for its stages and sign-off) built every stage once from that one commit and gave **SIGNOFF PASS** (28 passed), with the same figures as closure-swap through the ECO and at sign-off: setup +6.06 ps, hold +0.54 ps, power 43.886 mW. The commits after 205e87f change records and documents only. The project's scripts that follow the sign-off all passed in that run too, and `make signoff` ended with exit status 0 after 227.5 minutes (`runs/closure-final.rst`).
 
 The block is signed off: `signoff run signoff/fam.toml --release` on the final layout of the closing run closure-swap gives SIGNOFF PASS (release run below). closure-swap was made by one `make signoff` in a clean checkout with an empty build folder, started at ce3fa48; the clone was brought forward to 74ae0cf and cd2e94f while the run stood before its ECO stage, with no change to the inputs of any earlier stage, and every stage ran once (run record `closure-swap`). That run's own `signoff run signoff/fam.toml` passed every check of the layout and failed only on the two rows of `signoff/pending` that closure-clean had left, setup at SS and one slew miss, under which nothing failed any more; the rows were removed at f1ad4b2 and the release run made on the same layout at that commit. Setup is met at every corner in both modes (worst +6.1 ps, `clk_core` to `clk_core`, func, SS), hold too (worst +0.5 ps, scan, FF), and no pin is over the slew or capacitance limit.
@@ -74,8 +76,8 @@ Open:
 - Each repair session of the ECO drops the wires of some nets that it does not change (12 at SS and 15 at FF in the first round of closure-swap, the root nets of `clk_core` among them), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
 - The ECO's design-rule repair stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. No pin missed a slew or capacitance limit in closure-swap, but the ECO does not repair one that would.
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment now says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
-- `detailed_route` on the final routed database with nothing changed stops at once with `DRT-1231` (a pin without an access point); the ECO's routes did not meet it, and its cause was not found (`runs/closure-swap.rst`). The pin access of the router in that probe reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access. The ECO route handles it by taking the wires off that pin's net and routing it again (`flow/eco_route.tcl`).
-- Hold inside the block is met with little margin: +0.5 ps in mode `scan` and +1.8 ps in mode `func` at FF (closure-swap). It did not move when the clock pin's driving cell was replaced by input transitions of 0 to 60 ps (`scripts/clock_pin_hold_probe.tcl`, record `closure-final`; the probe did not read the pin's slew back), but a top whose flat timing reads internal hold a few ps worse than the block alone would miss, and the block keeps no margin for that.
+- `detailed_route` on the final routed database with nothing changed stops at once with `DRT-1231` (a pin without an access point), and its cause was not found (`runs/closure-swap.rst`). The pin access of the router in that probe reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access. In closure-margin the second ECO route met it on an unchanged scan-enable net, and the route repeated in the same session stuck at 91 violations on gated clock nets that it had not listed; the same route in a new session, with that net unrouted, ended with none. The ECO route now lists the net and runs again in a new session (`flow/eco_route.tcl`, `Makefile`); that path has run only as the probe of closure-margin, not under `make`.
+- Hold inside the released block is met with little margin: +0.5 ps in mode `scan` and +1.8 ps in mode `func` at FF (closure-swap). The flow at the head repairs it to 6 ps, and closure-margin's layout reads +5.0 and +5.4 ps at FF, on input ports whose margin rests on the chip's budgets; that layout is not released (see Status). In the release, hold did not move when the clock pin's driving cell was replaced by input transitions of 0 to 60 ps (`scripts/clock_pin_hold_probe.tcl`, record `closure-final`; the probe did not read the pin's slew back), but a top whose flat timing reads internal hold a few ps worse than the block alone would miss, and the block keeps no margin for that.
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
