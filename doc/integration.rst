@@ -335,7 +335,7 @@ What the timing model leaves out
 The model holds the insertion of ``clk_core`` and the arcs of the other pins related to it. The following are not in it:
 
 - Paths inside the block. Register-to-register paths, the clock-domain crossings and the paths through the macros are judged by the block's own sign-off. Those through the macros rest on the typical-only SRAM views and are estimates.
-- Hold margin inside the block. The worst hold slack at register endpoints inside the block is +1.8 ps in mode ``func`` and +0.5 ps in mode ``scan`` at FF. It did not move when the driving cell of ``clk_core`` was replaced by input transitions of 0 to 60 ps, but the block keeps no margin for other effects of the top, such as the top's own extraction at the block's edge. Flat timing of the chip should check hold inside each copy.
+- Hold margin inside the block. The worst hold slack at register endpoints inside the block is +1.8 ps in mode ``func`` and +0.5 ps in mode ``scan`` at FF. It did not move when the driving cell of ``clk_core`` was replaced by input transitions of 0 to 60 ps, but the block keeps no margin for other effects of the top, such as the top's own extraction at the block's edge. Flat timing of the chip should check hold inside each copy. The flow after this release repairs hold at FF to 6 ps in both modes, and its run closure-margin reads +7.6 ps or more between registers at FF; that layout is not the released one.
 - Mode ``scan``. Shift at the top is timed flat, with ``fam.v``, a SPEF and ``fam_scan.sdc``.
 - The phase of the divided clocks. The link and register port arcs carry no phase of their own. A top that times them against ``clk_core`` sets a multicycle path of two cycles on the link ports and four on the register port, with the hold check moved back by one and three cycles, and keeps its dividers aligned by ``div_sync``.
 - The clock reconvergence credit. Flat timing gives a port path a credit of about 21 ps against the divider path that the budget leaves out, which a model timed from its clock pin cannot, so the credit is switched off in the model and in the flat timing that checks it.

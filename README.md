@@ -8,7 +8,7 @@ The pictures show the final layout of the closing run closure-swap, drawn from i
 
 ## Status
 
-The flow at the head of this repository (from b06a218) differs from that of the release below in its ECO stage alone: hold at FF is repaired whenever an endpoint is below 6 ps, to a margin of 8 ps, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside it a few ps worse; and a route that stops at a pin without an access point runs again in a new session. Its run closure-margin (`runs/closure-margin.rst`) repeated closure-final exactly up to the routed layout on a machine new to the project, and its final layout gives **SIGNOFF PASS** (29 passed) with setup +6.3 ps at SS and hold +5.0 ps (scan) and +5.4 ps (func) at FF, where closure-swap had +0.5 and +1.8 ps; the worst hold paths now start at input ports, and none between registers is below 6 ps in the sign-off's reports. That run is not one `make signoff` from end to end: its ECO stage stopped in its second round on a route that the old script repeated in the same session, and the run was completed from the route of a new session and the third round by hand before `make signoff` carried on from the final stage. A clean `make signoff` of b06a218 has not been run, and the release stays that of closure-swap's layout.
+The flow at the head of this repository (from b06a218) differs from that of the release below in its ECO stage alone: hold at FF is repaired whenever an endpoint is below 6 ps, to a margin of 8 ps, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside it a few ps worse; and a route that stops at a pin without an access point runs again in a new session. Its run closure-margin (`runs/closure-margin.rst`) repeated closure-final exactly up to the routed layout on a machine new to the project, and its final layout gives **SIGNOFF PASS** (29 passed) with setup +6.3 ps at SS and hold +5.0 ps (scan) and +5.4 ps (func) at FF, where closure-swap had +0.5 and +1.8 ps; the worst hold paths now start at input ports, and between registers hold at FF is +7.6 ps or more in both modes (the project's per-pair timing, `runs/closure-margin-pairs/`). That run is not one `make signoff` from end to end: its ECO stage stopped in its second round on a route that the old script repeated in the same session, and the run was completed from the route of a new session and the third round by hand before `make signoff` carried on from the final stage. A clean `make signoff` of b06a218 has not been run, and the release stays that of closure-swap's layout.
 
 One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 205e87f with an empty build folder (run closure-final, 14:12 to 17:43 UTC on 2026-12-22 for its stages and sign-off) built every stage once from that one commit and gave **SIGNOFF PASS** (28 passed), with the same figures as closure-swap through the ECO and at sign-off: setup +6.06 ps, hold +0.54 ps, power 43.886 mW. The commits after 205e87f change records and documents only. The project's scripts that follow the sign-off all passed in that run too, and `make signoff` ended with exit status 0 after 227.5 minutes (`runs/closure-final.rst`).
 
