@@ -104,7 +104,17 @@ In round 3 the ECO's own timing read every endpoint at FF, these input ports inc
 The project's scripts
 ---------------------
 
-The scripts that ``make signoff`` runs after the sign-off ran on the same layout: the four-state reset simulation passed, the scan shift of the final netlist passed (16 chains of 465 to 466 flops, 7,449 scan flops), and the clock measures after the tree, at global route and on the final layout passed in both modes at both corners (61,376 cells on the final layout, 58.6% utilization, 30.2% SLVT).
+The scripts that ``make signoff`` runs after the sign-off ran on the same layout and all passed, and ``make signoff`` ended at 00:03 UTC on 2026-12-23 with exit status 0, 81 minutes after it carried on from the final stage. The four-state reset simulation passed, the scan shift of the final netlist passed (16 chains of 465 to 466 flops, 7,449 scan flops), and the clock measures after the tree, at global route and on the final layout passed in both modes at both corners (61,376 cells on the final layout, 58.6% utilization, 30.2% SLVT). No data path leaves the divider flops in either mode at either corner, and both fault cases of that check fail as they must. The model check passed at both corners (942 ports within 10 ps of flat timing and never better, 948 LEF pins on their edges and layers) and fails on its fault case.
+
+``closure-margin.png`` is the picture of the final layout that ``flow/final_picture.py`` draws in the final stage.
+
+What the run leaves open
+------------------------
+
+- A clean ``make signoff`` of b06a218, with the ECO stage from end to end under ``make`` and the new-session retry of a route, has not been run; no release run was made on this layout, and release 1.1 stays that of closure-swap.
+- Three input ports read +5.0 to +5.9 ps of hold at FF in the sign-off, below the 6 ps that the ECO aimed at, while the project's timing reads them at +8.2 ps or more.
+- The cause of ``DRT-1231`` was not found.
+
 
 Per-pair timing of the final layout (``flow/final_timing.tcl``, one mode and one corner a session, files in ``closure-margin-pairs/``), worst hold in ps at FF against closure-swap:
 
