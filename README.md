@@ -65,7 +65,7 @@ Closed:
 - Self-checking testbench with reference model, twelve runs, all passing, with a directed check for each review case and the burst of failed requests (`error_burst`).
 - Four-state reset simulation under Icarus (`make reset_x`), which passes and fails when the resets are withheld.
 - Constraints for modes `func` and `scan`; `scan_en` is held at 0 in `func` and the shift paths are repaired in mode `scan`.
-- The whole flow with the fixed outline, pins, power grid, scan swap and stitching, clock tree with its leaf buffers beside their registers, hold repair one corner and one mode a session before detailed routing, estimates from the layer capacitance fitted to extraction (`runs/closure-rc.rst`), routing, the ECO stage (three rounds; in each, threshold swaps chosen in a session of their own and applied before the global router is set up, so that the swapped cells keep their wires, then both corners' repairs before one route of every net without wires, checked for violations), fill, GDS and hand-off views, all from one `make signoff`.
+- The whole flow with the fixed outline, pins, power grid, scan swap and stitching, clock tree with its leaf buffers beside their registers, hold repair one corner and one mode a session before detailed routing, estimates from the layer capacitance fitted to extraction (`runs/closure-rc.rst`), routing, the ECO stage (three rounds; in each, threshold swaps chosen in a session of their own and applied before the global router is set up, so that the swapped cells keep their wires, then both corners' repairs in mode `func` and, at the head, a hold repair at FF in mode `scan`, before one route of every net without wires, checked for violations), fill, GDS and hand-off views, all from one `make signoff`.
 - Setup and hold at every corner in both modes, every clock pair both ways, no slew or capacitance miss, every clock figure of the project's clock measures, and no detailed-route violation, on the final layout of closure-swap.
 - Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`) and of the final netlist (`make scan_shift_final`).
 - Hand-off views (`make views`): GDS, netlist, LEF, Liberty at the slow and fast corners timed to `clk_core`, SPEF and the constraints of both modes, with the model check against flat timing at both corners (`make model_check`) and its fault case.
@@ -78,6 +78,7 @@ Open:
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment now says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
 - `detailed_route` on the final routed database with nothing changed stops at once with `DRT-1231` (a pin without an access point), and its cause was not found (`runs/closure-swap.rst`). The pin access of the router in that probe reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access. In closure-margin the second ECO route met it on an unchanged scan-enable net, and the route repeated in the same session stuck at 91 violations on gated clock nets that it had not listed; the same route in a new session, with that net unrouted, ended with none. The ECO route now lists the net and runs again in a new session (`flow/eco_route.tcl`, `Makefile`); that path has run only as the probe of closure-margin, not under `make`.
 - Hold inside the released block is met with little margin: +0.5 ps in mode `scan` and +1.8 ps in mode `func` at FF (closure-swap). The flow at the head repairs it to 6 ps, and closure-margin's layout reads +5.0 and +5.4 ps at FF, on input ports whose margin rests on the chip's budgets; that layout is not released (see Status). In the release, hold did not move when the clock pin's driving cell was replaced by input transitions of 0 to 60 ps (`scripts/clock_pin_hold_probe.tcl`, record `closure-final`; the probe did not read the pin's slew back), but a top whose flat timing reads internal hold a few ps worse than the block alone would miss, and the block keeps no margin for that.
+- A clean `make signoff` of the flow at the head (b06a218 and later) has not been run from end to end; closure-margin ran its stages but completed the ECO by hand (see Status).
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
