@@ -43,7 +43,7 @@ The route of the second round
 
 The route of the second round stopped 40% into its first pass with ``DRT-1231``: ``g_egress[5].u_egress/g_entry[3].stored[21]/SE`` has no access point. That pin's net, ``net19735``, is a scan-enable leaf of 34 scan flops of the egress queue 5; neither it nor its cells had changed. ``flow/eco_route.tcl`` then took that net's wires off and ran ``detailed_route`` again in the same session, as it had been written to do. That second route started from 91 violations, which the first had left at 30% of its pass, and ended after 64 iterations with 91 (83 metal spacing, 5 shorts, 3 end-of-line keep-outs), all on M1 and M2 between gated clock nets (the clock gate outputs of the ingress error queue, egress entries, hold queue stores and register port data, and their first buffers) and the supply rails. None of those nets was on the route's list. The ECO stage failed, and ``make signoff`` ended at 21:48 with exit status 2.
 
-A probe ran the same route in a new session, on the same database and list, with ``net19735`` unrouted from the start, from 21:53 to 22:20 (27 minutes at 8 threads, with the script of b06a218 below): its first pass also met violations at 30% (93), and the iterations took them from 217 to 189, 187, 6, 2 and 0, with every net routed. So the stuck violations come from repeating ``detailed_route`` inside the session that stopped, not from the net or the pin. Why the pin has no access point in this round and not in the first was not found; it is the same open question as the ``DRT-1231`` of a plain detailed route of a final layout.
+A probe ran the same route in a new session, on the same database and list, with ``net19735`` unrouted from the start, from 21:53 to 22:20 (27 minutes at 8 threads, with the script of b06a218 below): its first pass also met violations at 30% (93), and the iterations took them from 217 to 189, 187, 6, 2 and 0, with every net routed. Both routes met violations at the same point of their first pass; the route repeated inside the session that stopped did not clear them, and the route in a new session did. One probe shows that the new session served here, not why the repeated route stuck. Why the pin has no access point in this round and not in the first was not found; it is the same open question as the ``DRT-1231`` of a plain detailed route of a final layout.
 
 ``flow/eco_route.tcl`` and the ``Makefile`` now never repeat the route in the session that stopped: the session lists the pin's net in a file of the round and fails, and the Makefile runs the route again in a new session, which takes the wires off the listed nets and routes them with the changed ones, up to four sessions a round (b06a218).
 
