@@ -90,10 +90,16 @@ if {$::env(TOUCHED_IN) ne ""} {
 }
 
 # The project constraints are read again instead of 5_1_grt.sdc, so that the port budgets count
-# from the routed clock arrivals.
+# from the routed clock arrivals. The extracted parasitics are read first, so that the constraints
+# choose the register whose clock arrival is nearest the mean on the routed layout; read before
+# them, they chose it on unloaded clock nets, and the ECO read the hold of the input ports on
+# clk_core 2.8 to 6.4 ps above the sign-off's at FF (runs/reference-pin.rst). Nets that an earlier
+# session changed are not in the file and stay unloaded until their global routes are estimated
+# below.
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner $corner $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/fam_$mode.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/layer_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -10,9 +10,15 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $library
 }
 read_db $::env(ODB)
+# The parasitics first, so that the port budgets of the constraints count from the register whose
+# clock arrival is nearest the mean on the extracted layout. Read before them, the constraints chose
+# the register on unloaded clock nets, up to 9 ps from the mean at FF, and the input ports on
+# clk_core read 2.8 ps (func) and 6.4 ps (scan) more hold than in the sign-off (runs/reference-pin.rst).
+# The parasitics are read again after the constraints, whose output loads count only from then.
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/fam_$mode.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(SPEF)
 
 proc ps {value} {

@@ -12,13 +12,27 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(ODB)
 set block [ord::get_db_block]
+
+# At global route, the parasitics of the global routes are estimated before the constraints are
+# read, so that the port budgets count from the register whose clock arrival is nearest the mean
+# with the routes' wires; read on unloaded clock nets, the constraints chose a register that was
+# 1.7 ps later than the mean of clk_core and 10.0 ps earlier than that of clk_link at FF
+# (runs/reference-pin.rst). They are estimated again after the constraints, whose output loads
+# count only from the next estimate. After the tree, the estimate of the placement needs the clocks
+# to find the clock nets: made before the constraints and again after them, it gave other clock
+# arrivals than one estimate after them, so there the constraints are read first.
+set routed [grt::have_routes]
+if {$routed} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_DIR)/layer_rc.tcl
+  estimate_parasitics -global_routing
+}
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/fam_$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics of the global routes once they exist, else of the placement with clock wires on M5
-set routed [grt::have_routes]
 if {$routed} {
   source $::env(FLOW_DIR)/layer_rc.tcl
   estimate_parasitics -global_routing
