@@ -2,61 +2,59 @@
 
 Cowra-FAM is the fabric address mapper of a scale-up GPU's link endpoint. It takes request headers from the memory NoC, translates each 57-bit fabric virtual address through an 8-way table of 2 MB pages, stripes the page's destination group over eight buckets, picks a reachable link, checks the destination's reassembly credits and queues a 72-bit header for one of eight link ports. Failed requests return a 24-bit error response. The block is implemented flat on ASAP7 as the single level `fam`, with a 1.00 GHz core clock, link and register clocks divided from it on the block, a scan shift mode and ten SRAM macros.
 
-<img src="runs/closure-swap.png" width="400" alt="final layout of closure-swap, M2 to M7"> <img src="runs/place.png" width="400" alt="placed design, cells coloured by unit">
+<img src="runs/closure-head.png" width="400" alt="final layout of closure-head, M2 to M7"> <img src="runs/place.png" width="400" alt="placed design, cells coloured by unit">
 
-The pictures show the final layout of the closing run closure-swap, drawn from its GDS with M2 to M7, in which the eight way macros stand in two columns with the striping and link state macros east of them under the M5 to M7 grid, and the placed design of run place-ci with its cells coloured by unit: the credit counters in red, the egress queues in green along the east edge, the hold queue in orange and the translation in blue.
+The pictures show the final layout of the closing run closure-head, drawn from its GDS with M2 to M7, in which the eight way macros stand in two columns with the striping and link state macros east of them under the M5 to M7 grid, and the placed design of run place-ci with its cells coloured by unit: the credit counters in red, the egress queues in green along the east edge, the hold queue in orange and the translation in blue.
 
 ## Status
 
-The flow at the head of this repository (from b06a218) differs from that of the release below in its ECO stage alone: hold at FF is repaired whenever an endpoint is below 6 ps, to a margin of 8 ps, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside it a few ps worse; and a route that stops at a pin without an access point runs again in a new session. Its run closure-margin (`runs/closure-margin.rst`) repeated closure-final exactly up to the routed layout on a machine new to the project, and its final layout gives **SIGNOFF PASS** (29 passed) with setup +6.3 ps at SS and hold +5.0 ps (scan) and +5.4 ps (func) at FF, where closure-swap had +0.5 and +1.8 ps; the worst hold paths now start at input ports, and between registers hold at FF is +7.6 ps or more in both modes (the project's per-pair timing, `runs/closure-margin-pairs/`). That run is not one `make signoff` from end to end: its ECO stage stopped in its second round on a route that the old script repeated in the same session, and the run was completed from the route of a new session and the third round by hand before `make signoff` carried on from the final stage. A clean `make signoff` of b06a218 has not been run, and the release stays that of closure-swap's layout.
+The block is signed off, and release 1.2 is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 0ab6d85 with an empty build folder (run closure-head, 00:52 to 05:47 UTC on 2026-12-23, 295 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (29 passed): setup +6.3 ps (func, SS), hold +5.0 ps (scan, FF) and +5.4 ps (func, FF), power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` ended with no error (make reports none; the shell that started it did not keep its exit status). `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-head.rst`.
 
-One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 205e87f with an empty build folder (run closure-final, 14:12 to 17:43 UTC on 2026-12-22 for its stages and sign-off) built every stage once from that one commit and gave **SIGNOFF PASS** (28 passed), with the same figures as closure-swap through the ECO and at sign-off: setup +6.06 ps, hold +0.54 ps, power 43.886 mW. The commits after 205e87f change records and documents only. The project's scripts that follow the sign-off all passed in that run too, and `make signoff` ended with exit status 0 after 227.5 minutes (`runs/closure-final.rst`).
+Every stage repeated closure-margin, which had run the same flow but whose ECO stage was completed by hand (`runs/closure-margin.rst`): the same ECO sessions printed the same figures, the route of the new session went through the same violation counts to none, and the netlist, abstract, timing models, constraints and parasitics of the views are byte for byte those of closure-margin (the parasitics but for their date line). closure-head gives that layout from one `make signoff` of one commit.
 
-The block is signed off: `signoff run signoff/fam.toml --release` on the final layout of the closing run closure-swap gives SIGNOFF PASS (release run below). closure-swap was made by one `make signoff` in a clean checkout with an empty build folder, started at ce3fa48; the clone was brought forward to 74ae0cf and cd2e94f while the run stood before its ECO stage, with no change to the inputs of any earlier stage, and every stage ran once (run record `closure-swap`). That run's own `signoff run signoff/fam.toml` passed every check of the layout and failed only on the two rows of `signoff/pending` that closure-clean had left, setup at SS and one slew miss, under which nothing failed any more; the rows were removed at f1ad4b2 and the release run made on the same layout at that commit. Setup is met at every corner in both modes (worst +6.1 ps, `clk_core` to `clk_core`, func, SS), hold too (worst +0.5 ps, scan, FF), and no pin is over the slew or capacitance limit.
-
-The project's scripts that `make signoff` runs after the sign-off all pass on the same layout: the four-state reset simulation, the scan shift through all sixteen chains of the final netlist (7,449 flops), the clock measures after the tree, at global route and on the final layout in both modes at both corners, the per-pair timing, no data path out of the divider flops with both fault cases, and the model check of the views at both corners (942 ports within 10 ps of flat timing and never better, 948 LEF pins on their edges and layers) with its fault case. `make signoff` itself ended with exit status 2, from the sign-off's FAIL on the two stale rows.
+The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside a block a few ps worse than the block alone. Between registers hold at FF is +7.6 ps or more in both modes. The worst hold paths start at three input ports, `scan_in[6]` and `noc_req_hdr[4]` among them, at +5.0 to +5.9 ps: the ECO read them 2.8 to 6.4 ps higher than the sign-off does and left them there. The cause is found (`runs/reference-pin.rst`): the ECO and the per-pair timing read the constraints before the parasitics, so the register that the port budgets count from was chosen on unloaded clock nets, a few ps from the mean arrival. The flow at the head reads the parasitics first; that change came after the release and has not been run through `make signoff`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | 39c343b |
-| Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | 39c343b |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | met: worst +6.1 ps, `clk_core` to `clk_core` (func); every pair both ways, both modes, all three corners | closure-swap (`signoff` slack) | cd2e94f |
-| Hold at SS and FF | met | met: +9.8 ps at SS (scan), +0.5 ps at FF (scan), +1.8 ps at FF (func) | closure-swap (`signoff` slack) | cd2e94f |
-| Die area (`die_area_um2`) | at most 28,414 µm² | 28,413.5 µm² (151.20 x 187.92 µm) | closure-swap | cd2e94f |
-| Placed cells | about 50,000 (estimate) | 50,856 after synthesis (`signoff` figures); 61,325 placed with the clock tree and repair buffers, `EGRESS_DEPTH` 5 | closure-swap (`scripts/clock_measure.tcl`) | cd2e94f |
-| Utilization | 53% at the floorplan | 52.1% at the floorplan, 58.6% on the final layout | closure-swap | cd2e94f |
-| SLVT share | at most 32% of cells | 30.3% | closure-swap | cd2e94f |
-| Insertion delay | 350 ps core, 420 ps divided | 307.5 ps core (func, SS), 317.4 ps (scan, SS); 342.9 ps link, 398.9 ps cfg | closure-swap (`scripts/clock_measure.tcl`) | cd2e94f |
-| Skew within each clock | 80 ps | 38.3 ps `clk_core`, 25.3 ps `clk_link`, 78.4 ps `clk_cfg` | closure-swap | cd2e94f |
-| Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 40.9 and 37.7 ps at SS, 21.8 and 22.2 ps at FF | closure-swap | cd2e94f |
-| Clock pin slew | 60 ps | 47.2 ps at TT (`u_regs/cfg_rdata[3]`), no pin over; port-register skew 14.7 ps on `clk_core` at SS against 50 | closure-swap (`signoff` clocks) | cd2e94f |
-| Signal slew | 320 ps at SS | 308.7 ps worst at SS (`place13083/A`), no pin over at any corner | closure-swap (`signoff` electrical) | cd2e94f |
-| Signal routing | M1 to M7 | no global-route overflow, no detailed-route violation after the route and each ECO route, no opens or shorts, and the DRC deck passes (run on 61 of the die's 304 windows; markers in 16 rules that stock blocks break are not judged) | closure-swap | cd2e94f |
-| Static IR drop | 2% per rail | 0.76% VDD, 0.73% VSS at 43.9 mW on the workload run at TT (estimate: the SRAM power is that of the kit's typical Liberty) | closure-swap (`signoff` ir) | cd2e94f |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 | `signoff` mutants | 39c343b |
-| RTL coverage | 90% of lines and branches | 100% of 486 lines and 100% of 210 branches | `signoff` coverage | 39c343b |
+| Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | 0ab6d85 |
+| Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | 0ab6d85 |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | met: worst +6.3 ps, `clk_core` to `clk_core` (func); every pair both ways, both modes, all three corners | closure-head (`signoff` slack) | 0ab6d85 |
+| Hold at SS and FF | met | met: +17.6 ps at SS (scan), +25.7 ps at SS (func), +5.0 ps at FF (scan), +5.4 ps at FF (func); +7.6 ps or more between registers at FF | closure-head (`signoff` slack, per-pair timing) | 0ab6d85 |
+| Die area (`die_area_um2`) | at most 28,414 µm² | 28,413.5 µm² (151.20 x 187.92 µm) | closure-head | 0ab6d85 |
+| Placed cells | about 50,000 (estimate) | 50,856 after synthesis (`signoff` figures); 61,376 placed with the clock tree and repair buffers, `EGRESS_DEPTH` 5 | closure-head (`signoff` placement) | 0ab6d85 |
+| Utilization | 53% at the floorplan | 52.1% at the floorplan, 58.6% on the final layout | closure-head | 0ab6d85 |
+| SLVT share | at most 32% of cells | 30.2% | closure-head (`scripts/clock_measure.tcl`) | 0ab6d85 |
+| Insertion delay | 350 ps core, 420 ps divided | 307.5 ps core (func, SS), 317.4 ps (scan, SS); 343.1 ps link, 400.0 ps cfg | closure-head (`scripts/clock_measure.tcl`) | 0ab6d85 |
+| Skew within each clock | 80 ps | 38.3 ps `clk_core`, 25.3 ps `clk_link`, 79.5 ps `clk_cfg` | closure-head | 0ab6d85 |
+| Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 41.1 and 37.7 ps at SS, 22.0 and 22.3 ps at FF | closure-head | 0ab6d85 |
+| Clock pin slew | 60 ps | 48.4 ps at TT (`u_regs/cfg_rdata[3]`), no pin over; port-register skew 15.3 ps on `clk_core` (func, FF) against 50 | closure-head (`signoff` clocks) | 0ab6d85 |
+| Signal slew | 320 ps at SS | 305.4 ps worst at SS (`u_credit/_32503_/A3`), no pin over at any corner | closure-head (`signoff` electrical) | 0ab6d85 |
+| Signal routing | M1 to M7 | no global-route overflow, no detailed-route violation after the route and each ECO route, no opens or shorts, and the DRC deck passes (run on 61 of the die's 304 windows; markers in 16 rules that stock blocks break are not judged) | closure-head (`signoff` routing, drc) | 0ab6d85 |
+| Static IR drop | 2% per rail | 0.76% VDD, 0.73% VSS at 43.9 mW on the workload run at TT (estimate: the SRAM power is that of the kit's typical Liberty) | closure-head (`signoff` ir) | 0ab6d85 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 | closure-head (`signoff` mutants) | 0ab6d85 |
+| RTL coverage | 90% of lines and branches | 100% of 486 lines and 100% of 210 branches | closure-head (`signoff` coverage) | 0ab6d85 |
 
-Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure-swap, with extracted parasitics, one mode and one corner a session (`flow/final_timing.tcl`, reports in `runs/closure-swap-pairs/`). In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path.
+Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure-head, with extracted parasitics, one mode and one corner a session (`flow/final_timing.tcl` of 0ab6d85, reports in `runs/closure-head-pairs/`). In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path. The port rows count from the reference register that the constraints chose before the parasitics were read, so the input ports on `clk_core` read higher than in the sign-off (+8.2 against +5.4 ps in mode `func` at FF, +11.4 against +5.0 in mode `scan`; `runs/reference-pin.rst`).
 
 | Launch | Capture | func SS setup | func SS hold | func FF setup | func FF hold | scan SS setup | scan SS hold | scan FF setup | scan FF hold |
 |---|---|---|---|---|---|---|---|---|---|
-| clk_core | clk_core | 6.1 | 25.8 | 340.7 | 6.1 | 8736.1 | 25.8 | 9070.7 | 6.1 |
-| clk_core | clk_link | 249.6 | 26.0 | 513.7 | 9.7 | 8939.8 | 83.2 | 9241.3 | 35.9 |
-| clk_core | clk_cfg | 370.6 | 62.0 | 585.2 | 12.3 | 9122.4 | 117.4 | 9373.7 | 37.4 |
-| clk_link | clk_core | 654.8 | 79.6 | 801.4 | 33.0 | 9441.9 | 9.8 | 9557.6 | 0.5 |
-| clk_link | clk_link | 1167.6 | 33.1 | 1508.7 | 8.7 | 8927.6 | 33.1 | 9268.7 | 8.7 |
-| clk_link | clk_cfg | 1665.0 | 66.4 | 1781.7 | 1.8 | 9496.5 | 74.6 | 9607.9 | 6.0 |
-| clk_cfg | clk_core | 300.8 | 101.7 | 571.3 | 49.5 | 9086.2 | 33.5 | 9326.5 | 18.0 |
+| clk_core | clk_core | 6.3 | 25.7 | 339.2 | 7.6 | 8736.3 | 25.7 | 9069.2 | 7.6 |
+| clk_core | clk_link | 245.1 | 26.0 | 510.1 | 9.2 | 8935.3 | 83.2 | 9237.6 | 35.4 |
+| clk_core | clk_cfg | 370.7 | 62.5 | 585.3 | 11.7 | 9122.5 | 117.9 | 9373.8 | 36.9 |
+| clk_link | clk_core | 654.6 | 87.4 | 801.2 | 40.8 | 9441.8 | 17.6 | 9557.4 | 8.4 |
+| clk_link | clk_link | 1167.6 | 33.2 | 1508.7 | 8.7 | 8927.6 | 33.2 | 9268.7 | 8.7 |
+| clk_link | clk_cfg | 1638.7 | 89.0 | 1770.6 | 11.7 | 9470.2 | 97.3 | 9596.8 | 15.8 |
+| clk_cfg | clk_core | 301.5 | 101.7 | 582.7 | 49.5 | 9086.9 | 33.5 | 9337.9 | 18.0 |
 | clk_cfg | clk_link | - | - | - | - | - | - | - | - |
-| clk_cfg | clk_cfg | 3261.6 | 30.2 | 3505.9 | 8.8 | 9081.6 | 30.2 | 9325.9 | 8.8 |
-| ports | clk_core | 22.5 | 36.7 | 136.1 | 6.3 | 54.4 | 29.9 | 172.2 | 9.2 |
-| clk_core | ports | 134.2 | 104.1 | 224.8 | 50.0 | 7392.4 | 108.7 | 7534.0 | 46.1 |
-| ports | clk_link | 58.5 | 48.7 | 184.3 | 10.6 | 59.3 | 63.1 | 174.1 | 22.4 |
-| clk_link | ports | 197.7 | 98.9 | 320.1 | 46.4 | 7486.4 | 73.2 | 7586.4 | 27.6 |
-| ports | clk_cfg | 53.8 | 44.5 | 182.4 | 8.0 | 54.5 | 50.8 | 172.2 | 13.2 |
-| clk_cfg | ports | 143.7 | 103.7 | 281.3 | 49.7 | 7430.6 | 86.0 | 7546.5 | 37.5 |
+| clk_cfg | clk_cfg | 3259.7 | 29.7 | 3504.7 | 8.3 | 9079.7 | 29.7 | 9324.7 | 8.3 |
+| ports | clk_core | 21.9 | 41.7 | 136.1 | 8.2 | 54.4 | 34.5 | 172.0 | 11.4 |
+| clk_core | ports | 134.7 | 103.7 | 224.9 | 50.0 | 7392.4 | 108.7 | 7534.2 | 45.8 |
+| ports | clk_link | 58.0 | 48.7 | 184.3 | 10.6 | 59.2 | 62.9 | 173.9 | 22.5 |
+| clk_link | ports | 198.1 | 98.9 | 319.9 | 46.4 | 7486.2 | 73.4 | 7586.4 | 27.5 |
+| ports | clk_cfg | 53.3 | 49.2 | 182.4 | 10.9 | 54.5 | 55.5 | 172.0 | 16.4 |
+| clk_cfg | ports | 143.8 | 103.7 | 280.8 | 49.7 | 7430.1 | 86.0 | 7546.3 | 37.2 |
 
-Run names refer to the records in `runs/`, whose table lists every flow run. The figures of closure-swap come from `signoff run signoff/fam.toml` on its final layout inside its `make signoff` (every figure within 2% of `runs/signoff.csv`, which holds those of closure-clean), from the release run on the same layout, from the project's scripts that `make signoff` runs after the sign-off, and, for bench, mutants and coverage, from `signoff run --only lock,design,bench,mutants,coverage` at 39c343b.
+Run names refer to the records in `runs/`, whose table lists every flow run. The figures of closure-head come from `signoff run signoff/fam.toml` on its final layout inside its `make signoff` (every recorded figure within 2% of `runs/signoff.csv`, which holds those of closure-final), from the release run on the same layout, and from the project's scripts that `make signoff` runs after the sign-off.
 
 Closed:
 
@@ -65,27 +63,28 @@ Closed:
 - Self-checking testbench with reference model, twelve runs, all passing, with a directed check for each review case and the burst of failed requests (`error_burst`).
 - Four-state reset simulation under Icarus (`make reset_x`), which passes and fails when the resets are withheld.
 - Constraints for modes `func` and `scan`; `scan_en` is held at 0 in `func` and the shift paths are repaired in mode `scan`.
-- The whole flow with the fixed outline, pins, power grid, scan swap and stitching, clock tree with its leaf buffers beside their registers, hold repair one corner and one mode a session before detailed routing, estimates from the layer capacitance fitted to extraction (`runs/closure-rc.rst`), routing, the ECO stage (three rounds; in each, threshold swaps chosen in a session of their own and applied before the global router is set up, so that the swapped cells keep their wires, then both corners' repairs in mode `func` and, at the head, a hold repair at FF in mode `scan`, before one route of every net without wires, checked for violations), fill, GDS and hand-off views, all from one `make signoff`.
-- Setup and hold at every corner in both modes, every clock pair both ways, no slew or capacitance miss, every clock figure of the project's clock measures, and no detailed-route violation, on the final layout of closure-swap.
+- The whole flow with the fixed outline, pins, power grid, scan swap and stitching, clock tree with its leaf buffers beside their registers, hold repair one corner and one mode a session before detailed routing, estimates from the layer capacitance fitted to extraction (`runs/closure-rc.rst`), routing, the ECO stage (three rounds; in each, threshold swaps chosen in a session of their own and applied before the global router is set up, so that the swapped cells keep their wires, then both corners' repairs in mode `func` and a hold repair at FF in mode `scan`, before one route of every net without wires, checked for violations and run again in a new session after a pin without an access point), fill, GDS and hand-off views, all from one `make signoff` of one commit.
+- Setup and hold at every corner in both modes, every clock pair both ways, no slew or capacitance miss, every clock figure of the project's clock measures, and no detailed-route violation, on the final layout of closure-head.
 - Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`) and of the final netlist (`make scan_shift_final`).
 - Hand-off views (`make views`): GDS, netlist, LEF, Liberty at the slow and fast corners timed to `clk_core`, SPEF and the constraints of both modes, with the model check against flat timing at both corners (`make model_check`) and its fault case.
 - No data path out of the divider flops on the final layout in both modes at both corners (`make divider_paths`), with its two fault cases.
 
 Open:
 
-- Each repair session of the ECO drops the wires of some nets that it does not change (12 at SS and 15 at FF in the first round of closure-swap, the root nets of `clk_core` among them), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
-- The ECO's design-rule repair stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. No pin missed a slew or capacitance limit in closure-swap, but the ECO does not repair one that would.
-- The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment now says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
-- `detailed_route` on the final routed database with nothing changed stops at once with `DRT-1231` (a pin without an access point), and its cause was not found (`runs/closure-swap.rst`). The pin access of the router in that probe reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access. In closure-margin the second ECO route met it on an unchanged scan-enable net, and the route repeated in the same session stuck at 91 violations on gated clock nets that it had not listed; the same route in a new session, with that net unrouted, ended with none. The ECO route now lists the net and runs again in a new session (`flow/eco_route.tcl`, `Makefile`); that path has run only as the probe of closure-margin, not under `make`.
-- Hold inside the released block is met with little margin: +0.5 ps in mode `scan` and +1.8 ps in mode `func` at FF (closure-swap). The flow at the head repairs it to 6 ps, and closure-margin's layout reads +5.0 and +5.4 ps at FF, on input ports whose margin rests on the chip's budgets; that layout is not released (see Status). In the release, hold did not move when the clock pin's driving cell was replaced by input transitions of 0 to 60 ps (`scripts/clock_pin_hold_probe.tcl`, record `closure-final`; the probe did not read the pin's slew back), but a top whose flat timing reads internal hold a few ps worse than the block alone would miss, and the block keeps no margin for that.
-- A clean `make signoff` of the flow at the head (b06a218 and later) has not been run from end to end; closure-margin ran its stages but completed the ECO by hand (see Status).
+- Three input ports read +5.0 to +5.9 ps of hold at FF in the released layout, below the 6 ps that the ECO aims at; their margin rests on the budgets that the chip sets at its boundary, while between registers hold is +7.6 ps or more. The ECO read them higher because of the order in which it read the constraints (`runs/reference-pin.rst`). The change to that order, in `flow/eco.tcl`, `flow/final_timing.tcl` and `flow/hold.tcl` at global route, was checked on closure-margin's databases: the per-pair timing then reads the sign-off's figures, and the ECO's first fast session finds one endpoint more below 6 ps. It alters every stage from global route on and has not been run through `make signoff`, so the flow at the head is not the released one.
+- After the tree, `flow/hold.tcl` still reads the constraints before the placement estimate, which needs the clocks to find the clock nets; the reference register there is chosen on unloaded clock nets, and the sessions at global route and in the ECO choose it again.
+- `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-head and closure-margin the second ECO route met it on an unchanged scan-enable net, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`).
+- Each repair session of the ECO drops the wires of some nets that it does not change (12 in the first slow session of closure-head, the root nets of `clk_core` among them, and 136 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
+- The ECO's design-rule repair stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. No pin missed a slew or capacitance limit in closure-head, but the ECO does not repair one that would.
+- The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
+- `clk_cfg` skew is 79.5 ps at SS against the limit of 80 ps, and its insertion 400.0 ps against 420 ps: the register tree of `clk_cfg` has the least margin of the clock figures.
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
 
-Release 1.1 (tag `v1.1`) is the final layout of closure-swap, signed off: `signoff run signoff/fam.toml --release` gives SIGNOFF PASS on it at f1ad4b2 (a run of 48 minutes at 8 jobs, from 06:15 to 07:02 UTC on 2026-12-22: 29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), and `signoff/pending` is empty. It supersedes release 1.0 (tag `v1.0`, b4e9cc3, the final layout of closure) and release 1.0.1 (tag `v1.0.1`, the final layout of closure-clean), neither of which was signed off.
+Release 1.2 (tag `v1.2`, 0ab6d85) is the final layout of closure-head, signed off: `signoff run signoff/fam.toml --release` gives SIGNOFF PASS on it (a run of 59 minutes at 6 jobs, from 04:35 to 05:34 UTC on 2026-12-23, in the clone of closure-head and beside that run's own sign-off: 29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), and `signoff/pending` is empty, so no pending row stands. Its flow repairs hold at FF to 6 ps in both modes, where release 1.1 had +0.5 ps (scan) and +1.8 ps (func). It supersedes release 1.1 (tag `v1.1`, f1ad4b2, the final layout of closure-swap, signed off), release 1.0 (tag `v1.0`, b4e9cc3, the final layout of closure) and release 1.0.1 (tag `v1.0.1`, the final layout of closure-clean), of which the last two were not signed off.
 
-`make views` writes the views into `build/fam/views`, and none of them is committed:
+`make views` writes the views into `build/fam/views`, each in a session with one corner and from constraints without the driving cell, and none of them is committed:
 
 | View | Files | Corners |
 |---|---|---|
@@ -96,7 +95,7 @@ Release 1.1 (tag `v1.1`) is the final layout of closure-swap, signed off: `signo
 | parasitics | `fam_slow.spef`, `fam_fast.spef` | slow, fast |
 | constraints | `fam_func.sdc`, `fam_scan.sdc` | slow |
 
-The integration notes are `doc/integration.rst`, with the figures of closure-swap.
+The integration notes are `doc/integration.rst`, with the figures of closure-head.
 
 ## Tools
 
