@@ -335,7 +335,7 @@ What the timing model leaves out
 The model holds the insertion of ``clk_core`` and the arcs of the other pins related to it. The following are not in it:
 
 - Paths inside the block. Register-to-register paths, the clock-domain crossings and the paths through the macros are judged by the block's own sign-off. Those through the macros rest on the typical-only SRAM views and are estimates.
-- Hold margin inside the block. At FF the worst hold slack between registers inside the block is +7.6 ps in both modes, and the worst of all is +5.0 ps (mode ``scan``) and +5.4 ps (mode ``func``), both from the input port ``scan_in[6]``, whose slack counts from the budgets at the block's boundary. The ECO repairs hold at FF to 6 ps so that flat timing of the chip, which can read hold inside a block a few ps worse than the block timed alone, keeps some margin; the three input paths below 6 ps were read higher by the ECO than by the sign-off (see the README). Flat timing of the chip should still check hold inside each copy.
+- Hold margin inside the block. At FF the worst hold slack between registers inside the block is +7.6 ps in both modes, and the worst of all is +5.0 ps (mode ``scan``) and +5.4 ps (mode ``func``), both from the input port ``scan_in[6]``, whose slack counts from the budgets at the block's boundary. The ECO repairs hold at FF to 6 ps so that flat timing of the chip, which can read hold inside a block a few ps worse than the block timed alone, keeps some margin; the two input paths below 6 ps were read higher by the ECO than by the sign-off (see the README). Flat timing of the chip should still check hold inside each copy.
 - Mode ``scan``. Shift at the top is timed flat, with ``fam.v``, a SPEF and ``fam_scan.sdc``.
 - The phase of the divided clocks. The link and register port arcs carry no phase of their own. A top that times them against ``clk_core`` sets a multicycle path of two cycles on the link ports and four on the register port, with the hold check moved back by one and three cycles, and keeps its dividers aligned by ``div_sync``.
 - The clock reconvergence credit. Flat timing gives a port path a credit of about 21 ps against the divider path that the budget leaves out, which a model timed from its clock pin cannot, so the credit is switched off in the model and in the flat timing that checks it.

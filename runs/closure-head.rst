@@ -109,5 +109,5 @@ What the run leaves open
 ------------------------
 
 - The flow at the head reads the parasitics before the constraints in the ECO, the per-pair timing and the hold sessions at global route (``runs/reference-pin.rst``), which moves the input ports' hold in the ECO's own timing to the sign-off's; that change came after this run and has not been run through ``make signoff``.
-- Three input ports keep +5.0 to +5.9 ps of hold at FF in the sign-off, below the ECO's 6 ps target (see above).
+- Two input ports, ``scan_in[6]`` and ``noc_req_hdr[4]``, keep +5.0 to +5.9 ps of hold at FF in the sign-off, below the ECO's 6 ps target; in the sign-off's timing, which ``scripts/reference_pin_probe.tcl`` repeats, they are the only endpoints below 6 ps at FF.
 - The cause of ``DRT-1231`` was not found; the route in a new session got past it in this run as in the probe of closure-margin.

@@ -99,7 +99,7 @@ The record check compared the figures with ``runs/signoff.csv`` of closure-final
 
 The worst hold paths at FF now start at input ports: ``scan_in[6]`` to ``u_hold/g_store[0].stored[69]`` (+5.0 ps in mode scan, +5.4 ps in mode func) and ``noc_req_hdr[4]`` to ``u_ingress/request_header[4]`` (+5.5 and +5.9 ps). Their slack counts from the input budgets of the constraints, which the chip sets at its own boundary. The worst path between registers in the sign-off's FF reports is ``u_credit/count[236]`` to ``u_regs/g_data[3].stored[12]`` at +7.6 ps in mode func; those reports list only a few paths a group, and the per-pair timing below gives every pair.
 
-In round 3 the ECO's own timing read every endpoint at FF, these input ports included, at +7.6 ps or more in both modes, so it repaired nothing; the sign-off's timing reads the three input paths 1.7 to 2.6 ps lower. The 6 ps target is therefore met between registers and missed by up to 1.0 ps at three input ports, whose margin belongs to the budget at the chip's boundary rather than to a top's flat timing inside the block.
+In round 3 the ECO's own timing read every endpoint at FF, these input ports included, at +7.6 ps or more in both modes, so it repaired nothing; the sign-off's timing reads the paths from the two input ports 1.7 to 2.6 ps lower. The 6 ps target is therefore met between registers and missed by up to 1.0 ps at two input ports, whose margin belongs to the budget at the chip's boundary rather than to a top's flat timing inside the block.
 
 The project's scripts
 ---------------------
@@ -112,7 +112,7 @@ What the run leaves open
 ------------------------
 
 - A clean ``make signoff`` of b06a218, with the ECO stage from end to end under ``make`` and the new-session retry of a route, has not been run; no release run was made on this layout, and release 1.1 stays that of closure-swap.
-- Three input ports read +5.0 to +5.9 ps of hold at FF in the sign-off, below the 6 ps that the ECO aimed at, while the project's timing reads them at +8.2 ps or more.
+- Two input ports (``scan_in[6]`` and ``noc_req_hdr[4]``) read +5.0 to +5.9 ps of hold at FF in the sign-off, below the 6 ps that the ECO aimed at, while the project's timing reads them at +8.2 ps or more.
 - The cause of ``DRT-1231`` was not found.
 
 

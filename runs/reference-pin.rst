@@ -1,7 +1,7 @@
 reference-pin: which register the port budgets count from in the project's own timing
 ======================================================================================
 
-closure-margin left one question open: the project's per-pair timing (``flow/final_timing.tcl``) read the hold of the input ports 2.8 ps (mode ``func``) to 6.4 ps (mode ``scan``) higher at FF than the sign-off did, and the ECO, which reads them the same way, left three input ports at +5.0 to +5.9 ps in the sign-off against its 6 ps target. This record finds the cause and the change that removes it. It is an analysis of closure-margin's databases on scratch copies, not a run of the flow, and has no row in the runs table.
+closure-margin left one question open: the project's per-pair timing (``flow/final_timing.tcl``) read the hold of the input ports 2.8 ps (mode ``func``) to 6.4 ps (mode ``scan``) higher at FF than the sign-off did, and the ECO, which reads them the same way, left two input ports at +5.0 to +5.9 ps in the sign-off against its 6 ps target. This record finds the cause and the change that removes it. It is an analysis of closure-margin's databases on scratch copies, not a run of the flow, and has no row in the runs table.
 
 The cause
 ---------

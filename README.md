@@ -8,11 +8,11 @@ The pictures show the final layout of the closing run closure-head, drawn from i
 
 ## Status
 
-The block is signed off, and release 1.2 is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 0ab6d85 with an empty build folder (run closure-head, 00:52 to 05:47 UTC on 2026-12-23, 295 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (29 passed): setup +6.3 ps (func, SS), hold +5.0 ps (scan, FF) and +5.4 ps (func, FF), power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` ended with no error (make reports none; the shell that started it did not keep its exit status). `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-head.rst`.
+The block is signed off, and release 1.2 is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 0ab6d85 with an empty build folder (run closure-head, 00:52 to 05:47 UTC on 2026-12-23, 295 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +6.3 ps (func, SS), hold +5.0 ps (scan, FF) and +5.4 ps (func, FF), power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` ended with no error (make reports none; the shell that started it did not keep its exit status). `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-head.rst`.
 
 Every stage repeated closure-margin, which had run the same flow but whose ECO stage was completed by hand (`runs/closure-margin.rst`): the same ECO sessions printed the same figures, the route of the new session went through the same violation counts to none, and the netlist, abstract, timing models, constraints and parasitics of the views are byte for byte those of closure-margin (the parasitics but for their date line). closure-head gives that layout from one `make signoff` of one commit.
 
-The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside a block a few ps worse than the block alone. Between registers hold at FF is +7.6 ps or more in both modes. The worst hold paths start at three input ports, `scan_in[6]` and `noc_req_hdr[4]` among them, at +5.0 to +5.9 ps: the ECO read them 2.8 to 6.4 ps higher than the sign-off does and left them there. The cause is found (`runs/reference-pin.rst`): the ECO and the per-pair timing read the constraints before the parasitics, so the register that the port budgets count from was chosen on unloaded clock nets, a few ps from the mean arrival. The flow at the head reads the parasitics first; that change came after the release and has not been run through `make signoff`.
+The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside a block a few ps worse than the block alone. Between registers hold at FF is +7.6 ps or more in both modes. The worst hold paths start at two input ports, `scan_in[6]` (+5.0 ps in mode `scan`, +5.4 ps in `func`) and `noc_req_hdr[4]` (+5.5 and +5.9 ps), the only endpoints below 6 ps: the ECO read them 2.8 to 6.4 ps higher than the sign-off does and left them there. The cause is found (`runs/reference-pin.rst`): the ECO and the per-pair timing read the constraints before the parasitics, so the register that the port budgets count from was chosen on unloaded clock nets, a few ps from the mean arrival. The flow at the head reads the parasitics first; that change came after the release and has not been run through `make signoff`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -71,7 +71,7 @@ Closed:
 
 Open:
 
-- Three input ports read +5.0 to +5.9 ps of hold at FF in the released layout, below the 6 ps that the ECO aims at; their margin rests on the budgets that the chip sets at its boundary, while between registers hold is +7.6 ps or more. The ECO read them higher because of the order in which it read the constraints (`runs/reference-pin.rst`). The change to that order, in `flow/eco.tcl`, `flow/final_timing.tcl` and `flow/hold.tcl` at global route, was checked on closure-margin's databases: the per-pair timing then reads the sign-off's figures, and the ECO's first fast session finds one endpoint more below 6 ps. It alters every stage from global route on and has not been run through `make signoff`, so the flow at the head is not the released one.
+- Two input ports, `scan_in[6]` and `noc_req_hdr[4]`, read +5.0 to +5.9 ps of hold at FF in the released layout, below the 6 ps that the ECO aims at; their margin rests on the budgets that the chip sets at its boundary, while between registers hold is +7.6 ps or more. The ECO read them higher because of the order in which it read the constraints (`runs/reference-pin.rst`). The change to that order, in `flow/eco.tcl`, `flow/final_timing.tcl` and `flow/hold.tcl` at global route, was checked on closure-margin's databases: the per-pair timing then reads the sign-off's figures, and the ECO's first fast session finds one endpoint more below 6 ps. It alters every stage from global route on and has not been run through `make signoff`, so the flow at the head is not the released one.
 - After the tree, `flow/hold.tcl` still reads the constraints before the placement estimate, which needs the clocks to find the clock nets; the reference register there is chosen on unloaded clock nets, and the sessions at global route and in the ECO choose it again.
 - `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-head and closure-margin the second ECO route met it on an unchanged scan-enable net, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`).
 - Each repair session of the ECO drops the wires of some nets that it does not change (12 in the first slow session of closure-head, the root nets of `clk_core` among them, and 136 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
