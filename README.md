@@ -73,7 +73,7 @@ Open:
 
 - Two input ports, `scan_in[6]` and `noc_req_hdr[4]`, read +5.0 to +5.9 ps of hold at FF in the released layout, below the 6 ps that the ECO aims at; their margin rests on the budgets that the chip sets at its boundary, while between registers hold is +7.6 ps or more. The ECO read them higher because of the order in which it read the constraints (`runs/reference-pin.rst`). The change to that order, in `flow/eco.tcl`, `flow/final_timing.tcl` and `flow/hold.tcl` at global route, was checked on closure-margin's databases: the per-pair timing then reads the sign-off's figures, and the ECO's first fast session finds one endpoint more below 6 ps. It alters every stage from global route on and has not been run through `make signoff`, so the flow at the head is not the released one.
 - After the tree, `flow/hold.tcl` still reads the constraints before the placement estimate, which needs the clocks to find the clock nets; the reference register there is chosen on unloaded clock nets, and the sessions at global route and in the ECO choose it again.
-- `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-head and closure-margin the second ECO route met it on an unchanged scan-enable net, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`).
+- `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-head and closure-margin the second ECO route met it on an unchanged scan-enable net, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`). Two probes of closure-head's databases (`runs/drt-access.rst`) found the flop, its 42 neighbours, the pin's access point and the net's own wire the same in the route inputs of the first round and of the second; the net came into the second route with the wire that the first round's route had given it.
 - Each repair session of the ECO drops the wires of some nets that it does not change (12 in the first slow session of closure-head, the root nets of `clk_core` among them, and 136 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
 - The ECO's design-rule repair stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. No pin missed a slew or capacitance limit in closure-head, but the ECO does not repair one that would.
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
