@@ -111,7 +111,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, the scan shift simulation with its cut-chain case, and the four-state reset simulation with its withheld-reset case. From an empty `build/` and an empty `HOME` it passed in 49 minutes at commit c27ad93, on a machine that was running a detailed route beside it (21 minutes on an idle machine at f56400a). At d3def39 `make test` passed again in 38 minutes on an idle machine, with a build folder that held the stages before the floorplan. At 0377eed `.ci/run` passed in 49 minutes in a fresh clone with no build folder and an empty `HOME`, on an otherwise idle machine; the commits after it change records and documents only.
+It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, the scan shift simulation with its cut-chain case, and the four-state reset simulation with its withheld-reset case. From an empty `build/` and an empty `HOME` it passed in 49 minutes at commit c27ad93, on a machine that was running a detailed route beside it (21 minutes on an idle machine at f56400a). At d3def39 `make test` passed again in 38 minutes on an idle machine, with a build folder that held the stages before the floorplan. At 0377eed `.ci/run` passed in 49 minutes in a fresh clone with no build folder and an empty `HOME`, on an otherwise idle machine. At 7a392ba it passed again in 39 minutes in a fresh clone with no build folder and an empty `HOME`, beside a detailed route at 8 threads; the commits after 0377eed change records, documents and two probe scripts that no target runs.
 
 Other targets:
 
