@@ -3,7 +3,7 @@ Cowra-FAM integration notes
 
 The fabric address mapper (``fam``) is a hard block on ASAP7, and the GPU carries two copies of it, each serving eight of the sixteen links. A copy takes request headers from the memory NoC on its west edge, sends link headers out of its east edge and is configured through a register port on its north edge. It has one functional clock input, ``clk_core`` at 1.00 GHz, from which it divides the clocks of its link and register ports. It is supplied through VDD and VSS pins on M7 and tested through sixteen scan chains. The two copies are the same block with the same views.
 
-The ports and their protocols are specified in Cowra-FAM interface, and the design inside the block in Cowra-FAM specification. Figures of the final layout are those of run closure-head, one ``make signoff`` of commit 0ab6d85, whose RTL is that of 39c343b (runs/closure-head.rst).
+The ports and their protocols are specified in Cowra-FAM interface, and the design inside the block in Cowra-FAM specification. Figures of the final layout are those of run closure-refpin, one ``make signoff`` of commit 3b0db0d, whose RTL is that of 39c343b (runs/closure-refpin.rst).
 
 Outline and pins
 ----------------
@@ -23,7 +23,7 @@ Outline
    * - utilization of the core by cells, taps and macros
      - 52.1% at the floorplan, 58.6% in the final layout
    * - standard cells in the final layout, without taps and fill
-     - 61,376, of which 30.2% SLVT
+     - 61,381, of which 30.2% SLVT
    * - macros
      - ten SRAMs (eight ways, the striping map and the link state table)
    * - signal routing
@@ -116,7 +116,7 @@ Power is taken at the typical corner in mode ``func``, with the activity of the 
    * - limit per rail
      - 2%, 14 mV at 0.7 V
 
-Cowra-FAM specification, Power grid, gives the block 2% of the supply per rail as its share of the chip's IR-drop budget. The block's own drop is 0.76% of the supply on VDD and 0.73% on VSS, from the sign-off run of closure-head. The drop in the chip grid above the M7 pins adds to these figures, so the chip grid must keep its own drop down to the pins of each copy within what the chip's budget leaves.
+Cowra-FAM specification, Power grid, gives the block 2% of the supply per rail as its share of the chip's IR-drop budget. The block's own drop is 0.76% of the supply on VDD and 0.73% on VSS, from the sign-off run of closure-refpin. The drop in the chip grid above the M7 pins adds to these figures, so the chip grid must keep its own drop down to the pins of each copy within what the chip's budget leaves.
 
 The SRAM macros have a typical view only, and the analysis takes the power of their kit Liberty, 2.8 mW for each macro at 1 GHz and 28 mW for the ten. That is well above the 15.5 mW required of the real memories (Cowra-FAM specification, Power grid). The grid is therefore sized and the drop judged at about 28 mW of macro power, and the power and drop figures above are estimates.
 
@@ -128,7 +128,7 @@ Clock pin and trees
 
 ``clk_core`` enters at the centre of the south edge. The clock muxes and the roots of the three trees are kept in a small region right above the pin, so that the trees start close to it. The block builds and balances its core tree and its two divided trees, ``clk_link`` (500 MHz) and ``clk_cfg`` (250 MHz), and the chip sees the single clock pin. The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input, ``clk_core`` included, and 6 fF on every output.
 
-.. list-table:: Clock arrival from the ``clk_core`` pin, mode ``func``, ps, final layout of closure-head
+.. list-table:: Clock arrival from the ``clk_core`` pin, mode ``func``, ps, final layout of closure-refpin
    :header-rows: 1
 
    * - Clock
@@ -139,22 +139,22 @@ Clock pin and trees
      - Mean, fast
    * - ``clk_core``
      - 350
-     - 307.5
-     - 205.7
-     - 262.9
-     - 172.8
+     - 307.8
+     - 207.9
+     - 263.2
+     - 172.9
    * - ``clk_link``
      - 420
-     - 343.1
-     - 226.2
-     - 303.6
-     - 196.4
+     - 342.6
+     - 225.8
+     - 302.9
+     - 195.8
    * - ``clk_cfg``
      - 420
-     - 400.0
-     - 270.2
-     - 303.7
-     - 196.0
+     - 400.8
+     - 271.0
+     - 304.0
+     - 196.2
 
 The figures are those of ``scripts/clock_measure.tcl`` with the extracted parasitics of the views, one corner a session; the means are its lines that are not judged. The latest arrival is the insertion delay of the clock, late, with the derates of the constraints. The arrival of the divided clocks counts the divider flops and their buffers. The mean is taken over the registers of the clock, each at its arrival midway between early and late, without the divider flops, clock gates and macros. The register nearest to it is the reference register that the hand-off constraints name for the port budgets of that clock.
 
@@ -335,7 +335,7 @@ What the timing model leaves out
 The model holds the insertion of ``clk_core`` and the arcs of the other pins related to it. The following are not in it:
 
 - Paths inside the block. Register-to-register paths, the clock-domain crossings and the paths through the macros are judged by the block's own sign-off. Those through the macros rest on the typical-only SRAM views and are estimates.
-- Hold margin inside the block. At FF the worst hold slack between registers inside the block is +7.6 ps in both modes, and the worst of all is +5.0 ps (mode ``scan``) and +5.4 ps (mode ``func``), both from the input port ``scan_in[6]``, whose slack counts from the budgets at the block's boundary. The ECO repairs hold at FF to 6 ps so that flat timing of the chip, which can read hold inside a block a few ps worse than the block timed alone, keeps some margin; the two input paths below 6 ps were read higher by the ECO than by the sign-off (see the README). Flat timing of the chip should still check hold inside each copy.
+- Hold margin inside the block. At FF the worst hold slack of the block is +7.7 ps in both modes, between registers (``u_credit/count[236]`` to a scan input of ``u_regs/g_data[3].stored[12]``), and the input ports on ``clk_core``, whose slack counts from the budgets at the block's boundary, read +11.7 ps (mode ``func``) and +10.0 ps (mode ``scan``) in the per-pair timing. The ECO repairs hold at FF to 6 ps so that flat timing of the chip, which can read hold inside a block a few ps worse than the block timed alone, keeps some margin. Flat timing of the chip should still check hold inside each copy.
 - Mode ``scan``. Shift at the top is timed flat, with ``fam.v``, a SPEF and ``fam_scan.sdc``.
 - The phase of the divided clocks. The link and register port arcs carry no phase of their own. A top that times them against ``clk_core`` sets a multicycle path of two cycles on the link ports and four on the register port, with the hold check moved back by one and three cycles, and keeps its dividers aligned by ``div_sync``.
 - The clock reconvergence credit. Flat timing gives a port path a credit of about 21 ps against the divider path that the budget leaves out, which a model timed from its clock pin cannot, so the credit is switched off in the model and in the flat timing that checks it.
@@ -343,11 +343,11 @@ The model holds the insertion of ``clk_core`` and the arcs of the other pins rel
 - The driving cell of the block's constraints, which the top replaces with its own drivers.
 - A typical corner.
 
-The model was checked against flat timing of the final netlist with the same parasitics (``make model_check``), in a top that holds one copy and ``clk_core`` alone. The budgets of the ``func`` constraints are set on ``clk_core`` and counted from its edge at the pin, with a multicycle path of two cycles on the link ports and four on the register port, and flat timing uses the same convention. Of 942 ports, the model read every one within 10 ps of flat timing and none better, on the final layout of closure-head. The largest difference was 4.8 ps (a ``scan_in`` port), and on every port outside ``scan_in`` 2.1 ps or less (2.12 ps at ``rst_cfg_n``). The check also reads the abstract back and finds each of its 948 pins on its edge and layer, and it fails on a model with an arc removed, a setup value eased and a pin moved (``make model_check_faults``).
+The model was checked against flat timing of the final netlist with the same parasitics (``make model_check``), in a top that holds one copy and ``clk_core`` alone. The budgets of the ``func`` constraints are set on ``clk_core`` and counted from its edge at the pin, with a multicycle path of two cycles on the link ports and four on the register port, and flat timing uses the same convention. Of 942 ports, the model read every one within 10 ps of flat timing and none better, on the final layout of closure-refpin. The largest difference was 4.9 ps (a ``scan_in`` port), and on every port outside ``scan_in`` 2.1 ps or less (2.12 ps at ``rst_cfg_n``). The check also reads the abstract back and finds each of its 948 pins on its edge and layer, and it fails on a model with an arc removed, a setup value eased and a pin moved (``make model_check_faults``).
 
 Because these budgets count from the ``clk_core`` edge at the pin rather than from the mean arrival of the registers, the slacks below carry the clock insertion: inputs read it as negative hold and outputs as lost setup. A top that balances its own clock to the mean arrivals of the table above, as the budgets of Cowra-FAM specification assume, gets that time back. The block's own timing against the budgets is met at both corners.
 
-.. list-table:: Worst slack of the model at the ports, ps, closure-head
+.. list-table:: Worst slack of the model at the ports, ps, closure-refpin
    :header-rows: 1
 
    * - Ports
@@ -355,34 +355,34 @@ Because these budgets count from the ``clk_core`` edge at the pin rather than fr
      - Hold, slow
      - Hold, fast
    * - NoC inputs (``noc_req_valid``, ``noc_req_hdr``, ``noc_rsp_ready``)
-     - 312.2
-     - -202.8
-     - -153.0
+     - 309.2
+     - -191.3
+     - -148.4
    * - NoC outputs (``noc_req_ready``, ``noc_rsp_valid``, ``noc_rsp_data``)
-     - -156.5
-     - 347.4
-     - 211.4
+     - -155.1
+     - 347.1
+     - 211.6
    * - link inputs (``lnk{i}_ready``, ``lnk{i}_crd_valid``, ``lnk{i}_crd``)
-     - 709.0
-     - -243.7
-     - -174.0
+     - 740.2
+     - -257.6
+     - -178.3
    * - link outputs (``lnk{i}_valid``, ``lnk{i}_hdr``)
-     - 505.9
-     - 369.8
-     - 220.2
+     - 509.6
+     - 368.6
+     - 219.3
    * - register port inputs (``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``)
-     - 1,995.2
-     - -249.6
-     - -179.1
+     - 1,972.0
+     - -247.6
+     - -178.6
    * - register port outputs (``cfg_ack``, ``cfg_err``, ``cfg_rdata``)
-     - 1,357.7
-     - 380.9
-     - 228.9
+     - 1,362.0
+     - 381.5
+     - 229.3
    * - ``div_sync``
-     - 555.3
-     - -181.0
-     - -141.4
+     - 555.7
+     - -181.4
+     - -141.6
    * - ``phase_link``, ``phase_cfg``
-     - -144.9
-     - 384.4
-     - 222.9
+     - -145.0
+     - 383.6
+     - 223.0

@@ -2,59 +2,57 @@
 
 Cowra-FAM is the fabric address mapper of a scale-up GPU's link endpoint. It takes request headers from the memory NoC, translates each 57-bit fabric virtual address through an 8-way table of 2 MB pages, stripes the page's destination group over eight buckets, picks a reachable link, checks the destination's reassembly credits and queues a 72-bit header for one of eight link ports. Failed requests return a 24-bit error response. The block is implemented flat on ASAP7 as the single level `fam`, with a 1.00 GHz core clock, link and register clocks divided from it on the block, a scan shift mode and ten SRAM macros.
 
-<img src="runs/closure-head.png" width="400" alt="final layout of closure-head, M2 to M7"> <img src="runs/place.png" width="400" alt="placed design, cells coloured by unit">
+<img src="runs/closure-refpin.png" width="400" alt="final layout of closure-refpin, M2 to M7"> <img src="runs/place.png" width="400" alt="placed design, cells coloured by unit">
 
-The pictures show the final layout of the closing run closure-head, drawn from its GDS with M2 to M7, in which the eight way macros stand in two columns with the striping and link state macros east of them under the M5 to M7 grid, and the placed design of run place-ci with its cells coloured by unit: the credit counters in red, the egress queues in green along the east edge, the hold queue in orange and the translation in blue.
+The pictures show the final layout of the closing run closure-refpin, drawn from its GDS with M2 to M7, in which the eight way macros stand in two columns with the striping and link state macros east of them under the M5 to M7 grid, and the placed design of run place-ci with its cells coloured by unit: the credit counters in red, the egress queues in green along the east edge, the hold queue in orange and the translation in blue.
 
 ## Status
 
-The block is signed off, and release 1.2 is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 0ab6d85 with an empty build folder (run closure-head, 00:52 to 05:47 UTC on 2026-12-23, 295 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +6.3 ps (func, SS), hold +5.0 ps (scan, FF) and +5.4 ps (func, FF), power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` ended with no error (make reports none; the shell that started it did not keep its exit status). `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-head.rst`.
+The block is signed off, and release 1.3 is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 3b0db0d with an empty build folder (run closure-refpin, 07:27 to 11:59 UTC on 2026-12-23, 272 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. The run record is `runs/closure-refpin.rst`.
 
-Every stage repeated closure-margin, which had run the same flow but whose ECO stage was completed by hand (`runs/closure-margin.rst`): the same ECO sessions printed the same figures, the route of the new session went through the same violation counts to none, and the netlist, abstract, timing models, constraints and parasitics of the views are byte for byte those of closure-margin (the parasitics but for their date line). closure-head gives that layout from one `make signoff` of one commit.
-
-The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside a block a few ps worse than the block alone. Between registers hold at FF is +7.6 ps or more in both modes. The worst hold paths start at two input ports, `scan_in[6]` (+5.0 ps in mode `scan`, +5.4 ps in `func`) and `noc_req_hdr[4]` (+5.5 and +5.9 ps), the only endpoints below 6 ps: the ECO read them 2.8 to 6.4 ps higher than the sign-off does and left them there. The cause is found (`runs/reference-pin.rst`): the ECO and the per-pair timing read the constraints before the parasitics, so the register that the port budgets count from was chosen on unloaded clock nets, a few ps from the mean arrival. The flow at the head reads the parasitics first; that change came after the release and has not been run through `make signoff`.
+The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside a block a few ps worse than the block alone. In closure-refpin no endpoint is below 6 ps at FF in either mode, the input ports included: the worst hold, +7.7 ps, is between registers (`u_credit/count[236]` to a scan input of `u_regs/g_data[3].stored[12]`). The release before it, closure-head, had left two input ports at +5.0 to +5.9 ps, because the ECO chose the register that the port budgets count from before it read the parasitics (`runs/reference-pin.rst`); the flow of closure-refpin reads the parasitics first in the ECO, the per-pair timing and the hold sessions at global route.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | 0ab6d85 |
-| Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | 0ab6d85 |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | met: worst +6.3 ps, `clk_core` to `clk_core` (func); every pair both ways, both modes, all three corners | closure-head (`signoff` slack) | 0ab6d85 |
-| Hold at SS and FF | met | met: +17.6 ps at SS (scan), +25.7 ps at SS (func), +5.0 ps at FF (scan), +5.4 ps at FF (func); +7.6 ps or more between registers at FF | closure-head (`signoff` slack, per-pair timing) | 0ab6d85 |
-| Die area (`die_area_um2`) | at most 28,414 µm² | 28,413.5 µm² (151.20 x 187.92 µm) | closure-head | 0ab6d85 |
-| Placed cells | about 50,000 (estimate) | 50,856 after synthesis (`signoff` figures); 61,376 placed with the clock tree and repair buffers, `EGRESS_DEPTH` 5 | closure-head (`signoff` placement) | 0ab6d85 |
-| Utilization | 53% at the floorplan | 52.1% at the floorplan, 58.6% on the final layout | closure-head | 0ab6d85 |
-| SLVT share | at most 32% of cells | 30.2% | closure-head (`scripts/clock_measure.tcl`) | 0ab6d85 |
-| Insertion delay | 350 ps core, 420 ps divided | 307.5 ps core (func, SS), 317.4 ps (scan, SS); 343.1 ps link, 400.0 ps cfg | closure-head (`scripts/clock_measure.tcl`) | 0ab6d85 |
-| Skew within each clock | 80 ps | 38.3 ps `clk_core`, 25.3 ps `clk_link`, 79.5 ps `clk_cfg` | closure-head | 0ab6d85 |
-| Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 41.1 and 37.7 ps at SS, 22.0 and 22.3 ps at FF | closure-head | 0ab6d85 |
-| Clock pin slew | 60 ps | 48.4 ps at TT (`u_regs/cfg_rdata[3]`), no pin over; port-register skew 15.3 ps on `clk_core` (func, FF) against 50 | closure-head (`signoff` clocks) | 0ab6d85 |
-| Signal slew | 320 ps at SS | 305.4 ps worst at SS (`u_credit/_32503_/A3`), no pin over at any corner | closure-head (`signoff` electrical) | 0ab6d85 |
-| Signal routing | M1 to M7 | no global-route overflow, no detailed-route violation after the route and each ECO route, no opens or shorts, and the DRC deck passes (run on 61 of the die's 304 windows; markers in 16 rules that stock blocks break are not judged) | closure-head (`signoff` routing, drc) | 0ab6d85 |
-| Static IR drop | 2% per rail | 0.76% VDD, 0.73% VSS at 43.9 mW on the workload run at TT (estimate: the SRAM power is that of the kit's typical Liberty) | closure-head (`signoff` ir) | 0ab6d85 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 | closure-head (`signoff` mutants) | 0ab6d85 |
-| RTL coverage | 90% of lines and branches | 100% of 486 lines and 100% of 210 branches | closure-head (`signoff` coverage) | 0ab6d85 |
+| Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | 3b0db0d |
+| Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | 3b0db0d |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | met: worst +9.4 ps, `clk_core` to `clk_core` (func); every pair both ways, both modes, all three corners | closure-refpin (`signoff` slack) | 3b0db0d |
+| Hold at SS and FF | met | met: +15.3 ps at SS (scan), +25.6 ps at SS (func), +7.7 ps at FF in both modes; the input ports on `clk_core` +11.7 ps (func) and +10.0 ps (scan) at FF | closure-refpin (`signoff` slack, per-pair timing) | 3b0db0d |
+| Die area (`die_area_um2`) | at most 28,414 µm² | 28,413.5 µm² (151.20 x 187.92 µm) | closure-refpin | 3b0db0d |
+| Placed cells | about 50,000 (estimate) | 50,856 after synthesis (`signoff` figures); 61,381 placed with the clock tree and repair buffers, `EGRESS_DEPTH` 5 | closure-refpin (`signoff` placement) | 3b0db0d |
+| Utilization | 53% at the floorplan | 52.1% at the floorplan, 58.6% on the final layout | closure-refpin | 3b0db0d |
+| SLVT share | at most 32% of cells | 30.2% | closure-refpin (`scripts/clock_measure.tcl`) | 3b0db0d |
+| Insertion delay | 350 ps core, 420 ps divided | 307.8 ps core (func, SS), 317.7 ps (scan, SS); 342.6 ps link, 400.8 ps cfg | closure-refpin (`scripts/clock_measure.tcl`) | 3b0db0d |
+| Skew within each clock | 80 ps | 38.2 ps `clk_core`, 25.5 ps `clk_link`, 79.8 ps `clk_cfg` (SS) | closure-refpin | 3b0db0d |
+| Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 40.1 and 37.6 ps at SS, 21.1 and 22.2 ps at FF | closure-refpin | 3b0db0d |
+| Clock pin slew | 60 ps | 40.9 ps at TT (`u_hold/g_store[1].stored[39]`), no pin over; port-register skew 15.2 ps on `clk_core` (func, FF) against 50 | closure-refpin (`signoff` clocks) | 3b0db0d |
+| Signal slew | 320 ps at SS | 309.1 ps worst at SS (`u_credit/_32503_/A3`), no pin over at any corner | closure-refpin (`signoff` electrical) | 3b0db0d |
+| Signal routing | M1 to M7 | no global-route overflow, no detailed-route violation after the route and each ECO route, no opens or shorts, and the DRC deck passes (run on 61 of the die's 304 windows; markers in 17 rules that stock blocks break are not judged) | closure-refpin (`signoff` routing, drc) | 3b0db0d |
+| Static IR drop | 2% per rail | 0.76% VDD, 0.73% VSS at 43.9 mW on the workload run at TT (estimate: the SRAM power is that of the kit's typical Liberty) | closure-refpin (`signoff` ir) | 3b0db0d |
+| Mutants caught | 26 of 30, and 14 of 20 in control | all of both sets (100%) | closure-refpin (`signoff` mutants) | 3b0db0d |
+| RTL coverage | 90% of lines and branches | 100% of lines and 100% of branches | closure-refpin (`signoff` coverage) | 3b0db0d |
 
-Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure-head, with extracted parasitics, one mode and one corner a session (`flow/final_timing.tcl` of 0ab6d85, reports in `runs/closure-head-pairs/`). In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path. The port rows count from the reference register that the constraints chose before the parasitics were read, so the input ports on `clk_core` read higher than in the sign-off (+8.2 against +5.4 ps in mode `func` at FF, +11.4 against +5.0 in mode `scan`; `runs/reference-pin.rst`).
+Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure-refpin, with extracted parasitics, one mode and one corner a session (`flow/final_timing.tcl` of 3b0db0d, reports in `runs/closure-refpin-pairs/`). In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path. The port rows count from the reference register that the constraints choose after the parasitics are read, as in the sign-off.
 
 | Launch | Capture | func SS setup | func SS hold | func FF setup | func FF hold | scan SS setup | scan SS hold | scan FF setup | scan FF hold |
 |---|---|---|---|---|---|---|---|---|---|
-| clk_core | clk_core | 6.3 | 25.7 | 339.2 | 7.6 | 8736.3 | 25.7 | 9069.2 | 7.6 |
-| clk_core | clk_link | 245.1 | 26.0 | 510.1 | 9.2 | 8935.3 | 83.2 | 9237.6 | 35.4 |
-| clk_core | clk_cfg | 370.7 | 62.5 | 585.3 | 11.7 | 9122.5 | 117.9 | 9373.8 | 36.9 |
-| clk_link | clk_core | 654.6 | 87.4 | 801.2 | 40.8 | 9441.8 | 17.6 | 9557.4 | 8.4 |
-| clk_link | clk_link | 1167.6 | 33.2 | 1508.7 | 8.7 | 8927.6 | 33.2 | 9268.7 | 8.7 |
-| clk_link | clk_cfg | 1638.7 | 89.0 | 1770.6 | 11.7 | 9470.2 | 97.3 | 9596.8 | 15.8 |
-| clk_cfg | clk_core | 301.5 | 101.7 | 582.7 | 49.5 | 9086.9 | 33.5 | 9337.9 | 18.0 |
+| clk_core | clk_core | 9.4 | 25.6 | 358.2 | 7.7 | 8739.4 | 25.6 | 9088.2 | 7.7 |
+| clk_core | clk_link | 252.2 | 26.8 | 510.9 | 9.6 | 8942.4 | 84.0 | 9238.4 | 35.8 |
+| clk_core | clk_cfg | 371.9 | 62.9 | 585.4 | 14.7 | 9123.6 | 118.4 | 9373.9 | 39.9 |
+| clk_link | clk_core | 652.8 | 85.1 | 802.0 | 40.8 | 9440.0 | 15.3 | 9558.2 | 8.3 |
+| clk_link | clk_link | 1168.7 | 33.6 | 1499.4 | 9.1 | 8928.7 | 33.6 | 9259.4 | 9.1 |
+| clk_link | clk_cfg | 1640.8 | 86.8 | 1772.5 | 9.8 | 9472.3 | 95.1 | 9598.7 | 13.9 |
+| clk_cfg | clk_core | 295.1 | 104.0 | 577.7 | 47.5 | 9080.6 | 35.7 | 9332.9 | 16.0 |
 | clk_cfg | clk_link | - | - | - | - | - | - | - | - |
-| clk_cfg | clk_cfg | 3259.7 | 29.7 | 3504.7 | 8.3 | 9079.7 | 29.7 | 9324.7 | 8.3 |
-| ports | clk_core | 21.9 | 41.7 | 136.1 | 8.2 | 54.4 | 34.5 | 172.0 | 11.4 |
-| clk_core | ports | 134.7 | 103.7 | 224.9 | 50.0 | 7392.4 | 108.7 | 7534.2 | 45.8 |
-| ports | clk_link | 58.0 | 48.7 | 184.3 | 10.6 | 59.2 | 62.9 | 173.9 | 22.5 |
-| clk_link | ports | 198.1 | 98.9 | 319.9 | 46.4 | 7486.2 | 73.4 | 7586.4 | 27.5 |
-| ports | clk_cfg | 53.3 | 49.2 | 182.4 | 10.9 | 54.5 | 55.5 | 172.0 | 16.4 |
-| clk_cfg | ports | 143.8 | 103.7 | 280.8 | 49.7 | 7430.1 | 86.0 | 7546.3 | 37.2 |
+| clk_cfg | clk_cfg | 3262.4 | 33.9 | 3504.3 | 11.0 | 9082.4 | 33.9 | 9324.3 | 11.0 |
+| ports | clk_core | 24.5 | 49.9 | 135.3 | 11.7 | 52.5 | 46.4 | 180.0 | 10.0 |
+| clk_core | ports | 130.7 | 106.3 | 223.3 | 51.8 | 7390.8 | 107.6 | 7524.3 | 52.6 |
+| ports | clk_link | 63.5 | 43.0 | 186.7 | 14.3 | 57.5 | 50.1 | 181.9 | 11.9 |
+| clk_link | ports | 193.7 | 90.0 | 318.7 | 37.7 | 7489.2 | 71.4 | 7579.7 | 33.2 |
+| ports | clk_cfg | 58.7 | 54.0 | 184.8 | 14.3 | 52.7 | 57.9 | 180.0 | 10.4 |
+| clk_cfg | ports | 137.0 | 101.2 | 277.0 | 47.2 | 7430.7 | 85.9 | 7536.9 | 44.1 |
 
-Run names refer to the records in `runs/`, whose table lists every flow run. The figures of closure-head come from `signoff run signoff/fam.toml` on its final layout inside its `make signoff` (every recorded figure within 2% of `runs/signoff.csv`, which holds those of closure-final), from the release run on the same layout, and from the project's scripts that `make signoff` runs after the sign-off.
+Run names refer to the records in `runs/`, whose table lists every flow run. The figures of closure-refpin come from `signoff run signoff/fam.toml --record` on its final layout inside its `make signoff`, which wrote them to `runs/signoff.csv`, from the release run on the same layout, and from the project's scripts that `make signoff` runs after the sign-off.
 
 Closed:
 
@@ -64,20 +62,19 @@ Closed:
 - Four-state reset simulation under Icarus (`make reset_x`), which passes and fails when the resets are withheld.
 - Constraints for modes `func` and `scan`; `scan_en` is held at 0 in `func` and the shift paths are repaired in mode `scan`.
 - The whole flow with the fixed outline, pins, power grid, scan swap and stitching, clock tree with its leaf buffers beside their registers, hold repair one corner and one mode a session before detailed routing, estimates from the layer capacitance fitted to extraction (`runs/closure-rc.rst`), routing, the ECO stage (three rounds; in each, threshold swaps chosen in a session of their own and applied before the global router is set up, so that the swapped cells keep their wires, then both corners' repairs in mode `func` and a hold repair at FF in mode `scan`, before one route of every net without wires, checked for violations and run again in a new session after a pin without an access point), fill, GDS and hand-off views, all from one `make signoff` of one commit.
-- Setup and hold at every corner in both modes, every clock pair both ways, no slew or capacitance miss, every clock figure of the project's clock measures, and no detailed-route violation, on the final layout of closure-head.
+- Setup and hold at every corner in both modes, every clock pair both ways, no slew or capacitance miss, every clock figure of the project's clock measures, and no detailed-route violation, on the final layout of closure-refpin, with no endpoint below 6 ps of hold at FF.
 - Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`) and of the final netlist (`make scan_shift_final`).
 - Hand-off views (`make views`): GDS, netlist, LEF, Liberty at the slow and fast corners timed to `clk_core`, SPEF and the constraints of both modes, with the model check against flat timing at both corners (`make model_check`) and its fault case.
 - No data path out of the divider flops on the final layout in both modes at both corners (`make divider_paths`), with its two fault cases.
 
 Open:
 
-- Two input ports, `scan_in[6]` and `noc_req_hdr[4]`, read +5.0 to +5.9 ps of hold at FF in the released layout, below the 6 ps that the ECO aims at; their margin rests on the budgets that the chip sets at its boundary, while between registers hold is +7.6 ps or more. The ECO read them higher because of the order in which it read the constraints (`runs/reference-pin.rst`). The change to that order, in `flow/eco.tcl`, `flow/final_timing.tcl` and `flow/hold.tcl` at global route, was checked on closure-margin's databases: the per-pair timing then reads the sign-off's figures, and the ECO's first fast session finds one endpoint more below 6 ps. It alters every stage from global route on and has not been run through `make signoff`, so the flow at the head is not the released one.
 - After the tree, `flow/hold.tcl` still reads the constraints before the placement estimate, which needs the clocks to find the clock nets; the reference register there is chosen on unloaded clock nets, and the sessions at global route and in the ECO choose it again.
-- `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-head and closure-margin the second ECO route met it on an unchanged scan-enable net, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`). Two probes of closure-head's databases (`runs/drt-access.rst`) found the flop, its 42 neighbours, the pin's access point and the net's own wire the same in the route inputs of the first round and of the second; the net came into the second route with the wire that the first round's route had given it.
-- Each repair session of the ECO drops the wires of some nets that it does not change (12 in the first slow session of closure-head, the root nets of `clk_core` among them, and 136 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
-- The ECO's design-rule repair stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. No pin missed a slew or capacitance limit in closure-head, but the ECO does not repair one that would.
+- `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-margin, closure-head and closure-refpin the second ECO route met it on an unchanged net at a scan flop's scan-enable or scan input, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`). Two probes of closure-head's databases (`runs/drt-access.rst`) found the flop, its 42 neighbours, the pin's access point and the net's own wire the same in the route inputs of the first round and of the second; the net came into the second route with the wire that the first round's route had given it.
+- Each repair session of the ECO drops the wires of some nets that it does not change (5 in the first slow session of closure-refpin, the root nets of `clk_core` among them, and 148 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
+- The ECO's design-rule repair stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. No pin missed a slew or capacitance limit in closure-refpin, but the ECO does not repair one that would.
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
-- `clk_cfg` skew is 79.5 ps at SS against the limit of 80 ps, and its insertion 400.0 ps against 420 ps: the register tree of `clk_cfg` has the least margin of the clock figures.
+- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures.
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
@@ -95,7 +92,7 @@ Release 1.2 (tag `v1.2`, 0ab6d85) is the final layout of closure-head, signed of
 | parasitics | `fam_slow.spef`, `fam_fast.spef` | slow, fast |
 | constraints | `fam_func.sdc`, `fam_scan.sdc` | slow |
 
-The integration notes are `doc/integration.rst`, with the figures of closure-head.
+The integration notes are `doc/integration.rst`, with the figures of closure-refpin.
 
 ## Tools
 
