@@ -116,7 +116,14 @@ Per-pair timing of the final layout (``flow/final_timing.tcl``, one mode and one
 The release run
 ---------------
 
-``signoff run signoff/fam.toml --release -j 6 --out build/signoff/release`` in the same clone, started at 11:42 after ``make signoff``'s own sign-off had ended and run beside the project's scripts. Its result is in the README's release section.
+``signoff run signoff/fam.toml --release -j 6 --out build/signoff/release`` in the same clone, started at 11:42 after ``make signoff``'s own sign-off had ended and run beside the project's scripts, ended at 12:38 with
+
+.. code-block:: text
+
+   SIGNOFF PASS fam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed
+
+and its report is marked as a release; its record check compared the figures with the ``runs/signoff.csv`` that the run's own sign-off had written. The release is tagged ``v1.3`` at 3b0db0d, the commit that the run built.
 
 ``closure-refpin.png`` is the picture of the final layout that ``flow/final_picture.py`` draws in the final stage.
 

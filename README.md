@@ -79,7 +79,7 @@ Open:
 
 ## Releases
 
-Release 1.2 (tag `v1.2`, 0ab6d85) is the final layout of closure-head, signed off: `signoff run signoff/fam.toml --release` gives SIGNOFF PASS on it (a run of 59 minutes at 6 jobs, from 04:35 to 05:34 UTC on 2026-12-23, in the clone of closure-head and beside that run's own sign-off: 29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable), and `signoff/pending` is empty, so no pending row stands. Its flow repairs hold at FF to 6 ps in both modes, where release 1.1 had +0.5 ps (scan) and +1.8 ps (func). It supersedes release 1.1 (tag `v1.1`, f1ad4b2, the final layout of closure-swap, signed off), release 1.0 (tag `v1.0`, b4e9cc3, the final layout of closure) and release 1.0.1 (tag `v1.0.1`, the final layout of closure-clean), of which the last two were not signed off.
+Release 1.3 (tag `v1.3`, 3b0db0d) is the final layout of closure-refpin, signed off: `signoff run signoff/fam.toml --release` gives SIGNOFF PASS on it (a run of 56 minutes at 6 jobs, from 11:42 to 12:38 UTC on 2026-12-23, in the clone of closure-refpin, after that run's own sign-off and beside its scripts: 29 checks passed, the record check among them with 17 of 17 items; frozen, antenna, rebuilt, levels and faults not applicable; the report is marked as a release), and `signoff/pending` is empty, so no pending row stands. Its hold at FF is +7.7 ps in both modes with no endpoint below the ECO's 6 ps target, where release 1.2 left two input ports at +5.0 to +5.9 ps. It supersedes release 1.2 (tag `v1.2`, 0ab6d85, the final layout of closure-head, signed off), release 1.1 (tag `v1.1`, f1ad4b2, the final layout of closure-swap, signed off), release 1.0 (tag `v1.0`, b4e9cc3, the final layout of closure) and release 1.0.1 (tag `v1.0.1`, the final layout of closure-clean), of which the last two were not signed off.
 
 `make views` writes the views into `build/fam/views`, each in a session with one corner and from constraints without the driving cell, and none of them is committed:
 
