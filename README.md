@@ -10,6 +10,8 @@ The pictures show the final layout of the closing run closure-refpin, drawn from
 
 The block is signed off, and release 1.3 is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 3b0db0d with an empty build folder (run closure-refpin, 07:27 to 11:59 UTC on 2026-12-23, 272 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-refpin.rst`.
 
+After 3b0db0d the tree changed (a9342b8): the two flops of the `clk_cfg` reset synchronizer, which stand by the reset pins 120 µm south of the rest of their tree, are fed from the tree's root on a branch of their own instead of at the end of a 125 µm wire from a register port leaf, which put them 71 to 80 ps after every other register of `clk_cfg` in closure-refpin. At the tree this takes the skew of `clk_cfg` from 40.0 to 10.6 ps at SS. Run closure-sync, one `make signoff` of a9342b8 in a fresh clone, had routed and passed its ECO stage when this was written, and its sign-off was still running (`runs/closure-sync.rst`). Until a run of a9342b8 or later is signed off, the figures below and the release are those of 3b0db0d.
+
 The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside a block a few ps worse than the block alone. In closure-refpin no endpoint is below 6 ps at FF in either mode, the input ports included: the worst hold, +7.7 ps, is between registers (`u_credit/count[236]` to a scan input of `u_regs/g_data[3].stored[12]`). The release before it, closure-head, had left two input ports at +5.0 to +5.9 ps, because the ECO chose the register that the port budgets count from before it read the parasitics (`runs/reference-pin.rst`); the flow of closure-refpin reads the parasitics first in the ECO, the per-pair timing and the hold sessions at global route.
 
 | Target | Specification | Measured | Run | Commit |
