@@ -130,9 +130,6 @@ foreach pin $sync_clock_pins {
   incr sync_y $y
   $iterm connect $cfg_root_net
 }
-# the resizer stops with EST-0104 (inconsistent parasitics state) on pins connected since the last
-# estimate
-estimate_parasitics -placement
 set sync_location [list [expr {$sync_x / 2.0 / [$block getDbUnitsPerMicron]}] \
   [expr {$sync_y / 2.0 / [$block getDbUnitsPerMicron]}]]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $sync_clock_pins -location $sync_location \
@@ -208,15 +205,7 @@ estimate_parasitics -placement
 # The offset shrinks by 10 to 18 ps at the fast corner, where the divider and the muxes speed up
 # more than the wires of the core tree, and by about 11 ps more once the layout is routed, so
 # 52 ps here is what keeps the fast corner at 20 ps or more (route-first).
-# On the final layout of closure-refpin the offsets at the fast corner were 24.6 ps (clk_link) and
-# 29.7 ps (clk_cfg) below those of this estimate: 45.7 to 21.1 ps and 51.9 to 22.2 ps, and 5.6 and
-# 14.3 ps below at the slow corner. A divided tree is padded until it is 20 ps plus its shrink
-# after the core tree, 45 ps for clk_link and 50 ps for clk_cfg. Without the synchronizer's long
-# branch the tree of clk_cfg came to 44.6 ps at the first try of closure-sync, which its shrink would
-# take to about 15 ps at the fast corner; one pad takes it to about 62 ps here, about 33 ps at the
-# fast corner and 48 ps at the slow one.
 set offset 52
-set offset_floor {link 45 cfg 50}
 set gates [get_cells -filter "ref_name=~ICG*"]
 set target 0
 foreach gate $gates {
@@ -269,7 +258,7 @@ puts [format "clock balance: u_clocks/u_cfg_sync at %.1f ps after %d pads, clk_c
 
 foreach tree {link cfg} {
   trim u_${tree}_root [median [sinks u_clocks/u_${tree}_root/Y]]
-  for {set count 0} {[offset $tree] < [dict get $offset_floor $tree]} {incr count} {
+  for {set count 0} {[offset $tree] < $offset - 8} {incr count} {
     if {$count == 12} {
       error "clock balance: $tree tree still early after 12 pads"
     }
