@@ -96,22 +96,6 @@ foreach inst [$block getInsts] {
     lappend clock_pins [$inst findITerm clk]
   }
 }
-# The clk_cfg reset synchronizer stays by the reset pins at the south edge, beside the roots, and
-# some 120 um south of the register port's registers, which make up the rest of its tree. Built
-# with them, it hung at the end of a 125 um wire from one of their leaf buffers and took the ECO's
-# buffer at its end, 75 ps after the other registers of the tree, which left the skew of clk_cfg
-# at 79.8 ps against 80 (closure-refpin). Its two flops are taken off too and fed after the build
-# from the tree's root, on a branch of their own padded to the tree's arrival (cts_repair.tcl).
-set sync_count 0
-foreach inst [$block getInsts] {
-  if {[string match u_clocks/u_cfg_sync/* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend clock_pins [$inst findITerm CLK]
-    incr sync_count
-  }
-}
-if {$sync_count != 2} {
-  error "cts: u_clocks/u_cfg_sync has $sync_count flops, not 2"
-}
 foreach clock_pin $clock_pins {
   if {[$clock_pin getNet] ne "NULL"} {
     $clock_pin disconnect

@@ -113,29 +113,6 @@ proc trim {root wanted} {
   estimate_parasitics -placement
 }
 
-# the clk_cfg reset synchronizer, taken off the tree for the build (cts.tcl), on a branch of its own
-# from the root of clk_cfg, which stands beside it at the south edge: one buffer beside its two
-# flops, padded below to the tree's arrival
-set sync_clock_pins [get_pins -of_objects [get_cells u_clocks/u_cfg_sync/*] -filter "is_register_clock==1"]
-if {[llength $sync_clock_pins] != 2} {
-  error "clock balance: u_clocks/u_cfg_sync has [llength $sync_clock_pins] clock pins, not 2"
-}
-set cfg_root_net [[[$block findInst u_clocks/u_cfg_root] findITerm Y] getNet]
-set sync_x 0
-set sync_y 0
-foreach pin $sync_clock_pins {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [[$iterm getInst] getLocation] x y
-  incr sync_x $x
-  incr sync_y $y
-  $iterm connect $cfg_root_net
-}
-set sync_location [list [expr {$sync_x / 2.0 / [$block getDbUnitsPerMicron]}] \
-  [expr {$sync_y / 2.0 / [$block getDbUnitsPerMicron]}]]
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $sync_clock_pins -location $sync_location \
-  -buffer_name cfg_sync_clock -net_name cfg_sync_clock_net
-estimate_parasitics -placement
-
 # leaf buffers beside their registers
 # The tree builder puts a buffer at a branch point of its tree, and the registers of a leaf can lie
 # beyond a macro column from that point: in the closure layout one leaf buffer of a hold queue
@@ -242,19 +219,6 @@ for {set count 0} {[llength $early]} {incr count} {
   set early $padded
   estimate_parasitics -placement
 }
-
-# The synchronizer's branch is padded, beside its flops, until it arrives within 8 ps of the median
-# of the clk_cfg tree. Its flops cross to no core register, so the offset below does not count them.
-for {set count 0} {[mean $sync_clock_pins] < [median [sinks u_clocks/u_cfg_root/Y]] - 8} {incr count} {
-  if {$count == 16} {
-    error "clock balance: the branch of u_clocks/u_cfg_sync still early after 16 pads"
-  }
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [net_of [lindex $sync_clock_pins 0]] \
-    -location $sync_location -buffer_name clock_pad -net_name clock_pad_net
-  estimate_parasitics -placement
-}
-puts [format "clock balance: u_clocks/u_cfg_sync at %.1f ps after %d pads, clk_cfg median %.1f ps" \
-  [mean $sync_clock_pins] $count [median [sinks u_clocks/u_cfg_root/Y]]]
 
 foreach tree {link cfg} {
   trim u_${tree}_root [median [sinks u_clocks/u_${tree}_root/Y]]

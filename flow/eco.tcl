@@ -133,9 +133,7 @@ proc net_names_of {insts} {
 # The tree hangs it on a leaf whose other registers lie at the north end of the compare channel,
 # which left its clock pins at 143 ps of slew at TT in closure, against 60. When the synchronizer
 # lies more than 60 um from that leaf's buffer, its two flops get a clock buffer of their own beside
-# them, at the end of the leaf's long wire. Since closure-sync the tree feeds them from its root on a
-# branch of their own that ends beside them (cts.tcl, cts_repair.tcl), so this edit finds them near
-# the buffer that drives them and stays as a guard.
+# them, at the end of the leaf's long wire.
 if {$corner eq "slow" && $step eq "repair"} {
   set sync_flops {}
   foreach inst [$block getInsts] {
