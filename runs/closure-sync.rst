@@ -102,9 +102,35 @@ Against closure-refpin the routed layout read 2.2 ps less setup at SS before the
 Sign-off
 --------
 
-Fill, GDS and the views ran from 20:05 to 20:13, and ``signoff run signoff/fam.toml -j 8 --record`` started inside ``make signoff`` after them. At the time of this record the sign-off was still running; its verdict and figures follow in this section once it ends.
+Fill, GDS and the views ran from 20:05 to 20:13, and ``signoff run signoff/fam.toml -j 8 --record`` inside ``make signoff`` ran from 20:13 to 21:13:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 2934 s
+           fail slew/func/SS: 1 pins over; worst place13094/A 0.3486 ns (at most 0.32)
+           fail slew/scan/SS: 1 pins over; worst place13094/A 0.3486 ns (at most 0.32)
+   SIGNOFF FAIL fam (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... wire_length_um=5.2979e+05 power_mw=43.979 period_ns=1 setup_slack_ns=0.006509 hold_slack_ns=0.005206 ...
+
+The run is not signed off. One pin, ``place13094/A``, is at 348.6 ps of slew at SS against 320. The ECO's slow sessions of the second and third rounds counted one slew miss on the routed layout, and their design-rule repair stopped at ``RSZ-0074`` (a global route that misses a pin), as it does in every run, so nothing repaired it; the count after that repair, 0, is read on the estimate of the global routes. This is the weakness that the README lists as open (the ECO does not repair a slew miss that it finds), and this run is the first in which it cost the sign-off. Setup is +6.5 ps and hold +5.2 ps, below the ECO's 6 ps target at FF, against +9.4 and +7.7 ps in closure-refpin; every other check passed. With ``--record`` the run wrote its figures to the clone's ``runs/signoff.csv``, which is not taken over: the file keeps closure-refpin's.
 
 The project's scripts
 ---------------------
 
-Not yet run at the time of this record.
+Of the clock measures after the sign-off, those of mode func had been written when this record was made; the final layout's at SS read:
+
+.. code-block:: text
+
+   PASS func slow: clk_cfg insertion (ps)                          351.4  limit at most 420
+   PASS func slow: clk_cfg skew over 88 sinks (ps)                  19.5  limit at most 80
+   PASS func slow: clk_link after clk_core at crossings (ps)        53.6  limit 20 to 60
+   FAIL func slow: clk_core to clk_link skew at crossings (ps)      81.0  limit at most 80   g_egress[0].u_egress/link_header[13] to g_egress[0].u_egress/published_index[0]
+   PASS func slow: clk_cfg after clk_core at crossings (ps)         49.3  limit 20 to 60
+   PASS func slow: clk_core to clk_cfg skew at crossings (ps)       63.6  limit at most 80
+
+and at FF the skew of ``clk_cfg`` is 7.9 ps and ``clk_link`` follows ``clk_core`` by 33.5 ps. The change did what it was for: the skew of ``clk_cfg`` on the final layout is 19.5 ps against 79.8 ps in closure-refpin, and it follows ``clk_core`` at the crossings by 49.3 ps at SS on the final layout and by 34.4 ps at FF at global route. But ``clk_link``, whose tree was balanced to the same 45.7 ps as closure-refpin's, read 68.2 ps after ``clk_core`` at SS at global route (closure-refpin 44.7 ps) and 53.6 ps on the final layout (40.1 ps), and the widest crossing pair of ``clk_core`` and ``clk_link`` went over the limit, 91.6 ps at global route and 81.0 ps on the final layout. Why the link tree moved between the tree and global route was not analysed before this record; the likely place to look is the south edge by the clock roots, where the synchronizer's branch now puts nine buffers and their wires beside the roots of all three trees. The hold sessions at global route, which found 608 endpoints below 0 ps at FF against 23 in closure-refpin, saw the same move. The other scripts' results were not read before this record.
+
+Outcome
+-------
+
+closure-sync is not signed off: one slew pin at SS, which the ECO found and could not repair, and the crossing skew of ``clk_core`` and ``clk_link`` at SS, which the project's clock measure fails. The synchronizer's branch took the skew of ``clk_cfg`` from 79.8 to 19.5 ps, but the cause of the link tree's move is not known, so the flow change is reverted on the main line, whose flow is again that of release 1.3 (3b0db0d), which stays the signed-off release. The two open items that this run makes sharper are the ECO's design-rule repair, which stops at ``RSZ-0074`` and leaves a slew miss in place, and the analysis of the link tree's arrival at global route after a change by the roots.

@@ -10,7 +10,7 @@ The pictures show the final layout of the closing run closure-refpin, drawn from
 
 The block is signed off, and release 1.3 is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 3b0db0d with an empty build folder (run closure-refpin, 07:27 to 11:59 UTC on 2026-12-23, 272 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-refpin.rst`.
 
-After 3b0db0d the tree changed (a9342b8): the two flops of the `clk_cfg` reset synchronizer, which stand by the reset pins 120 µm south of the rest of their tree, are fed from the tree's root on a branch of their own instead of at the end of a 125 µm wire from a register port leaf, which put them 71 to 80 ps after every other register of `clk_cfg` in closure-refpin. At the tree this takes the skew of `clk_cfg` from 40.0 to 10.6 ps at SS. Run closure-sync, one `make signoff` of a9342b8 in a fresh clone, had routed and passed its ECO stage when this was written, and its sign-off was still running (`runs/closure-sync.rst`). Until a run of a9342b8 or later is signed off, the figures below and the release are those of 3b0db0d.
+After 3b0db0d a change of the tree (1c34ba6, a9342b8) fed the two flops of the `clk_cfg` reset synchronizer, which stand by the reset pins 120 µm south of the rest of their tree, from the tree's root on a branch of their own, instead of at the end of a 125 µm wire from a register port leaf, which put them 71 to 80 ps after every other register of `clk_cfg` in closure-refpin. Its run, closure-sync (one `make signoff` of a9342b8 in a fresh clone, `runs/closure-sync.rst`), took the skew of `clk_cfg` on the final layout from 79.8 to 19.5 ps, but gave **SIGNOFF FAIL**: one pin, `place13094/A`, at 348.6 ps of slew at SS against 320, which the ECO counted and its design-rule repair, stopped at `RSZ-0074`, left in place; and the project's clock measure found the crossing skew of `clk_core` and `clk_link` at 81.0 ps against 80 at SS, after the link tree, balanced as in closure-refpin, arrived 13 to 23 ps later from global route on, for a reason not yet analysed. The change is reverted (6e9f261, fe7c19b), so the flow is again that of 3b0db0d, and the figures below and the release are those of 3b0db0d.
 
 The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside a block a few ps worse than the block alone. In closure-refpin no endpoint is below 6 ps at FF in either mode, the input ports included: the worst hold, +7.7 ps, is between registers (`u_credit/count[236]` to a scan input of `u_regs/g_data[3].stored[12]`). The release before it, closure-head, had left two input ports at +5.0 to +5.9 ps, because the ECO chose the register that the port budgets count from before it read the parasitics (`runs/reference-pin.rst`); the flow of closure-refpin reads the parasitics first in the ECO, the per-pair timing and the hold sessions at global route.
 
@@ -74,9 +74,9 @@ Open:
 - After the tree, `flow/hold.tcl` still reads the constraints before the placement estimate, which needs the clocks to find the clock nets; the reference register there is chosen on unloaded clock nets, and the sessions at global route and in the ECO choose it again.
 - `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-margin, closure-head and closure-refpin the second ECO route met it on an unchanged net at a scan flop's scan-enable or scan input, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`). Two probes of closure-head's databases (`runs/drt-access.rst`) found the flop, its 42 neighbours, the pin's access point and the net's own wire the same in the route inputs of the first round and of the second; the net came into the second route with the wire that the first round's route had given it.
 - Each repair session of the ECO drops the wires of some nets that it does not change (5 in the first slow session of closure-refpin, the root nets of `clk_core` among them, and 148 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
-- The ECO's design-rule repair stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. No pin missed a slew or capacitance limit in closure-refpin, but the ECO does not repair one that would.
+- The ECO's design-rule repair stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. No pin missed a slew or capacitance limit in closure-refpin, but the ECO does not repair one that would, and in closure-sync one pin at 348.6 ps of slew at SS (limit 320) stayed and failed the sign-off.
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
-- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures.
+- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures. Feeding the synchronizer from the root of its tree took it to 19.5 ps in closure-sync, but that run moved the link tree as well and failed, and the change is reverted (`runs/closure-sync.rst`).
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
