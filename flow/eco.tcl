@@ -362,6 +362,125 @@ if {[catch {repair_design -verbose} message]} {
   puts "eco $corner: repair_design stopped: $message"
 }
 puts "eco $corner: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+
+# What repair_design leaves, since it stops at the first net whose route misses a pin, is repaired
+# one net at a time: the resizer's repair of that net alone, and where the miss stays, the net's
+# driver sized up within its function, a step at a time. In closure-sync one pin stayed 28.6 ps
+# over the slew limit at SS through the second and third rounds and failed the sign-off.
+# The pins come from report_check_types; a line that names a miss and cannot be read, or a count
+# that differs from the timer's own, stops the session.
+proc rule_misses {} {
+  set pins {}
+  foreach {flag count} [list -max_slew [sta::max_slew_violation_count] \
+      -max_capacitance [sta::max_capacitance_violation_count]] {
+    sta::redirect_string_begin
+    report_check_types $flag -violators
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text \n] {
+      if {![string match *VIOLATED* $line]} continue
+      if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+        error "eco $::corner: cannot read the design-rule line '$line'"
+      }
+      lappend found $pin
+    }
+    if {[llength [lsort -unique $found]] != $count} {
+      error "eco $::corner: report_check_types $flag lists [llength $found] pins, the timer counts $count"
+    }
+    lappend pins {*}$found
+  }
+  return [lsort -unique $pins]
+}
+proc drive_of {master} {
+  if {![regexp {^(.+)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(L|R|SL)$} $master -> base drive fast vt]} {
+    return {}
+  }
+  set value [string map {p .} $drive]
+  if {[string index $value 0] eq "."} {
+    set value 0$value
+  }
+  return [list $base $value $fast $vt]
+}
+# the next stronger cell of the same function and threshold voltage, with the same pins
+proc stronger {master} {
+  set own [drive_of [$master getName]]
+  if {$own eq {}} {
+    return {}
+  }
+  lassign $own base value fast vt
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set other [drive_of $name]
+      if {$other eq {} || [lindex $other 0] ne $base || [lindex $other 3] ne $vt} continue
+      set key [list [lindex $other 1] [lindex $other 2]]
+      if {[lindex $key 0] < $value || ([lindex $key 0] == $value && [lindex $key 1] <= $fast)} continue
+      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      if {$best eq {} || [lindex $key 0] < [lindex $best 1] || \
+          ([lindex $key 0] == [lindex $best 1] && [lindex $key 1] < [lindex $best 2])} {
+        set best [list $name {*}$key]
+      }
+    }
+  }
+  return [lindex $best 0]
+}
+# a case under tests/cases plants a miss here, after repair_design, to show that this repair takes it
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  source $::env(CASE)
+}
+set rule_pins [rule_misses]
+if {[llength $rule_pins]} {
+  array set no_keys {}
+  set max_length [rsz::check_max_wire_length [rsz::parse_max_wire_length no_keys] false]
+  set nets {}
+  foreach name $rule_pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+    }
+    lappend nets [get_full_name [get_nets -of_objects $pin]]
+  }
+  foreach name [lsort -unique $nets] {
+    set net [get_nets $name]
+    if {[catch {rsz::repair_net_cmd $net $max_length 0 0} message]} {
+      puts "eco $corner: the repair of net $name stopped: $message"
+    }
+    for {set step 0} {$step < 4} {incr step} {
+      set missed 0
+      foreach pin [rule_misses] {
+        set pin_net [get_pins -quiet $pin]
+        if {$pin_net eq ""} {
+          set pin_net [get_ports $pin]
+        }
+        if {[get_full_name [get_nets -of_objects $pin_net]] eq $name} {
+          set missed 1
+        }
+      }
+      if {!$missed} break
+      set driver {}
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {}} break
+      set master [stronger [$driver getMaster]]
+      if {$master eq {}} break
+      puts "eco $corner: net $name still misses a design rule, [$driver getName] from [[$driver getMaster] getName] to $master"
+      replace_cell [sta::find_instance [$driver getName]] $master
+    }
+  }
+  puts "eco $corner: after the repair of [llength [lsort -unique $nets]] nets, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+}
 report_slack "repaired before routing"
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that nothing
