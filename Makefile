@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 SCRIPT_ENV := PROJECT_DIR=$(CURDIR) REPORTS=$(REPORTS)
 
-.PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults scan_shift scan_shift_final divider_paths divider_paths_faults early cts grt route eco final signoff views clean FORCE
+.PHONY: all synth floorplan global_place place reports picture test ci check_placed check_floorplan check_floorplan_faults scan_shift scan_shift_final divider_paths divider_paths_faults clock_trunks_faults early cts grt route eco final signoff views clean FORCE
 all: place reports
 
 # each stage reads the settings of its own stage and of the stages before it
@@ -152,7 +152,7 @@ FINAL := $(RESULTS)/6_final.odb
 VIEWS := $(abspath $(BUILD))/views
 
 $(eval $(call inputs,cts,$(PLACED) $(RESULTS)/3_place.sdc constraints/fam_func.sdc $(CTS_CONFIG) $(CTS_SCRIPTS),$(STAMPS)/place.done,))
-$(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_map.py,$(STAMPS)/cts.done,))
+$(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_map.py scripts/clock_trunks.tcl,$(STAMPS)/cts.done,))
 $(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc constraints/fam_scan.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/spef_without.py,$(STAMPS)/route.done,))
 $(eval $(call inputs,final,$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.sdc $(ROUTE_CONFIG) flow/final_fill.tcl flow/final_picture.py,$(STAMPS)/eco.done,))
 $(eval $(call inputs,views,$(FINAL) $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(SDC) flow/views.tcl flow/views_sdc.tcl,$(STAMPS)/final.done,))
@@ -194,13 +194,26 @@ clock_measure_faults: $(STAMPS)/cts.done
 	@echo "PASS clock_measure fails on $(CLOCK_CASE)"
 
 # global and detailed routing, and a map of the global-routing demand 800 pixels wide
+# The stage fails where a clock trunk's global route is a detour (scripts/clock_trunks.tcl), since
+# that moves a whole tree and the detailed route keeps it.
+run_trunks = $(SCRIPT_ENV) ODB=$(RESULTS)/5_1_grt.odb CASE=$(1) \
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_trunks.tcl) RUN_LOG_NAME_STEM=$(2)
 grt: $(STAMPS)/grt.done
 $(STAMPS)/grt.done: $(STAMPS)/route.inputs
 	$(ORFS) do-5_1_grt
 	$(call hold_sessions,5_1_grt.odb,5_1)
+	$(call run_trunks,,clock_trunks)
 	@mkdir -p $(REPORTS)
 	klayout -zz -rd guide=$(RESULTS)/route.guide -rd png=$(REPORTS)/congestion.png -rd width=800 -r flow/route_map.py
 	@touch $@
+
+# the detour case must fail, on the trunk of clk_link
+TRUNK_CASE := tests/cases/clock_trunks_detour.tcl
+clock_trunks_faults: $(STAMPS)/grt.done
+	@if $(call run_trunks,$(abspath $(TRUNK_CASE)),clock_trunks_case) > /dev/null 2>&1; then \
+		echo "FAIL clock_trunks passed $(TRUNK_CASE)"; exit 1; fi
+	@grep -q "^FAIL clock trunks: link_clock " $(LOGS)/clock_trunks_case.log || { echo "FAIL clock_trunks missed the trunk of clk_link in $(TRUNK_CASE)"; exit 1; }
+	@echo "PASS clock_trunks fails on $(TRUNK_CASE)"
 
 route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/grt.done
@@ -350,6 +363,7 @@ signoff: $(STAMPS)/views.done
 	$(MAKE) --no-print-directory scan_shift_final || status=1; \
 	$(MAKE) --no-print-directory clock_built || status=1; \
 	$(MAKE) --no-print-directory clock_grt || status=1; \
+	$(MAKE) --no-print-directory clock_trunks_faults || status=1; \
 	$(call run_measure,func,slow) || status=1; \
 	$(call run_measure,func,fast) || status=1; \
 	$(call run_measure,scan,slow) || status=1; \

@@ -74,9 +74,9 @@ Open:
 - After the tree, `flow/hold.tcl` still reads the constraints before the placement estimate, which needs the clocks to find the clock nets; the reference register there is chosen on unloaded clock nets, and the sessions at global route and in the ECO choose it again.
 - `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-margin, closure-head and closure-refpin the second ECO route met it on an unchanged net at a scan flop's scan-enable or scan input, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`). Two probes of closure-head's databases (`runs/drt-access.rst`) found the flop, its 42 neighbours, the pin's access point and the net's own wire the same in the route inputs of the first round and of the second; the net came into the second route with the wire that the first round's route had given it.
 - Each repair session of the ECO drops the wires of some nets that it does not change (5 in the first slow session of closure-refpin, the root nets of `clk_core` among them, and 148 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
-- The ECO's design-rule repair stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. No pin missed a slew or capacitance limit in closure-refpin, but the ECO does not repair one that would, and in closure-sync one pin at 348.6 ps of slew at SS (limit 320) stayed and failed the sign-off.
+- The ECO's `repair_design` stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. In closure-sync one pin at 348.6 ps of slew at SS (limit 320) stayed and failed the sign-off. Since 263a65e the ECO repairs what `repair_design` leaves one net at a time (the net's own repair, then its driver sized up); on the routed layout of closure-repro a planted miss of 16 pins on one net was repaired by the first step, while the second step and a miss on a net that the router left without a complete route were not exercised, and no whole run has carried the change (`runs/eco-rules.rst`).
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
-- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures. Feeding the synchronizer from the root of its tree took it to 19.5 ps in closure-sync, but that run moved the link tree as well and failed, and the change is reverted (`runs/closure-sync.rst`).
+- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures. Feeding the synchronizer from the root of its tree took it to 19.5 ps in closure-sync, but that run failed, and the change is reverted (`runs/closure-sync.rst`). The link tree moved there because the global router sent the trunk of `clk_link`, one 128 µm wire from the root by the `clk_core` pin to the top of its tree, 57 µm round a column of M5 that a signal net had taken, which put the tree 23 ps later at SS (`runs/trunk-detour.rst`). Three changes tried at global route did not keep the trunk's column without a new fault (clock nets on M5 to M7; the divided roots moved along the edge; M5 whole above the clock root, which the incremental router could not carry, `GRT-0228`). The trunks of the released flow are direct, but only the router's order keeps them so. Since this record the `grt` stage fails where a clock trunk's global route is more than 1.2 times the distance between its pins plus 10 µm (`scripts/clock_trunks.tcl`, with its fault case), so that such a run stops at global route.
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
