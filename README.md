@@ -8,7 +8,7 @@ The pictures show the final layout of the closing run closure-refpin, drawn from
 
 ## Status
 
-The block is signed off, and release 1.3 is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 3b0db0d with an empty build folder (run closure-refpin, 07:27 to 11:59 UTC on 2026-12-23, 272 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-refpin.rst`.
+The block is signed off, and release 1.3 is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 3b0db0d with an empty build folder (run closure-refpin, 07:27 to 11:59 UTC on 2026-12-23, 272 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-refpin.rst`. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, gave SIGNOFF PASS again with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
 
 After 3b0db0d a change of the tree (1c34ba6, a9342b8) fed the two flops of the `clk_cfg` reset synchronizer, which stand by the reset pins 120 µm south of the rest of their tree, from the tree's root on a branch of their own, instead of at the end of a 125 µm wire from a register port leaf, which put them 71 to 80 ps after every other register of `clk_cfg` in closure-refpin. Its run, closure-sync (one `make signoff` of a9342b8 in a fresh clone, `runs/closure-sync.rst`), took the skew of `clk_cfg` on the final layout from 79.8 to 19.5 ps, but gave **SIGNOFF FAIL**: one pin, `place13094/A`, at 348.6 ps of slew at SS against 320, which the ECO counted and its design-rule repair, stopped at `RSZ-0074`, left in place; and the project's clock measure found the crossing skew of `clk_core` and `clk_link` at 81.0 ps against 80 at SS, after the link tree, balanced as in closure-refpin, arrived 13 to 23 ps later from global route on, for a reason not yet analysed. The change is reverted (6e9f261, fe7c19b), so the flow is again that of 3b0db0d, and the figures below and the release are those of 3b0db0d.
 
@@ -76,7 +76,7 @@ Open:
 - Each repair session of the ECO drops the wires of some nets that it does not change (5 in the first slow session of closure-refpin, the root nets of `clk_core` among them, and 148 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
 - The ECO's `repair_design` stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. In closure-sync one pin at 348.6 ps of slew at SS (limit 320) stayed and failed the sign-off. Since 263a65e the ECO repairs what `repair_design` leaves one net at a time (the net's own repair, then its driver sized up); on the routed layout of closure-repro a planted miss of 16 pins on one net was repaired by the first step, while the second step and a miss on a net that the router left without a complete route were not exercised, and no whole run has carried the change (`runs/eco-rules.rst`).
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
-- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures. Feeding the synchronizer from the root of its tree took it to 19.5 ps in closure-sync, but that run failed, and the change is reverted (`runs/closure-sync.rst`). The link tree moved there because the global router sent the trunk of `clk_link`, one 128 µm wire from the root by the `clk_core` pin to the top of its tree, 57 µm round a column of M5 that a signal net had taken, which put the tree 23 ps later at SS (`runs/trunk-detour.rst`). Three changes tried at global route did not keep the trunk's column without a new fault (clock nets on M5 to M7; the divided roots moved along the edge; M5 whole above the clock root, which the incremental router could not carry, `GRT-0228`). The trunks of the released flow are direct, but only the router's order keeps them so. Since this record the `grt` stage fails where a clock trunk's global route is more than 1.2 times the distance between its pins plus 10 µm (`scripts/clock_trunks.tcl`, with its fault case), so that such a run stops at global route.
+- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures. Feeding the synchronizer from the root of its tree took it to 19.5 ps in closure-sync, but that run failed, and the change is reverted (`runs/closure-sync.rst`). The link tree moved there because the global router sent the trunk of `clk_link`, one 128 µm wire from the root by the `clk_core` pin to the top of its tree, 57 µm round a column of M5 that a signal net had taken, which put the tree 23 ps later at SS (`runs/trunk-detour.rst`). Three changes tried at global route did not keep the trunk's column without a new fault (clock nets on M5 to M7; the divided roots moved along the edge; M5 whole above the clock root, which the incremental router could not carry, `GRT-0228`). The trunks of the released flow are direct, but only the router's order keeps them so. Since 271c4aa the `grt` stage fails where a clock trunk's global route is more than 1.2 times the distance between its pins plus 10 µm (`scripts/clock_trunks.tcl`, with its fault case), so that such a run stops at global route.
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
