@@ -4,37 +4,37 @@ Cowra-FAM is the fabric address mapper of a scale-up GPU's link endpoint. It tak
 
 <img src="runs/closure-refpin.png" width="400" alt="final layout of closure-refpin, M2 to M7"> <img src="runs/place.png" width="400" alt="placed design, cells coloured by unit">
 
-The pictures show the final layout of the closing run closure-refpin, drawn from its GDS with M2 to M7, in which the eight way macros stand in two columns with the striping and link state macros east of them under the M5 to M7 grid, and the placed design of run place-ci with its cells coloured by unit: the credit counters in red, the egress queues in green along the east edge, the hold queue in orange and the translation in blue.
+The pictures show the final layout of closure-refpin, whose picture is byte for byte that of the closing run closure-guard, drawn from its GDS with M2 to M7, in which the eight way macros stand in two columns with the striping and link state macros east of them under the M5 to M7 grid, and the placed design of run place-ci with its cells coloured by unit: the credit counters in red, the egress queues in green along the east edge, the hold queue in orange and the translation in blue.
 
 ## Status
 
-The block is signed off, and release 1.3 is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of 3b0db0d with an empty build folder (run closure-refpin, 07:27 to 11:59 UTC on 2026-12-23, 272 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-refpin.rst`. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, gave SIGNOFF PASS again with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
+The block is signed off, and release 1.4 is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of d5da406 with an empty build folder (run closure-guard, 03:33 to 08:54 UTC on 2026-12-24, 321 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-guard.rst`. Its flow is that of release 1.3 (3b0db0d, run closure-refpin) with two steps added: the ECO repairs the slew and capacitance misses that `repair_design` leaves, one net at a time, which found none to repair in any session, and the `grt` stage checks the clock trunks' global route, which passed on all four trunks. Every figure of the sign-off and of the project's scripts, the four per-pair reports and the picture of the final layout equal closure-refpin's, so the pictures and per-pair files of closure-refpin stand for both runs. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, had also given SIGNOFF PASS with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
 
-After 3b0db0d a change of the tree (1c34ba6, a9342b8) fed the two flops of the `clk_cfg` reset synchronizer, which stand by the reset pins 120 µm south of the rest of their tree, from the tree's root on a branch of their own, instead of at the end of a 125 µm wire from a register port leaf, which put them 71 to 80 ps after every other register of `clk_cfg` in closure-refpin. Its run, closure-sync (one `make signoff` of a9342b8 in a fresh clone, `runs/closure-sync.rst`), took the skew of `clk_cfg` on the final layout from 79.8 to 19.5 ps, but gave **SIGNOFF FAIL**: one pin, `place13094/A`, at 348.6 ps of slew at SS against 320, which the ECO counted and its design-rule repair, stopped at `RSZ-0074`, left in place; and the project's clock measure found the crossing skew of `clk_core` and `clk_link` at 81.0 ps against 80 at SS, after the link tree, balanced as in closure-refpin, arrived 13 to 23 ps later from global route on, for a reason not yet analysed. The change is reverted (6e9f261, fe7c19b), so the flow is again that of 3b0db0d, and the figures below and the release are those of 3b0db0d.
+After 3b0db0d a change of the tree (1c34ba6, a9342b8) fed the two flops of the `clk_cfg` reset synchronizer, which stand by the reset pins 120 µm south of the rest of their tree, from the tree's root on a branch of their own, instead of at the end of a 125 µm wire from a register port leaf, which put them 71 to 80 ps after every other register of `clk_cfg` in closure-refpin. Its run, closure-sync (one `make signoff` of a9342b8 in a fresh clone, `runs/closure-sync.rst`), took the skew of `clk_cfg` on the final layout from 79.8 to 19.5 ps, but gave **SIGNOFF FAIL**: one pin, `place13094/A`, at 348.6 ps of slew at SS against 320, which the ECO counted and its design-rule repair, stopped at `RSZ-0074`, left in place; and the project's clock measure found the crossing skew of `clk_core` and `clk_link` at 81.0 ps against 80 at SS, after the link tree, balanced as in closure-refpin, arrived 13 to 23 ps later from global route on, for a reason not yet analysed. The change is reverted (6e9f261, fe7c19b), so the flow is again that of 3b0db0d with the two steps that closure-guard added, and the figures below are those of 3b0db0d and of d5da406 alike.
 
 The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside a block a few ps worse than the block alone. In closure-refpin no endpoint is below 6 ps at FF in either mode, the input ports included: the worst hold, +7.7 ps, is between registers (`u_credit/count[236]` to a scan input of `u_regs/g_data[3].stored[12]`). The release before it, closure-head, had left two input ports at +5.0 to +5.9 ps, because the ECO chose the register that the port budgets count from before it read the parasitics (`runs/reference-pin.rst`); the flow of closure-refpin reads the parasitics first in the ECO, the per-pair timing and the hold sessions at global route.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | 3b0db0d |
-| Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | 3b0db0d |
-| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | met: worst +9.4 ps, `clk_core` to `clk_core` (func); every pair both ways, both modes, all three corners | closure-refpin (`signoff` slack) | 3b0db0d |
-| Hold at SS and FF | met | met: +15.3 ps at SS (scan), +25.6 ps at SS (func), +7.7 ps at FF in both modes; the input ports on `clk_core` +11.7 ps (func) and +10.0 ps (scan) at FF | closure-refpin (`signoff` slack, per-pair timing) | 3b0db0d |
-| Die area (`die_area_um2`) | at most 28,414 µm² | 28,413.5 µm² (151.20 x 187.92 µm) | closure-refpin | 3b0db0d |
-| Placed cells | about 50,000 (estimate) | 50,856 after synthesis (`signoff` figures); 61,381 placed with the clock tree and repair buffers, `EGRESS_DEPTH` 5 | closure-refpin (`signoff` placement) | 3b0db0d |
-| Utilization | 53% at the floorplan | 52.1% at the floorplan, 58.6% on the final layout | closure-refpin | 3b0db0d |
-| SLVT share | at most 32% of cells | 30.2% | closure-refpin (`scripts/clock_measure.tcl`) | 3b0db0d |
-| Insertion delay | 350 ps core, 420 ps divided | 307.8 ps core (func, SS), 317.7 ps (scan, SS); 342.6 ps link, 400.8 ps cfg | closure-refpin (`scripts/clock_measure.tcl`) | 3b0db0d |
-| Skew within each clock | 80 ps | 38.2 ps `clk_core`, 25.5 ps `clk_link`, 79.8 ps `clk_cfg` (SS) | closure-refpin | 3b0db0d |
-| Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 40.1 and 37.6 ps at SS, 21.1 and 22.2 ps at FF | closure-refpin | 3b0db0d |
-| Clock pin slew | 60 ps | 40.9 ps at TT (`u_hold/g_store[1].stored[39]`), no pin over; port-register skew 15.2 ps on `clk_core` (func, FF) against 50 | closure-refpin (`signoff` clocks) | 3b0db0d |
-| Signal slew | 320 ps at SS | 309.1 ps worst at SS (`u_credit/_32503_/A3`), no pin over at any corner | closure-refpin (`signoff` electrical) | 3b0db0d |
-| Signal routing | M1 to M7 | no global-route overflow, no detailed-route violation after the route and each ECO route, no opens or shorts, and the DRC deck passes (run on 61 of the die's 304 windows; markers in 17 rules that stock blocks break are not judged) | closure-refpin (`signoff` routing, drc) | 3b0db0d |
-| Static IR drop | 2% per rail | 0.76% VDD, 0.73% VSS at 43.9 mW on the workload run at TT (estimate: the SRAM power is that of the kit's typical Liberty) | closure-refpin (`signoff` ir) | 3b0db0d |
-| Mutants caught | 26 of 30, and 14 of 20 in control | all of both sets (100%) | closure-refpin (`signoff` mutants) | 3b0db0d |
-| RTL coverage | 90% of lines and branches | 100% of lines and 100% of branches | closure-refpin (`signoff` coverage) | 3b0db0d |
+| Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | d5da406 |
+| Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | d5da406 |
+| Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | met: worst +9.4 ps, `clk_core` to `clk_core` (func); every pair both ways, both modes, all three corners | closure-guard (`signoff` slack) | d5da406 |
+| Hold at SS and FF | met | met: +15.3 ps at SS (scan), +25.6 ps at SS (func), +7.7 ps at FF in both modes; the input ports on `clk_core` +11.7 ps (func) and +10.0 ps (scan) at FF | closure-guard (`signoff` slack, per-pair timing) | d5da406 |
+| Die area (`die_area_um2`) | at most 28,414 µm² | 28,413.5 µm² (151.20 x 187.92 µm) | closure-guard | d5da406 |
+| Placed cells | about 50,000 (estimate) | 50,856 after synthesis (`signoff` figures); 61,381 placed with the clock tree and repair buffers, `EGRESS_DEPTH` 5 | closure-guard (`signoff` placement) | d5da406 |
+| Utilization | 53% at the floorplan | 52.1% at the floorplan, 58.6% on the final layout | closure-guard | d5da406 |
+| SLVT share | at most 32% of cells | 30.2% | closure-guard (`scripts/clock_measure.tcl`) | d5da406 |
+| Insertion delay | 350 ps core, 420 ps divided | 307.8 ps core (func, SS), 317.7 ps (scan, SS); 342.6 ps link, 400.8 ps cfg | closure-guard (`scripts/clock_measure.tcl`) | d5da406 |
+| Skew within each clock | 80 ps | 38.2 ps `clk_core`, 25.5 ps `clk_link`, 79.8 ps `clk_cfg` (SS) | closure-guard | d5da406 |
+| Divided clocks after `clk_core` at crossings, func | 20 to 60 ps | 40.1 and 37.6 ps at SS, 21.1 and 22.2 ps at FF | closure-guard | d5da406 |
+| Clock pin slew | 60 ps | 40.9 ps at TT (`u_hold/g_store[1].stored[39]`), no pin over; port-register skew 15.2 ps on `clk_core` (func, FF) against 50 | closure-guard (`signoff` clocks) | d5da406 |
+| Signal slew | 320 ps at SS | 309.1 ps worst at SS (`u_credit/_32503_/A3`), no pin over at any corner | closure-guard (`signoff` electrical) | d5da406 |
+| Signal routing | M1 to M7 | no global-route overflow, no detailed-route violation after the route and each ECO route, no opens or shorts, and the DRC deck passes (run on 61 of the die's 304 windows; markers in 17 rules that stock blocks break are not judged) | closure-guard (`signoff` routing, drc) | d5da406 |
+| Static IR drop | 2% per rail | 0.76% VDD, 0.73% VSS at 43.9 mW on the workload run at TT (estimate: the SRAM power is that of the kit's typical Liberty) | closure-guard (`signoff` ir) | d5da406 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | all of both sets (100%) | closure-guard (`signoff` mutants) | d5da406 |
+| RTL coverage | 90% of lines and branches | 100% of lines and 100% of branches | closure-guard (`signoff` coverage) | d5da406 |
 
-Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure-refpin, with extracted parasitics, one mode and one corner a session (`flow/final_timing.tcl` of 3b0db0d, reports in `runs/closure-refpin-pairs/`). In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path. The port rows count from the reference register that the constraints choose after the parasitics are read, as in the sign-off.
+Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure-guard, with extracted parasitics, one mode and one corner a session (`flow/final_timing.tcl` of d5da406; its four reports are byte for byte those of closure-refpin in `runs/closure-refpin-pairs/`). In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path. The port rows count from the reference register that the constraints choose after the parasitics are read, as in the sign-off.
 
 | Launch | Capture | func SS setup | func SS hold | func FF setup | func FF hold | scan SS setup | scan SS hold | scan FF setup | scan FF hold |
 |---|---|---|---|---|---|---|---|---|---|
@@ -54,7 +54,7 @@ Worst slack in ps of every clock pair, both ways, and of the ports, on the final
 | ports | clk_cfg | 58.7 | 54.0 | 184.8 | 14.3 | 52.7 | 57.9 | 180.0 | 10.4 |
 | clk_cfg | ports | 137.0 | 101.2 | 277.0 | 47.2 | 7430.7 | 85.9 | 7536.9 | 44.1 |
 
-Run names refer to the records in `runs/`, whose table lists every flow run. The figures of closure-refpin come from `signoff run signoff/fam.toml --record` on its final layout inside its `make signoff`, which wrote them to `runs/signoff.csv`, from the release run on the same layout, and from the project's scripts that `make signoff` runs after the sign-off.
+Run names refer to the records in `runs/`, whose table lists every flow run. The figures of closure-guard come from `signoff run signoff/fam.toml --record` on its final layout inside its `make signoff`, which wrote them to `runs/signoff.csv`, from the release run on the same layout, and from the project's scripts that `make signoff` runs after the sign-off.
 
 Closed:
 
@@ -64,7 +64,7 @@ Closed:
 - Four-state reset simulation under Icarus (`make reset_x`), which passes and fails when the resets are withheld.
 - Constraints for modes `func` and `scan`; `scan_en` is held at 0 in `func` and the shift paths are repaired in mode `scan`.
 - The whole flow with the fixed outline, pins, power grid, scan swap and stitching, clock tree with its leaf buffers beside their registers, hold repair one corner and one mode a session before detailed routing, estimates from the layer capacitance fitted to extraction (`runs/closure-rc.rst`), routing, the ECO stage (three rounds; in each, threshold swaps chosen in a session of their own and applied before the global router is set up, so that the swapped cells keep their wires, then both corners' repairs in mode `func` and a hold repair at FF in mode `scan`, before one route of every net without wires, checked for violations and run again in a new session after a pin without an access point), fill, GDS and hand-off views, all from one `make signoff` of one commit.
-- Setup and hold at every corner in both modes, every clock pair both ways, no slew or capacitance miss, every clock figure of the project's clock measures, and no detailed-route violation, on the final layout of closure-refpin, with no endpoint below 6 ps of hold at FF.
+- Setup and hold at every corner in both modes, every clock pair both ways, no slew or capacitance miss, every clock figure of the project's clock measures, and no detailed-route violation, on the final layout of closure-guard (and of closure-refpin, whose figures are the same), with no endpoint below 6 ps of hold at FF.
 - Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`) and of the final netlist (`make scan_shift_final`).
 - Hand-off views (`make views`): GDS, netlist, LEF, Liberty at the slow and fast corners timed to `clk_core`, SPEF and the constraints of both modes, with the model check against flat timing at both corners (`make model_check`) and its fault case.
 - No data path out of the divider flops on the final layout in both modes at both corners (`make divider_paths`), with its two fault cases.
@@ -72,14 +72,16 @@ Closed:
 Open:
 
 - After the tree, `flow/hold.tcl` still reads the constraints before the placement estimate, which needs the clocks to find the clock nets; the reference register there is chosen on unloaded clock nets, and the sessions at global route and in the ECO choose it again.
-- `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-margin, closure-head and closure-refpin the second ECO route met it on an unchanged net at a scan flop's scan-enable or scan input, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`). Two probes of closure-head's databases (`runs/drt-access.rst`) found the flop, its 42 neighbours, the pin's access point and the net's own wire the same in the route inputs of the first round and of the second; the net came into the second route with the wire that the first round's route had given it.
+- `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-margin, closure-head, closure-refpin, closure-repro and closure-guard the second ECO route met it on an unchanged net at a scan flop's scan-enable or scan input, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`). Two probes of closure-head's databases (`runs/drt-access.rst`) found the flop, its 42 neighbours, the pin's access point and the net's own wire the same in the route inputs of the first round and of the second; the net came into the second route with the wire that the first round's route had given it. In closure-repro and closure-guard it came back at the same pin, `u_hold/g_store[2].stored[34]$_DFF_P_/SI`, and on a copy of closure-guard's route input it came back again at 8 threads in the third iteration of the route; the router's worker dump, tried twice on that copy, did not write the worker that stops (`scripts/drt_worker_probe.tcl`, `runs/closure-guard.rst`).
 - Each repair session of the ECO drops the wires of some nets that it does not change (5 in the first slow session of closure-refpin, the root nets of `clk_core` among them, and 148 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
-- The ECO's `repair_design` stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. In closure-sync one pin at 348.6 ps of slew at SS (limit 320) stayed and failed the sign-off. Since 263a65e the ECO repairs what `repair_design` leaves one net at a time (the net's own repair, then its driver sized up); on the routed layout of closure-repro a planted miss of 16 pins on one net was repaired by the first step, while the second step and a miss on a net that the router left without a complete route were not exercised, and no whole run has carried the change (`runs/eco-rules.rst`).
+- The ECO's `repair_design` stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. In closure-sync one pin at 348.6 ps of slew at SS (limit 320) stayed and failed the sign-off. Since 263a65e the ECO repairs what `repair_design` leaves one net at a time (the net's own repair, then its driver sized up); on the routed layout of closure-repro a planted miss of 16 pins on one net was repaired by the first step, while the second step and a miss on a net that the router left without a complete route were not exercised, and closure-guard, the first whole run that carried the change, found nothing for it to repair in any session (`runs/eco-rules.rst`, `runs/closure-guard.rst`).
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
-- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures. Feeding the synchronizer from the root of its tree took it to 19.5 ps in closure-sync, but that run failed, and the change is reverted (`runs/closure-sync.rst`). The link tree moved there because the global router sent the trunk of `clk_link`, one 128 µm wire from the root by the `clk_core` pin to the top of its tree, 57 µm round a column of M5 that a signal net had taken, which put the tree 23 ps later at SS (`runs/trunk-detour.rst`). Three changes tried at global route did not keep the trunk's column without a new fault (clock nets on M5 to M7; the divided roots moved along the edge; M5 whole above the clock root, which the incremental router could not carry, `GRT-0228`). The trunks of the released flow are direct, but only the router's order keeps them so. Since 271c4aa the `grt` stage fails where a clock trunk's global route is more than 1.2 times the distance between its pins plus 10 µm (`scripts/clock_trunks.tcl`, with its fault case), so that such a run stops at global route.
+- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures. Feeding the synchronizer from the root of its tree took it to 19.5 ps in closure-sync, but that run failed, and the change is reverted (`runs/closure-sync.rst`). The link tree moved there because the global router sent the trunk of `clk_link`, one 128 µm wire from the root by the `clk_core` pin to the top of its tree, 57 µm round a column of M5 that a signal net had taken, which put the tree 23 ps later at SS (`runs/trunk-detour.rst`). Three changes tried at global route did not keep the trunk's column without a new fault (clock nets on M5 to M7; the divided roots moved along the edge; M5 whole above the clock root, which the incremental router could not carry, `GRT-0228`). The trunks of the released flow are direct, but only the router's order keeps them so. Since 271c4aa the `grt` stage fails where a clock trunk's global route is more than 1.2 times the distance between its pins plus 10 µm (`scripts/clock_trunks.tcl`, with its fault case), so that such a run stops at global route; in closure-guard all four trunks passed it, the longest, that of `clk_link`, at 127.7 µm for 128.0.
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
+
+Release 1.4 (tag `v1.4`, d5da406) is the final layout of closure-guard, signed off: `signoff run signoff/fam.toml --release` gives SIGNOFF PASS on it (a run of 62 minutes at 6 jobs, from 08:44 to 09:47 UTC on 2026-12-24, in the clone of closure-guard, after that run's own sign-off and beside its scripts: 29 checks passed, the record check among them with 17 of 17 items; frozen, antenna, rebuilt, levels and faults not applicable; the report is marked as a release), and `signoff/pending` is empty, so no pending row stands. Its layout equals that of release 1.3 by every figure read and by its picture; its flow adds the ECO's net-by-net design-rule repair and the trunk check at global route, so that the released commit is the one whose `make signoff` was run. It supersedes release 1.3.
 
 Release 1.3 (tag `v1.3`, 3b0db0d) is the final layout of closure-refpin, signed off: `signoff run signoff/fam.toml --release` gives SIGNOFF PASS on it (a run of 56 minutes at 6 jobs, from 11:42 to 12:38 UTC on 2026-12-23, in the clone of closure-refpin, after that run's own sign-off and beside its scripts: 29 checks passed, the record check among them with 17 of 17 items; frozen, antenna, rebuilt, levels and faults not applicable; the report is marked as a release), and `signoff/pending` is empty, so no pending row stands. Its hold at FF is +7.7 ps in both modes with no endpoint below the ECO's 6 ps target, where release 1.2 left two input ports at +5.0 to +5.9 ps. It supersedes release 1.2 (tag `v1.2`, 0ab6d85, the final layout of closure-head, signed off), release 1.1 (tag `v1.1`, f1ad4b2, the final layout of closure-swap, signed off), release 1.0 (tag `v1.0`, b4e9cc3, the final layout of closure) and release 1.0.1 (tag `v1.0.1`, the final layout of closure-clean), of which the last two were not signed off.
 
@@ -94,7 +96,7 @@ Release 1.3 (tag `v1.3`, 3b0db0d) is the final layout of closure-refpin, signed 
 | parasitics | `fam_slow.spef`, `fam_fast.spef` | slow, fast |
 | constraints | `fam_func.sdc`, `fam_scan.sdc` | slow |
 
-The integration notes are `doc/integration.rst`, with the figures of closure-refpin.
+The integration notes are `doc/integration.rst`, with the figures of closure-refpin, which closure-guard's equal.
 
 ## Tools
 
@@ -110,7 +112,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, the scan shift simulation with its cut-chain case, and the four-state reset simulation with its withheld-reset case. From an empty `build/` and an empty `HOME` it passed in 49 minutes at commit c27ad93, on a machine that was running a detailed route beside it (21 minutes on an idle machine at f56400a). At d3def39 `make test` passed again in 38 minutes on an idle machine, with a build folder that held the stages before the floorplan. At 0377eed `.ci/run` passed in 49 minutes in a fresh clone with no build folder and an empty `HOME`, on an otherwise idle machine. At 7a392ba it passed again in 39 minutes in a fresh clone with no build folder and an empty `HOME`, beside a detailed route at 8 threads; the commits after 0377eed change records, documents and two probe scripts that no target runs.
+It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, the scan shift simulation with its cut-chain case, and the four-state reset simulation with its withheld-reset case. From an empty `build/` and an empty `HOME` it passed in 49 minutes at commit c27ad93, on a machine that was running a detailed route beside it (21 minutes on an idle machine at f56400a). At d3def39 `make test` passed again in 38 minutes on an idle machine, with a build folder that held the stages before the floorplan. At 0377eed `.ci/run` passed in 49 minutes in a fresh clone with no build folder and an empty `HOME`, on an otherwise idle machine. At 7a392ba it passed again in 39 minutes in a fresh clone with no build folder and an empty `HOME`, beside a detailed route at 8 threads; the commits after 0377eed change records, documents and two probe scripts that no target runs. At d5da406 `.ci/run` passed in 44 minutes (03:34 to 04:18 UTC on 2026-12-24) in a fresh clone with no build folder and an empty `HOME`, beside the run closure-guard at 8 threads.
 
 Other targets:
 
