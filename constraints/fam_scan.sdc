@@ -19,9 +19,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# the macros have a typical view only, so they carry twice the derate of the cells
+# the macros have a typical view only, so they carry twice the derate of the cells, and their
+# setup and hold checks grow by 10%. a check takes the early factor for hold, so both are 1.10.
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
+set_timing_derate -early -cell_check 1.10 $macro_cells
+set_timing_derate -late -cell_check 1.10 $macro_cells
 
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

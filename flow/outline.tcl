@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# synthesized cell and macro area over the fixed core
+# synthesized cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,5 +20,5 @@ unset -nocomplain ::env(CORE_UTILIZATION)
 lassign $::env(CORE_AREA) x0 y0 x1 y1
 set width [expr {$x1 - $x0}]
 set height [expr {$y1 - $y0}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
-  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+puts [format "outline: synthesized cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $width $height]

@@ -56,6 +56,7 @@ module fam_credit (
   logic [7:0]        read_addend;
   logic [7:0]        read_count;
   logic [7:0]        read_pending;
+  logic              read_decrement;
   logic [8:0]        read_sum;
 
   // landing registers
@@ -214,8 +215,8 @@ module fam_credit (
   assign next_kept = checked_kept[1];
 
   // credit read
-  // count and pending total are registered apart and added in the next cycle, to keep the wide read
-  // mux and the adder out of one path
+  // count, pending total and decrement are registered apart and combined in the next cycle as the
+  // counter combines them, to keep the wide read mux and the adder out of one path
   always_comb begin
     read_addend = '0;
     for (int l = 0; l < 8; l++) begin
@@ -226,9 +227,19 @@ module fam_credit (
   always_ff @(posedge clock) begin
     read_count <= count[operation_destination];
     read_pending <= read_addend;
+    read_decrement <= decrement & head_select[operation_destination];
   end
 
   assign read_sum = {1'b0, read_count} + {1'b0, read_pending};
-  assign read_value = read_sum[8] ? 8'd255 : read_sum[7:0];
+
+  always_comb begin
+    if (!read_decrement) begin
+      read_value = read_sum[8] ? 8'd255 : read_sum[7:0];
+    end else if (read_sum[8] && read_sum[7:0] != 8'd0) begin
+      read_value = 8'd255;
+    end else begin
+      read_value = read_sum[7:0] - 8'd1;
+    end
+  end
 
 endmodule

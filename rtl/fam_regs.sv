@@ -80,15 +80,19 @@ module fam_regs (
   logic [127:0]       captured;
 
   // register port pins
+  // direction, address and data are taken only with cfg_req high, so that a request dropped by a
+  // reset of the requester is performed with what it carried
   always_ff @(posedge cfg_clock) begin
     if (cfg_reset) begin
       request_pin <= 1'b0;
     end else begin
       request_pin <= cfg_req;
     end
-    write_pin <= cfg_we;
-    address_pin <= cfg_addr;
-    data_pin <= cfg_wdata;
+    if (cfg_req) begin
+      write_pin <= cfg_we;
+      address_pin <= cfg_addr;
+      data_pin <= cfg_wdata;
+    end
   end
 
   // cfg side of the handover
