@@ -52,6 +52,7 @@ module fam_credit (
 
   logic [15:0]       operation_high;
   logic [7:0]        operation_low;
+  logic [127:0]      operation_select;
   logic [7:0]        read_match;
   logic [7:0]        read_addend;
   logic [7:0]        read_count;
@@ -135,7 +136,8 @@ module fam_credit (
     assign kept = sum[8] ? 8'd255 : sum[7:0];
     assign taken = (sum[8] && sum[7:0] != 8'd0) ? 8'd255 : sum[7:0] - 8'd1;
     assign decremented = decrement & head_select[i];
-    assign loaded = load & operation_high[i / 8] & operation_low[i % 8];
+    assign operation_select[i] = operation_high[i / 8] & operation_low[i % 8];
+    assign loaded = load & operation_select[i];
     assign saturated[i] = sum[8] & ~loaded & (~decremented | (sum[7:0] != 8'd0));
 
     // next non-zero flag without and with a decrement, which never meets a load
@@ -227,7 +229,7 @@ module fam_credit (
   always_ff @(posedge clock) begin
     read_count <= count[operation_destination];
     read_pending <= read_addend;
-    read_decrement <= decrement & head_select[operation_destination];
+    read_decrement <= decrement & |(head_select & operation_select);
   end
 
   assign read_sum = {1'b0, read_count} + {1'b0, read_pending};
