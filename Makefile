@@ -73,16 +73,16 @@ check_placed: $(STAMPS)/global_place.done
 	$(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) GLOBAL=1 MODE=scan \
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed_scan
 
-run_check_floorplan = $(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb CASE=$(1) \
+run_check_floorplan = $(SCRIPT_ENV) ODB=$(GLOBAL_PLACED) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CASE=$(1) \
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=$(2)
 
 check_floorplan: $(STAMPS)/global_place.done
 	$(call run_check_floorplan,$(CASE),check_floorplan$(if $(CASE),_$(basename $(notdir $(CASE)))))
 
-# the faults case must fail, and on each of its four faults rather than on a crash
+# the faults case must fail, and on each of its five faults rather than on a crash
 FAULTS := tests/cases/floorplan_faults.tcl
 FAULT_LINES := 'way .* is R0, its column needs MY' 'pin noc_req_valid is on the north edge' 'signal routing ends on M8' \
-	'die is 151.20 x 190.08 um, not 151.20 x 187.92'
+	'die is 151.20 x 190.08 um, not 151.20 x 187.92' 'starting utilization [0-9.]*% is outside 53 +- 1%'
 check_floorplan_faults: $(STAMPS)/global_place.done
 	@rm -f $(LOGS)/check_floorplan_faults.log
 	@if $(call run_check_floorplan,$(FAULTS),check_floorplan_faults) > /dev/null 2>&1; then \

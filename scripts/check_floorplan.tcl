@@ -4,6 +4,11 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
+# the floorplan database, after the scan swap and the taps
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
+set floorplan_block [[$floorplan_db getChip] getBlock]
+
 # a case under tests/cases edits the design or the settings in memory to show that the check fails
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   source $::env(CASE)
@@ -33,14 +38,35 @@ foreach {side value} [list west [um [expr {[$core xMin] - [$die xMin]}]] south [
 }
 set width [um [$core dx]]
 set height [um [$core dy]]
-set synth [odb::dbDatabase_create]
-odb::read_db $synth $::env(SYNTH_ODB)
+
+# starting utilization: cells, taps and macros of the floorplan over the core, 53% within one point
 set area 0.0
-foreach inst [[[$synth getChip] getBlock] getInsts] {
+foreach inst [$floorplan_block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100 * $area / ($width * $height)}]
+set utilization_text [format "starting utilization %.2f%% is outside 53 +- 1%%" $utilization]
+
+# a miss listed in signoff/pending with its figure passes as a listed miss, and any other figure fails
+set listed ""
+set pending [open $::env(PROJECT_DIR)/signoff/pending]
+foreach line [split [read $pending] \n] {
+  if {[regexp {^check_floorplan:utilization\s+([0-9.]+)%} $line -> figure]} {
+    set listed $figure
+  }
+}
+close $pending
+set utilization_miss ""
+if {abs($utilization - 53.0) > 1.0} {
+  if {$listed ne "" && abs($listed - $utilization) < 0.005} {
+    set utilization_miss $utilization_text
+  } elseif {$listed ne ""} {
+    lappend failures "$utilization_text, and signoff/pending lists $listed%"
+  } else {
+    lappend failures $utilization_text
+  }
+}
 
 # macros: columns and orientation, halos, and rows kept clear of them
 set ways {}
@@ -156,11 +182,15 @@ foreach net [$block getNets] {
   }
 }
 
+if {abs($utilization - 53.0) <= 1.0} {
+  puts [format "PASS floorplan: starting utilization %.2f%%" $utilization]
+} elseif {$utilization_miss ne ""} {
+  puts "MISS floorplan: $utilization_miss, listed in signoff/pending"
+}
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL floorplan: $failure"
   }
   exit 1
 }
-puts [format "PASS floorplan: utilization %.2f%%, core %.2f x %.2f um, macros in columns with halos, pins on their edges" \
-  $utilization $width $height]
+puts [format "PASS floorplan: core %.2f x %.2f um, macros in columns with halos, pins on their edges" $width $height]

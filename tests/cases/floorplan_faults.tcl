@@ -1,5 +1,6 @@
-# four faults for scripts/check_floorplan.tcl, each of which it must report: a western way turned
-# to face west, a NoC pin moved to the north edge, routing allowed up to M8, and a die 2.16 um taller
+# five faults for scripts/check_floorplan.tcl, each of which it must report: a western way turned
+# to face west, a NoC pin moved to the north edge, routing allowed up to M8, a die 2.16 um taller
+# and 1,700 more flops at the floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -24,3 +25,9 @@ place_pin -pin_name noc_req_valid -layer M5 -location $location \
   -pin_size {0.024 0.192} -force_to_die_boundary
 
 set ::env(MAX_ROUTING_LAYER) M8
+
+# 1,700 more flops at the floorplan, as EGRESS_DEPTH 8 would add
+set flop [$floorplan_db findMaster DFFHQNx1_ASAP7_75t_R]
+for {set i 0} {$i < 1700} {incr i} {
+  odb::dbInst_create $floorplan_block $flop added_flop_$i
+}
