@@ -37,7 +37,7 @@ Divider phase
 
 The divider is a 2-bit down counter that counts 3, 2, 1, 0 and wraps. Bit 0 is ``clk_link`` and bit 1 is ``clk_cfg``. Both divided clocks rise together on the core edge at which the count becomes 3. ``clk_link`` also rises alone when the count becomes 1.
 
-The counter follows a reference count. While the two agree, both step down on every core edge. When they disagree, the divider count holds and the reference keeps counting until they agree again, which takes at most three core cycles. A divided clock therefore never has a period or a pulse shorter than nominal.
+The counter follows a reference count. While the two agree, both step down on every core edge. When they disagree, the divider count holds and the reference keeps counting until they agree again, which takes at most three core cycles. On the edge at which ``div_sync`` sets the reference, the divider still steps, and it holds from the next edge until the two agree. A divided clock therefore never has a period or a pulse shorter than nominal.
 
 The reference is set to 3 by either event below. In both cases the core edge given is, from then on, a common rising edge of both divided clocks, and every fourth core edge after it is one too.
 
@@ -50,6 +50,8 @@ The reference is set to 3 by either event below. In both cases the core edge giv
      - n + 1
    * - the first of the three reset inputs that are all low goes high, and is high at core edge m
      - m + 2
+
+When the two events disagree, the later one decides. A pulse high at edge m or earlier is overridden by the release load.
 
 A ``div_sync`` pulse only moves the reference, so the divider catches up by holding. The reset release loads the divider and the reference together, while all three domains are still held in reset. That load can give one divided clock a single short cycle (``clk_cfg`` low for one core cycle), which only the held reset synchronizers see. Every domain stays in reset until edge m + 15. The core and link registers leave reset at edge m + 16 and the cfg registers at edge m + 18, the first ``clk_cfg`` rising edge after it, even where a domain's own reset input is already high.
 
@@ -490,9 +492,9 @@ A write of ``CMD`` starts one operation and is acknowledged when it is complete.
    * - 12
      - 1 writes, 0 reads
 
-A write takes the entry from ``DATA0`` upwards: 64 bits for a way or link state row, 128 for a striping row, and ``DATA0[7:0]`` as the new counter value for a credit load. A read puts the entry into ``DATA0`` upwards and zeroes the rest of the four registers. A credit read returns the counter in ``DATA0[7:0]``. A table code above 10, or a row above 127 for the link state table or the credit counters, fails with ``cfg_err`` and does nothing.
+A write takes the entry from ``DATA0`` upwards: 64 bits for a way or link state row, 128 for a striping row, and ``DATA0[7:0]`` as the new counter value for a credit load. A read puts the entry into ``DATA0`` upwards and zeroes the rest of the four registers. A credit read returns in ``DATA0[7:0]`` the value that the counter holds at the end of the cycle in which it acts, with that cycle's returns and decrement, and the credit stage issues in that cycle as in any other. A table code above 10, or a row above 127 for the link state table or the credit counters, fails with ``cfg_err`` and does nothing.
 
-An operation takes one request slot. Requests accepted before it see the old contents of its table, and requests accepted after it see the new contents. A credit load or read takes effect when it passes the link decision stage, ahead of any request waiting in the hold queue, so it never waits behind a stalled request. Requests already in the hold queue then see the loaded value.
+An operation takes one request slot. It takes the slot of the first core edge, after it reaches the core domain, at which no request is accepted. Where requests arrive back to back, ``noc_req_ready`` is low at one edge to make that slot. Requests accepted before that edge see the old contents of its table, and requests accepted after it see the new contents. A credit load or read takes effect when it passes the link decision stage, ahead of any request waiting in the hold queue, so it never waits behind a stalled request. It acts at the counters in the core cycle that ends on edge s + 7, where s is the edge of its slot. The request accepted at s - 1 reaches the credit stage in that cycle and, after a load, leaves one cycle later. Requests already in the hold queue then see the loaded value.
 
 Outcomes where requests meet
 ----------------------------

@@ -75,7 +75,7 @@ No data path leaves a divider flop. Launched 250 ps early, such a path would nee
 Alignment to the chip
 ~~~~~~~~~~~~~~~~~~~~~
 
-``div_sync`` is registered at its pin on ``clk_core``. A reference count, also in core-tree registers, runs beside the copy. While the copy and the reference agree, both step on each core edge. A sync pulse reloads only the reference. The divider and its copy then hold their value until the reference comes round to it, which takes at most three core cycles. Realignment can therefore only stretch a divided clock and never shortens a period or a pulse. When the divider already agrees with the new reference, the pulse changes nothing. The resulting phase relations are given in Cowra-FAM interface, Divider phase.
+``div_sync`` is registered at its pin on ``clk_core``. A reference count, also in core-tree registers, runs beside the copy. While the copy and the reference agree, both step on each core edge. A sync pulse reloads only the reference. On the edge at which ``div_sync`` sets the reference, the divider and its copy still step, and they hold from the next edge until the two agree, which takes at most three core cycles. Realignment can therefore only stretch a divided clock and never shortens a period or a pulse. When the divider already agrees with the new reference, the pulse changes nothing. The resulting phase relations are given in Cowra-FAM interface, Divider phase.
 
 Restart at reset release
 ~~~~~~~~~~~~~~~~~~~~~~~~
