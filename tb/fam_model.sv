@@ -326,8 +326,10 @@ package fam_model_pkg;
     endfunction
 
     // expected outcome of one register access, applied when it is acknowledged
+    // a credit read returns the counter as it stands at the end of the cycle in which the read acts, and the caller
+    // gives that value as credit_seen where it knows it
     function void register_access(logic write, logic [15:0] address, logic [31:0] wdata, bit clear_done,
-                                  output logic err, output logic [31:0] rdata);
+                                  output logic err, output logic [31:0] rdata, input int credit_seen = -1);
       int table_code;
       int row;
       err = 1'b0;
@@ -371,6 +373,8 @@ package fam_model_pkg;
             row = int'(wdata[7:0]);
             if (wdata[12]) begin
               table_write(table_code, row, staged_entry());
+            end else if (table_code == TABLE_CREDIT && credit_seen >= 0) begin
+              {data[3], data[2], data[1], data[0]} = 128'(credit_seen[7:0]);
             end else begin
               {data[3], data[2], data[1], data[0]} = table_read(table_code, row);
             end
@@ -451,6 +455,9 @@ package fam_model_pkg;
     int load_edge[$];
     int load_destination[$];
     int load_value[$];
+    int read_edge[$];
+    int read_destination[$];
+    int read_value[int];
     egress_slots egress[LINKS];
     int accepted[int];
     int issued[int];
@@ -481,6 +488,9 @@ package fam_model_pkg;
       load_edge.delete();
       load_destination.delete();
       load_value.delete();
+      read_edge.delete();
+      read_destination.delete();
+      read_value.delete();
       for (int l = 0; l < LINKS; l++) begin
         egress[l] = new();
       end
@@ -524,12 +534,19 @@ package fam_model_pkg;
       load_value.push_back(value);
     endfunction
 
+    // a credit read that acts at the given edge, where the credit stage issues as in any other cycle
+    function void read(int destination, int edge_number);
+      read_edge.push_back(edge_number);
+      read_destination.push_back(destination);
+    endfunction
+
     function int pending(int destination);
       return landed_total.exists(destination) ? landed_total[destination] : 0;
     endfunction
 
     function bit idle();
-      return queue.size() == 0 && return_edge.size() == 0 && landed_total.size() == 0 && load_edge.size() == 0;
+      return queue.size() == 0 && return_edge.size() == 0 && landed_total.size() == 0 && load_edge.size() == 0
+          && read_edge.size() == 0;
     endfunction
 
     function void step(int edge_number);
@@ -596,6 +613,15 @@ package fam_model_pkg;
         counter[loaded] = value;
       end
       landed_total.delete();
+
+      // a read at this edge sees the sum with this cycle's returns and decrement
+      for (int i = read_edge.size() - 1; i >= 0; i--) begin
+        if (read_edge[i] == edge_number) begin
+          read_value[edge_number] = counter[read_destination[i]];
+          read_edge.delete(i);
+          read_destination.delete(i);
+        end
+      end
 
       // returns landing now only register their totals, so a decrement here acts on the count alone
       for (int i = return_edge.size() - 1; i >= 0; i--) begin

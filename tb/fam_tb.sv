@@ -15,6 +15,9 @@ module fam_tb;
   localparam int CREDIT_STAGE_EDGE = 8;
   localparam int ARRIVING_EDGE = 2;
   localparam int APPLYING_EDGE = 3;
+  // core edges from the slot of a table operation to the edge that ends the cycle in which a credit load or read
+  // acts at the counters
+  localparam int COUNTER_EDGE = 7;
 
   class cfg_operation;
     logic write;
@@ -28,6 +31,10 @@ module fam_tb;
     bit done;
     bit reset_hit;
     bit credit_applied;
+    int read_arrival = -1;
+    int read_edge = -1;
+    int credit_seen = -1;
+    bit credit_exact;
     int seen_edge;
     int ack_edge;
     int err_floor;
@@ -292,6 +299,11 @@ module fam_tb;
   cfg_operation cfg_current;
   cfg_operation abandoned_operation;
   bit cfg_abandon;
+  cfg_operation credit_reading;
+  bit ring_in_reset;
+  logic ring_we;
+  logic [15:0] ring_address;
+  logic [31:0] ring_wdata;
   int last_ack_edge;
   int last_cfg_edge;
   int err_count_at_cfg_edge;
@@ -447,6 +459,8 @@ module fam_tb;
     cfg_current = null;
     abandoned_operation = null;
     cfg_abandon = 0;
+    credit_reading = null;
+    ring_in_reset = 0;
     last_ack_edge = -100;
     last_cfg_edge = -100;
     err_count_at_cfg_edge = 0;
@@ -487,6 +501,14 @@ module fam_tb;
     end
     if (divider_known && cfg_rise) begin
       drive_cfg();
+    end
+
+    // management ring held in reset with the port
+    if (ring_in_reset && !rst_cfg_n) begin
+      cfg_req = 1'b0;
+      cfg_we = ring_we;
+      cfg_addr = ring_address;
+      cfg_wdata = ring_wdata;
     end
   endfunction
 
@@ -588,6 +610,9 @@ module fam_tb;
     check_outputs();
 
     noc_request_edge();
+    if (credit_reading != null) begin
+      credit_read_slot();
+    end
     noc_response_edge();
     if (divider_known && link_rise) begin
       link_edge();
@@ -609,9 +634,38 @@ module fam_tb;
         directed_model();
       end
     end
+    if (credit_reading != null) begin
+      credit_read_sample();
+    end
     if (directed_leave.size() != 0) begin
       directed_due();
     end
+  endfunction
+
+  // a credit read takes the first edge from its arrival at which no request is accepted
+  function automatic void credit_read_slot();
+    cfg_operation operation;
+    operation = credit_reading;
+    if (operation.read_edge < 0 && cycle >= operation.read_arrival && !noc_taken) begin
+      operation.read_edge = cycle + COUNTER_EDGE;
+      if (timing_on) begin
+        timing.read(int'(operation.wdata[7:0]), operation.read_edge);
+      end
+    end
+  endfunction
+
+  // outside a credit stage timing window the counters are exact only at rest
+  function automatic void credit_read_sample();
+    cfg_operation operation;
+    int row;
+    operation = credit_reading;
+    if (cycle != operation.read_edge) begin
+      return;
+    end
+    row = int'(operation.wdata[7:0]);
+    operation.credit_exact = timing_on && timing.read_value.exists(cycle);
+    operation.credit_seen = operation.credit_exact ? timing.read_value[cycle] : model.credit[row];
+    credit_reading = null;
   endfunction
 
   // reset inputs as seen at this edge
@@ -682,6 +736,7 @@ module fam_tb;
 
   function automatic void core_reset_fall();
     expect_true(!timing_on, "core reset during a credit stage timing window");
+    credit_reading = null;
     board.lose_pending();
     keep_presented();
     model.clear_core();
@@ -1254,6 +1309,11 @@ module fam_tb;
                                || (operation.address == ADDR_CMD && operation.wdata[12]))) begin
       fail($sformatf("register write of %h during a credit stage timing window", operation.address));
     end
+    if (operation.address == ADDR_CMD && model.cmd_valid(operation.wdata) && !operation.wdata[12]
+        && int'(operation.wdata[11:8]) == TABLE_CREDIT && load_offset >= 0) begin
+      operation.read_arrival = cycle + load_offset - COUNTER_EDGE;
+      credit_reading = operation;
+    end
     if (table_write_command && int'(operation.wdata[11:8]) < TABLE_CREDIT) begin
       table_event = board.new_event();
       model.open_overlay(operation.wdata);
@@ -1330,7 +1390,11 @@ module fam_tb;
       err_count_slack = model.err_count - err_count_window_start;
     end
     loaded_credit = model.credit[operation.wdata[7:0] & 8'h7f];
-    model.register_access(operation.write, operation.address, operation.wdata, clear_done == 1, expected_err, expected_rdata);
+    if (credit_reading == operation) begin
+      credit_reading = null;
+    end
+    model.register_access(operation.write, operation.address, operation.wdata, clear_done == 1, expected_err, expected_rdata,
+                          operation.credit_seen);
     if (operation.credit_applied) begin
       model.credit[operation.wdata[7:0] & 8'h7f] = loaded_credit;
     end
@@ -1474,11 +1538,18 @@ module fam_tb;
   endtask
 
   task automatic credit_read(input int destination, output int value);
+    cfg_operation operation;
     logic [31:0] rdata;
-    cfg_write(ADDR_CMD, make_cmd(TABLE_CREDIT, destination, 1'b0));
+    operation = cfg_start(1'b1, ADDR_CMD, make_cmd(TABLE_CREDIT, destination, 1'b0));
+    cfg_wait(operation);
     cfg_read(ADDR_DATA0, rdata, 0);
     value = int'(rdata);
     expect_true(rdata[31:8] == '0, "credit read returned bits above DATA0[7:0]");
+    if (operation.credit_exact) begin
+      expect_true(value == operation.credit_seen,
+                  $sformatf("credit read of counter %0d returned %0d, expected %0d, the counter at the end of the cycle that ends on edge %0d",
+                            destination, value, operation.credit_seen, operation.read_edge));
+    end
   endtask
 
   task automatic credit_check(int destination);
@@ -2224,6 +2295,75 @@ module fam_tb;
     step(200);
     stop_traffic();
     wait_quiet();
+    ring_reset_cases();
+  endtask
+
+  // the management ring is reset with the port in the clk_cfg cycle after the port samples a write of DATA2, and
+  // its idle pins show a write that no request carries
+  task automatic ring_reset_cases();
+    logic [31:0] rdata;
+    int destination;
+    int value;
+    int sampled;
+    for (int offset = 0; offset < 4; offset++) begin
+      cfg_write(ADDR_LINK_DISABLE, 32'h0);
+      ring_reset_drop(offset, ADDR_LINK_DISABLE, 32'h0000_00ff, sampled);
+      cfg_read(ADDR_LINK_DISABLE, rdata, 0);
+      expect_true(rdata == 32'h0,
+                  $sformatf("reset_cfg: LINK_DISABLE reads %h, expected 00: the port sampled a write of DATA2 at clk_cfg edge %0d, rst_cfg_n fell after core edge %0d (c + %0d) and the dropped request left a write of ff to LINK_DISABLE on the pins",
+                            rdata, sampled, sampled + offset, offset));
+    end
+
+    // a credit load on the idle pins
+    destination = unused_destination();
+    credit_load(destination, 40);
+    cfg_write(ADDR_DATA0, 32'd7);
+    ring_reset_drop(0, ADDR_CMD, make_cmd(TABLE_CREDIT, destination, 1'b1), sampled);
+    credit_read(destination, value);
+    expect_true(value == 40,
+                $sformatf("reset_cfg: credit counter %0d reads %0d, expected 40: the port sampled a write of DATA2 at clk_cfg edge %0d, rst_cfg_n fell after core edge %0d and the dropped request left a credit load of it from DATA0 = 7 on the pins",
+                          destination, value, sampled, sampled));
+  endtask
+
+  // rst_cfg_n falls offset core edges after the clk_cfg edge that samples the write, for 30 core cycles, and the
+  // ring drops the request at once
+  task automatic ring_reset_drop(input int offset, input logic [15:0] idle_address, input logic [31:0] idle_wdata,
+                                 output int sampled);
+    cfg_operation operation;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] rdata;
+    wait_quiet();
+    step(16);
+    previous = model.data[2];
+    written = 32'h5a5a_d200 + 32'(offset);
+    operation = cfg_start(1'b1, ADDR_DATA0 + 16'd2, written);
+    while (!operation.seen) begin
+      step();
+    end
+    sampled = operation.seen_edge;
+    expect_true(operation.seen_edge - last_ack_edge > 8,
+                $sformatf("reset_cfg: cfg_ack at edge %0d, within two clk_cfg cycles of the write sampled at edge %0d",
+                          last_ack_edge, operation.seen_edge));
+    step(offset);
+    ring_we = 1'b1;
+    ring_address = idle_address;
+    ring_wdata = idle_wdata;
+    ring_in_reset = 1;
+    cfg_abandon = 1;
+    next_rst_cfg_n = 1'b0;
+    step(30);
+    next_rst_cfg_n = 1'b1;
+    step(4 * RESET_SLACK);
+    ring_in_reset = 0;
+
+    // the handed-over write may or may not have been done
+    cfg_read(ADDR_DATA0 + 16'd2, rdata, 0);
+    $display("reset_cfg: write of DATA2 sampled at clk_cfg edge %0d, rst_cfg_n low from core edge %0d to %0d, pins after the drop %h at %h, DATA2 %h after it",
+             operation.seen_edge, cfg_fall_edge, cfg_rise_edge, idle_wdata, idle_address, rdata);
+    expect_true(rdata == previous || rdata == written,
+                $sformatf("reset_cfg: DATA2 reads %h, expected the old %h or the written %h", rdata, previous, written));
+    model.data[2] = rdata;
   endtask
 
   // divider alignment
@@ -3148,6 +3288,7 @@ module fam_tb;
     load_drops_return(106, fan_page[2]);
     paired_returns(107, fan_page[3]);
     saturated_decrement(108, fan_page[4]);
+    read_meeting(65, 58);
   endtask
 
   // back-to-back acceptances from the next edge, one edge later where needed so that the edge to_capture after the
@@ -3514,6 +3655,118 @@ module fam_tb;
                 "R-C2: STATUS.credit_overflow reads 1, expected 0, because 255 + 1 - 1 is not above 255");
     $display("R-C2: counter %0d reads %0d, credit_overflow %0d", destination, value, rdata[1]);
     directed_clear();
+  endtask
+
+  // a credit read in the cycle in which a return and a decrement meet on its counter
+  // the reads around it place the read's cycle against a return alone and against a decrement alone, so that a read
+  // one cycle off fails one of them
+  task automatic read_meeting(int destination, int group);
+    int page_index;
+    directed_tag = "credit read";
+    add_fan_page(destination, group, page_index);
+    read_case(destination, page_index, 0, 0, 102, 102);
+    read_case(destination, page_index, 1, 0, 100, 102);
+    read_case(destination, page_index, 0, 1, 101, 101);
+    read_case(destination, page_index, 1, 1, 99, 101);
+    directed_clear();
+  endtask
+
+  // a counter at 100, a credit read of it, and a return of 2 applied in the read's cycle or in the cycle after it
+  // the read takes the free slot at a + 1 and acts at a + 8, and with passing set R is accepted at edge a and passes
+  // the credit stage at a + 8; the return is captured at clk_link edge a + 5 or a + 6
+  task automatic read_case(int destination, int page_index, int applying, bit passing, int expected, int settled);
+    cfg_operation operation;
+    logic [95:0] request;
+    logic [31:0] rdata;
+    bit realign;
+    bit scheduled;
+    bit slot_taken;
+    string return_step;
+    int id;
+    int reached;
+    int first;
+    int capture;
+    int value;
+    return_step = "applied";
+    if (applying != 0) begin
+      return_step = "added one cycle later";
+    end
+    credit_load(destination, 100);
+    timing_begin();
+    request = request_to(destination, 0, page_index);
+    id = next_id;
+    operation = cfg_start(1'b1, ADDR_CMD, make_cmd(TABLE_CREDIT, destination, 1'b0));
+    while (!operation.seen) begin
+      step();
+    end
+
+    // edges from the CMD write, with a sync pulse where the return would miss a clk_link edge
+    reached = operation.seen_edge + load_offset;
+    first = reached - CREDIT_STAGE_EDGE;
+    capture = reached + applying - APPLYING_EDGE;
+    expect_true(first - 1 >= cycle, $sformatf("%s: CMD write sampled at edge %0d, too late to offer R for edge %0d",
+                                              directed_tag, operation.seen_edge, first));
+    realign = !link_edge_ahead(capture, next_div_sync);
+    scheduled = 0;
+    if (passing) begin
+      directed_watch(id, $sformatf("R to destination %0d", destination), 1, reached,
+                     $sformatf("E9 of its acceptance at edge %0d", first));
+    end
+    while (cycle <= first + 1) begin
+      if (passing && cycle == first - 1) begin
+        send(request);
+      end
+      if (realign && divider_count == 2'd0 && divider_reference == 2'd0) begin
+        next_div_sync = 1'b1;
+        realign = 0;
+      end
+      if (!realign && !scheduled) begin
+        expect_true(capture >= cycle + 2 && link_edge_ahead(capture, next_div_sync),
+                    $sformatf("%s: edge %0d is not a clk_link edge ahead", directed_tag, capture));
+        schedule_return(7, {7'(destination), 5'd2}, capture);
+        scheduled = 1;
+      end
+      step();
+    end
+    expect_true(scheduled, $sformatf("%s: no sync pulse ahead of clk_link edge %0d", directed_tag, capture));
+    cfg_wait(operation);
+    cfg_read(ADDR_DATA0, rdata, 0);
+    timing_end(passing ? 1 : 0);
+    $display("%s: counter %0d at 100, CMD write sampled at edge %0d, read acts at edge %0d, return of 2 captured at edge %0d and applied at edge %0d%s, DATA0 %0d",
+             directed_tag, destination, operation.seen_edge, operation.read_edge, capture, capture + APPLYING_EDGE,
+             passing ? $sformatf(", R accepted at edge %0d and leaving the hold queue at edge %0d", timing.accepted[id],
+                                 timing.issued[id]) : "",
+             rdata);
+
+    // planned edges, without which the value proves nothing
+    expect_true(operation.read_edge == reached,
+                $sformatf("%s: the read acts at edge %0d, expected edge %0d from its slot at edge %0d", directed_tag,
+                          operation.read_edge, reached, first + 1));
+    slot_taken = 0;
+    foreach (timing.accepted[k]) begin
+      slot_taken |= timing.accepted[k] == first + 1;
+    end
+    expect_true(!slot_taken, $sformatf("%s: a request accepted at edge %0d, the slot planned for the read", directed_tag,
+                                       first + 1));
+    if (passing) begin
+      expect_true(timing.accepted.exists(id) && timing.accepted[id] == first && next_id == id + 1,
+                  $sformatf("%s: R accepted at edge %0d with %0d requests in the case, expected R alone at edge %0d",
+                            directed_tag, timing.accepted.exists(id) ? timing.accepted[id] : -1, next_id - id, first));
+      expect_true(timing.issued.exists(id) && timing.issued[id] == reached && timing.meetings == int'(applying == 0),
+                  $sformatf("%s: the model does not pass R at edge %0d with the return %s", directed_tag, reached,
+                            return_step));
+    end
+    expect_true(operation.credit_exact && operation.credit_seen == expected,
+                $sformatf("%s: the model gives %0d for the read at edge %0d, expected %0d", directed_tag,
+                          operation.credit_seen, operation.read_edge, expected));
+
+    expect_true(rdata == 32'(expected),
+                $sformatf("%s: DATA0 after the read of counter %0d holds %0d, expected %0d: the read acts at edge %0d, where the return of 2 captured at clk_link edge %0d is %s%s",
+                          directed_tag, destination, rdata, expected, reached, capture, return_step,
+                          passing ? $sformatf(", and R, accepted at edge %0d, passes the credit stage", first) : ""));
+    credit_read(destination, value);
+    expect_true(value == settled, $sformatf("%s: counter %0d reads %0d at rest, expected %0d", directed_tag, destination,
+                                            value, settled));
   endtask
 
   // output ports and error codes
