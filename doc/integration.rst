@@ -3,7 +3,7 @@ Cowra-FAM integration notes
 
 The fabric address mapper (``fam``) is a hard block on ASAP7, and the GPU carries two copies of it, each serving eight of the sixteen links. A copy takes request headers from the memory NoC on its west edge, sends link headers out of its east edge and is configured through a register port on its north edge. It has one functional clock input, ``clk_core`` at 1.00 GHz, from which it divides the clocks of its link and register ports. It is supplied through VDD and VSS pins on M7 and tested through sixteen scan chains. The two copies are the same block with the same views.
 
-The ports and their protocols are specified in Cowra-FAM interface, and the design inside the block in Cowra-FAM specification. Figures of the final layout are those of run closure-refpin, one ``make signoff`` of commit 3b0db0d, whose RTL is that of 39c343b (runs/closure-refpin.rst).
+The ports and their protocols are specified in Cowra-FAM interface, and the design inside the block in Cowra-FAM specification. Figures of the final layout are those of run closure-refpin, one ``make signoff`` of commit 3b0db0d, whose RTL is that of 39c343b (runs/closure-refpin.rst), and the views are those of release 1.4, whose layout equals it. That RTL has two faults that the current RTL mends, and no layout of the current RTL is signed off yet. A credit read there returns the counter without the decrement of the cycle in which it acts, so a read of a counter that a request and a return meet on in that cycle reads one high. A ``rst_cfg_n`` fall in the ``clk_cfg`` cycle after the register port sampled a request performs that request with the direction, address and data that the pins show after ``cfg_req`` was dropped. Its constraints also leave the setup and hold checks at the macro inputs at the library's 50 ps, where the current constraints derate them to 55 ps.
 
 Outline and pins
 ----------------
@@ -21,7 +21,7 @@ Outline
    * - core
      - 146.88 x 183.60 µm, 2.16 µm inside the die on every side
    * - utilization of the core by cells, taps and macros
-     - 52.1% at the floorplan, 58.6% in the final layout
+     - 54.92% at the floorplan of the current RTL, after the scan swap and the taps, and 58.6% in the final layout
    * - standard cells in the final layout, without taps and fill
      - 61,381, of which 30.2% SLVT
    * - macros
@@ -29,7 +29,7 @@ Outline
    * - signal routing
      - M1 to M7
 
-The outline is fixed. It was derived from 53% utilization of the design at the RTL freeze, as given in Cowra-FAM specification, Outline, and later changes inside the block do not move it. The abstract LEF covers every layer that the block occupies over the whole outline, so chip wiring crosses the block on M8 and M9 only.
+The outline is fixed. It was derived from 53% utilization of the design at the RTL freeze, as given in Cowra-FAM specification, Outline, counted on the synthesized cells and macros before the scan swap and the taps, and later changes inside the block do not move it. The scan flops and the taps take the floorplan to 54.92%. The abstract LEF covers every layer that the block occupies over the whole outline, so chip wiring crosses the block on M8 and M9 only.
 
 Pin map
 ~~~~~~~
