@@ -152,7 +152,7 @@ FINAL := $(RESULTS)/6_final.odb
 VIEWS := $(abspath $(BUILD))/views
 
 $(eval $(call inputs,cts,$(PLACED) $(RESULTS)/3_place.sdc constraints/fam_func.sdc $(CTS_CONFIG) $(CTS_SCRIPTS),$(STAMPS)/place.done,))
-$(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_map.py scripts/clock_trunks.tcl,$(STAMPS)/cts.done,))
+$(eval $(call inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_map.py scripts/clock_trunks.tcl scripts/clock_measure.tcl,$(STAMPS)/cts.done,))
 $(eval $(call inputs,eco,$(ROUTED) constraints/fam_func.sdc constraints/fam_scan.sdc $(ROUTE_CONFIG) $(ROUTE_SCRIPTS) flow/layer_rc.tcl flow/route_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/spef_without.py,$(STAMPS)/route.done,))
 $(eval $(call inputs,final,$(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.sdc $(ROUTE_CONFIG) flow/final_fill.tcl flow/final_picture.py,$(STAMPS)/eco.done,))
 $(eval $(call inputs,views,$(FINAL) $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(SDC) flow/views.tcl flow/views_sdc.tcl,$(STAMPS)/final.done,))
@@ -194,17 +194,21 @@ clock_measure_faults: $(STAMPS)/cts.done
 	@echo "PASS clock_measure fails on $(CLOCK_CASE)"
 
 # global and detailed routing, and a map of the global-routing demand 800 pixels wide
-# The stage fails where a clock trunk's global route is a detour (scripts/clock_trunks.tcl), since
-# that moves a whole tree and the detailed route keeps it.
+# The stage fails where a clock trunk's global route is a detour (scripts/clock_trunks.tcl), or
+# where a clock figure misses its limit with global-route parasitics, since a detour of a clock net
+# moves its tree and the detailed route keeps it. A detour of a branch of a tree is seen only in
+# the clock figures.
 run_trunks = $(SCRIPT_ENV) ODB=$(RESULTS)/5_1_grt.odb CASE=$(1) \
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_trunks.tcl) RUN_LOG_NAME_STEM=$(2)
 grt: $(STAMPS)/grt.done
 $(STAMPS)/grt.done: $(STAMPS)/route.inputs
 	$(ORFS) do-5_1_grt
 	$(call hold_sessions,5_1_grt.odb,5_1)
-	$(call run_trunks,,clock_trunks)
 	@mkdir -p $(REPORTS)
 	klayout -zz -rd guide=$(RESULTS)/route.guide -rd png=$(REPORTS)/congestion.png -rd width=800 -r flow/route_map.py
+	@status=0; $(call run_trunks,,clock_trunks) || status=1; \
+	$(call run_grt_measure,func,slow) || status=1; $(call run_grt_measure,func,fast) || status=1; \
+	$(call run_grt_measure,scan,slow) || status=1; $(call run_grt_measure,scan,fast) || status=1; exit $$status
 	@touch $@
 
 # the detour case must fail, on the trunk of clk_link

@@ -158,4 +158,4 @@ Each trial is ``make grt`` at 8 threads (T1 from 19:31, T3 from 19:30, T4 from 2
 What stays open
 ---------------
 
-The head has no layout. Of the three trials T4 came nearest, with every clock figure at global route met but the insertion of ``clk_core``, 352.0 ps against 350, which a detour of a clock gates' branch limits. The hot column east of the striping map has too little vertical room for every clock net with the tree's rule, and the global router gives it to whichever nets its order favours, so that a change of the netlist moves a detour from one clock net to another. The trunk check catches the trunks only. T3 passed the trunk check with three other clock nets round, which only the clock measures at the end of ``make signoff`` would have caught, after the detailed route and the ECO. A check of every clock net's route at global route is therefore needed as well, and the cure has to give the clock nets their room before the signals take it rather than raise the room for all nets.
+The head has no layout. Of the three trials T4 came nearest, with every clock figure at global route met but the insertion of ``clk_core``, 352.0 ps against 350, which a detour of a clock gates' branch limits. The hot column east of the striping map has too little vertical room for every clock net with the tree's rule, and the global router gives it to whichever nets its order favours, so that a change of the netlist moves a detour from one clock net to another. The trunk check catches the trunks only. T3 passed the trunk check with three other clock nets round, which only the clock measures at the end of ``make signoff`` would have caught, after the detailed route and the ECO. The ``grt`` stage therefore runs the clock measures in both modes at both corners after the trunk check and fails where a figure misses its limit. On T4's database that step exited with status 1 on ``clk_core`` insertion at SS, 352.0 ps in mode func and 364.1 ps in mode scan, with the trunk check passing. The cure still has to give the clock nets their room before the signals take it, rather than raise the room for all nets.

@@ -80,7 +80,7 @@ Open:
 - Each repair session of the ECO drops the wires of some nets that it does not change (5 in the first slow session of closure-refpin, the root nets of `clk_core` among them, and 148 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
 - The ECO's `repair_design` stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. In closure-sync one pin at 348.6 ps of slew at SS (limit 320) stayed and failed the sign-off. Since 263a65e the ECO repairs what `repair_design` leaves one net at a time (the net's own repair, then its driver sized up); on the routed layout of closure-repro a planted miss of 16 pins on one net was repaired by the first step, while the second step and a miss on a net that the router left without a complete route were not exercised, and closure-guard, the first whole run that carried the change, found nothing for it to repair in any session (`runs/eco-rules.rst`, `runs/closure-guard.rst`).
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
-- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures. Feeding the synchronizer from the root of its tree took it to 19.5 ps in closure-sync, but that run failed, and the change is reverted (`runs/closure-sync.rst`). The link tree moved there because the global router sent the trunk of `clk_link`, one 128 µm wire from the root by the `clk_core` pin to the top of its tree, 57 µm round a column of M5 that a signal net had taken, which put the tree 23 ps later at SS (`runs/trunk-detour.rst`). Three changes tried at global route did not keep the trunk's column without a new fault (clock nets on M5 to M7; the divided roots moved along the edge; M5 whole above the clock root, which the incremental router could not carry, `GRT-0228`). The trunks of the released flow are direct, but only the router's order keeps them so, and in closure-mend the changed netlist sent the `clk_link` trunk round (170.4 µm for 129.8) and the stage stopped. Giving M7 back to the router moved the detour to other clock nets, which the trunk check does not judge (`runs/closure-mend.rst`), so the global route needs a check of every clock net and a way to give the clock nets their room before the signals take it. Since 271c4aa the `grt` stage fails where a clock trunk's global route is more than 1.2 times the distance between its pins plus 10 µm (`scripts/clock_trunks.tcl`, with its fault case), so that such a run stops at global route; in closure-guard all four trunks passed it, the longest, that of `clk_link`, at 127.7 µm for 128.0.
+- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures. Feeding the synchronizer from the root of its tree took it to 19.5 ps in closure-sync, but that run failed, and the change is reverted (`runs/closure-sync.rst`). The link tree moved there because the global router sent the trunk of `clk_link`, one 128 µm wire from the root by the `clk_core` pin to the top of its tree, 57 µm round a column of M5 that a signal net had taken, which put the tree 23 ps later at SS (`runs/trunk-detour.rst`). Three changes tried at global route did not keep the trunk's column without a new fault (clock nets on M5 to M7; the divided roots moved along the edge; M5 whole above the clock root, which the incremental router could not carry, `GRT-0228`). The trunks of the released flow are direct, but only the router's order keeps them so, and in closure-mend the changed netlist sent the `clk_link` trunk round (170.4 µm for 129.8) and the stage stopped. Giving M7 back to the router moved the detour to other clock nets, which the trunk check does not judge (`runs/closure-mend.rst`). The `grt` stage therefore also runs the clock measures in both modes at both corners and fails where a figure misses its limit (it failed so on the trials' databases, at 352.0 ps of `clk_core` insertion in mode func and 364.1 ps in mode scan at SS). What is still needed is a way to give the clock nets their room before the signals take it. Since 271c4aa the `grt` stage fails where a clock trunk's global route is more than 1.2 times the distance between its pins plus 10 µm (`scripts/clock_trunks.tcl`, with its fault case), so that such a run stops at global route; in closure-guard all four trunks passed it, the longest, that of `clk_link`, at 127.7 µm for 128.0.
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
@@ -129,7 +129,7 @@ Other targets:
 | `make scan_shift` | the scan shift simulation on the placed design |
 | `make clock_built` | clock insertion, skew, crossing offsets, utilization and SLVT share after the tree, both modes and corners |
 | `make cts` | the clock tree and its timing repair |
-| `make grt`, `make route`, `make eco`, `make final`, `make views` | global routing with hold repair, detailed routing, the ECO on the routed database, fill and GDS, and the hand-off views in `build/fam/views` |
+| `make grt`, `make route`, `make eco`, `make final`, `make views` | global routing with hold repair, the trunk check and the clock measures, detailed routing, the ECO on the routed database, fill and GDS, and the hand-off views in `build/fam/views` |
 | `make scan_shift_final` | the scan shift simulation on the final netlist |
 | `make divider_paths`, `make divider_paths_faults` | no data path out of the divider flops, both modes and corners, and its two fault cases |
 | `make model_check`, `make model_check_faults` | the Liberty models of both corners in a small top against flat timing of the final netlist, and the LEF pins by side and layer, with a case that must fail |
