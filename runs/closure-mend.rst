@@ -110,7 +110,7 @@ so the check stopped a layout that would have failed the clock figures.
 Trials at global route
 ----------------------
 
-Each trial is ``make grt`` at 8 threads (T1 from 19:31, T3 from 19:30, T4 from 20:13) in a clone of the head with a change to ``flow/route.tcl``, on a copy of closure-mend's build folder, so that the tree is closure-mend's and only global route and its hold sessions run again, on 2026-12-24, beside CI. The clock figures are those of ``scripts/clock_measure.tcl`` (func) on copies of each ``5_1_grt.odb`` after its hold sessions, and the routes those of the guides. None of the three enters the flow.
+Each trial is ``make grt`` at 8 threads (T1 from 19:31, T3 from 19:30, T4 from 20:13, T5 from 20:41) in a clone of the head with a change to ``flow/route.tcl``, on a copy of closure-mend's build folder, so that the tree is closure-mend's and only global route and its hold sessions run again, on 2026-12-24, beside CI. The clock figures are those of ``scripts/clock_measure.tcl`` (func) on copies of each ``5_1_grt.odb`` after its hold sessions, and the routes those of the guides. None of them enters the flow.
 
 .. list-table::
    :header-rows: 1
@@ -120,9 +120,11 @@ Each trial is ``make grt`` at 8 threads (T1 from 19:31, T3 from 19:30, T4 from 2
      - T1, trunks without the rule
      - T3, M7 kept whole
      - T4, M7 whole, clocks M5 to M7
+     - T5, M7 whole, clocks M6 and M7
    * - ``link_clock`` route / pins apart (µm)
      - 170.4 / 129.8
      - 170.4 / 129.8
+     - 130.5 / 129.8
      - 130.5 / 129.8
      - 130.5 / 129.8
    * - clock nets with the most route over their pins' box (µm)
@@ -130,32 +132,38 @@ Each trial is ``make grt`` at 8 threads (T1 from 19:31, T3 from 19:30, T4 from 2
      - not read
      - ``clknet_5_27__leaf_core_clock`` 88.8, ``clknet_1_1_0_u_clocks/gate_clock`` 79.1, ``clknet_5_26__leaf_core_clock`` 54.1
      - ``clknet_3_7_0_u_clocks/gate_clock`` 46.2, then closure-mend's 35.8 and less
+     - ``clknet_1_1_0_u_clocks/gate_clock`` 60.9, then 35.8 and less
    * - ``clk_core`` insertion, skew, SS (ps, 350, 80)
      - 334.3, 33.8
      - not read
      - 392.5, 89.1
      - 352.0, 49.6
+     - 350.4, 53.9
    * - ``clk_link`` after ``clk_core``, SS / FF (ps, 20 to 60)
      - 74.0 / 46.4
      - not read
      - 21.6 / -2.6
      - 48.4 / 23.6
+     - 39.1 / 14.6
    * - ``clk_cfg`` after ``clk_core``, SS / FF (ps, 20 to 60)
      - 57.0 / 36.0
      - not read
      - 18.6 / -0.9
      - 48.0 / 27.8
+     - 34.9 / 15.3
    * - setup at SS after the hold sessions, func / scan (ps)
      - +7.2 / +10.4
      - not read
      - -0.9 / -0.8
      - +15.5 / +9.8
+     - +7.4 / +12.4
 
 - T1 takes the tree's rule off the four trunks, so that each needs one track instead of two. The router gave ``link_clock`` the same detour, to the micron, so the rule is not what sends it round. The route was read on its database before the hold sessions, and the trial was stopped in the first of them. Its first start stopped in the script at a clock net without a rule and was run again with such nets left out.
 - T3 gives back the quarter of M7 that the stock adjustment holds back. M7 is a tenth used, and the trunk took the column at x 111.5 µm straight north (130.5 µm). But three nets of the core tree and of its clock gates went round instead, 54 to 89 µm over their pins' box, and the core tree came out 58 ps later at its latest sink at SS. The clock figures fail at both corners.
 - T4: adds M7 to the clock nets' layers as well, so that they can use the vertical room that T3 gives back (the trial C1 of ``trunk-detour.rst`` allowed M7 without that room, and the router did not use it). Every trunk went straight, the largest detour of a clock net fell to 46.2 µm, on a branch of the clock gates' tree, and setup and hold at global route came out better than closure-mend's (hold at FF after the sessions +9.2 ps func and +9.9 ps scan). But the latest sink of the core tree, ``u_regs/g_data[0].stored[0]``, sits behind that branch (its clock gate ``u_regs/g_data[0].u_gate`` is a load of ``clknet_3_7_0_u_clocks/gate_clock``) and arrives at 352.0 ps at SS against 350, so the clock measure at global route, which ``make signoff`` runs, fails by 2 ps. Every other clock figure passed at both corners.
+- T5 routes the clock nets on M6 and M7 only, with M7 whole, so that no clock net contends with the signals for M5, the layer of the hot columns. The trunks went straight, but a branch of the clock gates' tree went 60.9 µm round all the same, the latest core sink read 350.4 ps at SS (362.4 ps in mode scan), and the lower resistance of M7 made the divided trees early at FF: ``clk_link`` and ``clk_cfg`` arrive 14.6 and 15.3 ps after ``clk_core`` against at least 20, and the crossing skews in mode scan at SS read 80.1 and 80.8 ps against 80. It is further from the limits than T4.
 
 What stays open
 ---------------
 
-The head has no layout. Of the three trials T4 came nearest, with every clock figure at global route met but the insertion of ``clk_core``, 352.0 ps against 350, which a detour of a clock gates' branch limits. The hot column east of the striping map has too little vertical room for every clock net with the tree's rule, and the global router gives it to whichever nets its order favours, so that a change of the netlist moves a detour from one clock net to another. The trunk check catches the trunks only. T3 passed the trunk check with three other clock nets round, which only the clock measures at the end of ``make signoff`` would have caught, after the detailed route and the ECO. The ``grt`` stage therefore runs the clock measures in both modes at both corners after the trunk check and fails where a figure misses its limit. On T4's database that step exited with status 1 on ``clk_core`` insertion at SS, 352.0 ps in mode func and 364.1 ps in mode scan, with the trunk check passing. The cure still has to give the clock nets their room before the signals take it, rather than raise the room for all nets.
+The head has no layout. Of the four trials T4 came nearest, with every clock figure at global route met but the insertion of ``clk_core``, 352.0 ps against 350, which a detour of a clock gates' branch limits. The hot column east of the striping map has too little vertical room for every clock net with the tree's rule, and the global router gives it to whichever nets its order favours, so that a change of the netlist moves a detour from one clock net to another. The trunk check catches the trunks only. T3 passed the trunk check with three other clock nets round, which only the clock measures at the end of ``make signoff`` would have caught, after the detailed route and the ECO. The ``grt`` stage therefore runs the clock measures in both modes at both corners after the trunk check and fails where a figure misses its limit. On T4's database that step exited with status 1 on ``clk_core`` insertion at SS, 352.0 ps in mode func and 364.1 ps in mode scan, with the trunk check passing. The cure still has to give the clock nets their room before the signals take it, rather than raise the room for all nets.

@@ -8,7 +8,7 @@ The pictures show the final layout of closure-refpin, whose picture is byte for 
 
 ## Status
 
-The head is not laid out. Four changes came after release 1.4 and are in no layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps. Three trials at global route on copies of its tree (same record) did not give a route that keeps every clock figure. The nearest, with M7 kept whole and open to the clock nets, took the trunk straight but sent a branch of the clock gates' tree 46 µm round, and met every clock figure at global route but the insertion of `clk_core`, 352.0 ps at SS against 350. The figures below are therefore those of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps.
+The head is not laid out. Four changes came after release 1.4 and are in no layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps. Four trials at global route on copies of its tree (same record) did not give a route that keeps every clock figure. The nearest, with M7 kept whole and open to the clock nets, took the trunk straight but sent a branch of the clock gates' tree 46 µm round, and met every clock figure at global route but the insertion of `clk_core`, 352.0 ps at SS against 350. The figures below are therefore those of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps.
 
 Release 1.4 is the signed-off layout, and closure-guard is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of d5da406 with an empty build folder (run closure-guard, 03:33 to 08:54 UTC on 2026-12-24, 321 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-guard.rst`. Its flow is that of release 1.3 (3b0db0d, run closure-refpin) with two steps added: the ECO repairs the slew and capacitance misses that `repair_design` leaves, one net at a time, which found none to repair in any session, and the `grt` stage checks the clock trunks' global route, which passed on all four trunks. Every figure of the sign-off and of the project's scripts, the four per-pair reports and the picture of the final layout equal closure-refpin's, so the pictures and per-pair files of closure-refpin stand for both runs. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, had also given SIGNOFF PASS with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
 
