@@ -8,18 +8,18 @@ The pictures show the final layout of closure-refpin, whose picture is byte for 
 
 ## Status
 
-The head is not laid out. Four changes came after release 1.4 and are in no layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps. Four trials at global route on copies of its tree (same record) did not give a route that keeps every clock figure. The nearest, with M7 kept whole and open to the clock nets, took the trunk straight but sent a branch of the clock gates' tree 46 µm round, and met every clock figure at global route but the insertion of `clk_core`, 352.0 ps at SS against 350. The figures below are therefore those of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps.
+The head is not laid out. Four changes came after release 1.4 and are in no layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. Since effe46c the `grt` stage also fails where a clock figure misses its limit with global-route parasitics. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps. Four trials at global route on copies of its tree (same record) did not give a route that keeps every clock figure. The nearest, with M7 kept whole and open to the clock nets, took the trunk straight but sent a branch of the clock gates' tree 46 µm round, and met every clock figure at global route but the insertion of `clk_core`, 352.0 ps at SS against 350. The layout figures below are therefore those of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps, and the bench, mutant and coverage figures are those of CI at a637442.
 
 Release 1.4 is the signed-off layout, and closure-guard is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of d5da406 with an empty build folder (run closure-guard, 03:33 to 08:54 UTC on 2026-12-24, 321 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-guard.rst`. Its flow is that of release 1.3 (3b0db0d, run closure-refpin) with two steps added: the ECO repairs the slew and capacitance misses that `repair_design` leaves, one net at a time, which found none to repair in any session, and the `grt` stage checks the clock trunks' global route, which passed on all four trunks. Every figure of the sign-off and of the project's scripts, the four per-pair reports and the picture of the final layout equal closure-refpin's, so the pictures and per-pair files of closure-refpin stand for both runs. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, had also given SIGNOFF PASS with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
 
-After 3b0db0d a change of the tree (1c34ba6, a9342b8) fed the two flops of the `clk_cfg` reset synchronizer, which stand by the reset pins 120 µm south of the rest of their tree, from the tree's root on a branch of their own, instead of at the end of a 125 µm wire from a register port leaf, which put them 71 to 80 ps after every other register of `clk_cfg` in closure-refpin. Its run, closure-sync (one `make signoff` of a9342b8 in a fresh clone, `runs/closure-sync.rst`), took the skew of `clk_cfg` on the final layout from 79.8 to 19.5 ps, but gave **SIGNOFF FAIL**: one pin, `place13094/A`, at 348.6 ps of slew at SS against 320, which the ECO counted and its design-rule repair, stopped at `RSZ-0074`, left in place; and the project's clock measure found the crossing skew of `clk_core` and `clk_link` at 81.0 ps against 80 at SS, after the link tree, balanced as in closure-refpin, arrived 13 to 23 ps later from global route on, for a reason not yet analysed. The change is reverted (6e9f261, fe7c19b), so the flow is again that of 3b0db0d with the two steps that closure-guard added, and the figures below are those of 3b0db0d and of d5da406 alike.
+After 3b0db0d a change of the tree (1c34ba6, a9342b8) fed the two flops of the `clk_cfg` reset synchronizer, which stand by the reset pins 120 µm south of the rest of their tree, from the tree's root on a branch of their own, instead of at the end of a 125 µm wire from a register port leaf, which put them 71 to 80 ps after every other register of `clk_cfg` in closure-refpin. Its run, closure-sync (one `make signoff` of a9342b8 in a fresh clone, `runs/closure-sync.rst`), took the skew of `clk_cfg` on the final layout from 79.8 to 19.5 ps, but gave **SIGNOFF FAIL**: one pin, `place13094/A`, at 348.6 ps of slew at SS against 320, which the ECO counted and its design-rule repair, stopped at `RSZ-0074`, left in place; and the project's clock measure found the crossing skew of `clk_core` and `clk_link` at 81.0 ps against 80 at SS, after the link tree, balanced as in closure-refpin, arrived 13 to 23 ps later from global route on, because the global router sent the `clk_link` trunk round a contested column (`runs/trunk-detour.rst`). The change is reverted (6e9f261, fe7c19b), so the flow of d5da406 is that of 3b0db0d with the two steps that closure-guard added, and the figures below are those of 3b0db0d and of d5da406 alike.
 
 The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mode `func` and in a session of its own in mode `scan`, so that the block leaves margin for a top whose flat timing reads hold inside a block a few ps worse than the block alone. In closure-refpin no endpoint is below 6 ps at FF in either mode, the input ports included: the worst hold, +7.7 ps, is between registers (`u_credit/count[236]` to a scan input of `u_regs/g_data[3].stored[12]`). The release before it, closure-head, had left two input ports at +5.0 to +5.9 ps, because the ECO chose the register that the port budgets count from before it read the parasitics (`runs/reference-pin.rst`); the flow of closure-refpin reads the parasitics first in the ECO, the per-pair timing and the hold sessions at global route.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` | d5da406 |
-| Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` | d5da406 |
+| Throughput (`throughput_milli`) | at least 1000 | 1000 | bench `workload` (CI) | a637442 |
+| Latency, ingress pin to link pin (`latency_cycles`) | at most 13 core cycles | 10 | bench `latency` (CI) | a637442 |
 | Setup at SS, 0.63 V, 100 C, 1.0 GHz | met on every clock pair | met: worst +9.4 ps, `clk_core` to `clk_core` (func); every pair both ways, both modes, all three corners | closure-guard (`signoff` slack) | d5da406 |
 | Hold at SS and FF | met | met: +15.3 ps at SS (scan), +25.6 ps at SS (func), +7.7 ps at FF in both modes; the input ports on `clk_core` +11.7 ps (func) and +10.0 ps (scan) at FF | closure-guard (`signoff` slack, per-pair timing) | d5da406 |
 | Die area (`die_area_um2`) | at most 28,414 µm² | 28,413.5 µm² (151.20 x 187.92 µm) | closure-guard | d5da406 |
@@ -33,8 +33,8 @@ The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mo
 | Signal slew | 320 ps at SS | 309.1 ps worst at SS (`u_credit/_32503_/A3`), no pin over at any corner | closure-guard (`signoff` electrical) | d5da406 |
 | Signal routing | M1 to M7 | no global-route overflow, no detailed-route violation after the route and each ECO route, no opens or shorts, and the DRC deck passes (run on 61 of the die's 304 windows; markers in 17 rules that stock blocks break are not judged) | closure-guard (`signoff` routing, drc) | d5da406 |
 | Static IR drop | 2% per rail | 0.76% VDD, 0.73% VSS at 43.9 mW on the workload run at TT (estimate: the SRAM power is that of the kit's typical Liberty) | closure-guard (`signoff` ir) | d5da406 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | all of both sets (100%) | closure-guard (`signoff` mutants) | d5da406 |
-| RTL coverage | 90% of lines and branches | 100% of lines and 100% of branches | closure-guard (`signoff` coverage) | d5da406 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | all of both sets (100%) | CI (`signoff` mutants) | a637442 |
+| RTL coverage | 90% of lines and branches | 100% of lines (494) and 100% of branches (215) | CI (`signoff` coverage) | a637442 |
 
 Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure-guard, with extracted parasitics, one mode and one corner a session (`flow/final_timing.tcl` of d5da406; its four reports are byte for byte those of closure-refpin in `runs/closure-refpin-pairs/`). In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path. The port rows count from the reference register that the constraints choose after the parasitics are read, as in the sign-off.
 
@@ -85,9 +85,9 @@ Open:
 
 ## Releases
 
-Release 1.4 (tag `v1.4`, d5da406) is the final layout of closure-guard, signed off: `signoff run signoff/fam.toml --release` gives SIGNOFF PASS on it (a run of 62 minutes at 6 jobs, from 08:44 to 09:47 UTC on 2026-12-24, in the clone of closure-guard, after that run's own sign-off and beside its scripts: 29 checks passed, the record check among them with 17 of 17 items; frozen, antenna, rebuilt, levels and faults not applicable; the report is marked as a release), and `signoff/pending` is empty, so no pending row stands. Its layout equals that of release 1.3 by every figure read and by its picture; its flow adds the ECO's net-by-net design-rule repair and the trunk check at global route, so that the released commit is the one whose `make signoff` was run. It supersedes release 1.3.
+Release 1.4 (tag `v1.4`, d5da406) is the final layout of closure-guard, signed off: `signoff run signoff/fam.toml --release` gives SIGNOFF PASS on it (a run of 62 minutes at 6 jobs, from 08:44 to 09:47 UTC on 2026-12-24, in the clone of closure-guard, after that run's own sign-off and beside its scripts: 29 checks passed, the record check among them with 17 of 17 items; frozen, antenna, rebuilt, levels and faults not applicable; the report is marked as a release), and `signoff/pending` was empty at d5da406, so no pending row stood. Its layout equals that of release 1.3 by every figure read and by its picture; its flow adds the ECO's net-by-net design-rule repair and the trunk check at global route, so that the released commit is the one whose `make signoff` was run. It supersedes release 1.3.
 
-Release 1.3 (tag `v1.3`, 3b0db0d) is the final layout of closure-refpin, signed off: `signoff run signoff/fam.toml --release` gives SIGNOFF PASS on it (a run of 56 minutes at 6 jobs, from 11:42 to 12:38 UTC on 2026-12-23, in the clone of closure-refpin, after that run's own sign-off and beside its scripts: 29 checks passed, the record check among them with 17 of 17 items; frozen, antenna, rebuilt, levels and faults not applicable; the report is marked as a release), and `signoff/pending` is empty, so no pending row stands. Its hold at FF is +7.7 ps in both modes with no endpoint below the ECO's 6 ps target, where release 1.2 left two input ports at +5.0 to +5.9 ps. It supersedes release 1.2 (tag `v1.2`, 0ab6d85, the final layout of closure-head, signed off), release 1.1 (tag `v1.1`, f1ad4b2, the final layout of closure-swap, signed off), release 1.0 (tag `v1.0`, b4e9cc3, the final layout of closure) and release 1.0.1 (tag `v1.0.1`, the final layout of closure-clean), of which the last two were not signed off.
+Release 1.3 (tag `v1.3`, 3b0db0d) is the final layout of closure-refpin, signed off: `signoff run signoff/fam.toml --release` gives SIGNOFF PASS on it (a run of 56 minutes at 6 jobs, from 11:42 to 12:38 UTC on 2026-12-23, in the clone of closure-refpin, after that run's own sign-off and beside its scripts: 29 checks passed, the record check among them with 17 of 17 items; frozen, antenna, rebuilt, levels and faults not applicable; the report is marked as a release), and `signoff/pending` was empty at 3b0db0d, so no pending row stood. Its hold at FF is +7.7 ps in both modes with no endpoint below the ECO's 6 ps target, where release 1.2 left two input ports at +5.0 to +5.9 ps. It supersedes release 1.2 (tag `v1.2`, 0ab6d85, the final layout of closure-head, signed off), release 1.1 (tag `v1.1`, f1ad4b2, the final layout of closure-swap, signed off), release 1.0 (tag `v1.0`, b4e9cc3, the final layout of closure) and release 1.0.1 (tag `v1.0.1`, the final layout of closure-clean), of which the last two were not signed off.
 
 `make views` writes the views into `build/fam/views`, each in a session with one corner and from constraints without the driving cell, and none of them is committed:
 
@@ -116,7 +116,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, the scan shift simulation with its cut-chain case, and the four-state reset simulation with its withheld-reset case. From an empty `build/` and an empty `HOME` it passed in 49 minutes at commit c27ad93, on a machine that was running a detailed route beside it (21 minutes on an idle machine at f56400a). At d3def39 `make test` passed again in 38 minutes on an idle machine, with a build folder that held the stages before the floorplan. At 0377eed `.ci/run` passed in 49 minutes in a fresh clone with no build folder and an empty `HOME`, on an otherwise idle machine. At 7a392ba it passed again in 39 minutes in a fresh clone with no build folder and an empty `HOME`, beside a detailed route at 8 threads; the commits after 0377eed change records, documents and two probe scripts that no target runs. At d5da406 `.ci/run` passed in 44 minutes (03:34 to 04:18 UTC on 2026-12-24) in a fresh clone with no build folder and an empty `HOME`, beside the run closure-guard at 8 threads.
+It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, the scan shift simulation with its cut-chain case, and the four-state reset simulation with its withheld-reset case. From an empty `build/` and an empty `HOME` it passed in 49 minutes at commit c27ad93, on a machine that was running a detailed route beside it (21 minutes on an idle machine at f56400a). At d3def39 `make test` passed again in 38 minutes on an idle machine, with a build folder that held the stages before the floorplan. At 0377eed `.ci/run` passed in 49 minutes in a fresh clone with no build folder and an empty `HOME`, on an otherwise idle machine. At 7a392ba it passed again in 39 minutes in a fresh clone with no build folder and an empty `HOME`, beside a detailed route at 8 threads; the commits after 0377eed change records, documents and two probe scripts that no target runs. At d5da406 `.ci/run` passed in 44 minutes (03:34 to 04:18 UTC on 2026-12-24) in a fresh clone with no build folder and an empty `HOME`, beside the run closure-guard at 8 threads. At a637442 it passed in 86 minutes (21:12 to 22:38 UTC on 2026-12-24) in a fresh clone with no build folder and an empty `HOME`, on an otherwise idle machine, most of it in the bench's and the mutants' compiles; its floorplan check printed the starting utilization as the listed miss (54.92%) and failed on each fault of its case. The commits after it change documents and records only.
 
 Other targets:
 
