@@ -146,7 +146,7 @@ picture: $(STAMPS)/place.done
 	klayout -zz -rd boxes=$(REPORTS)/place_boxes.txt -rd png=$(REPORTS)/place.png -rd width=800 -r scripts/picture.py
 
 CTS_SCRIPTS := flow/cts.tcl flow/cts_repair.tcl flow/hold.tcl
-ROUTE_SCRIPTS := flow/route.tcl flow/hold.tcl
+ROUTE_SCRIPTS := flow/grt.tcl flow/route.tcl flow/hold.tcl
 ROUTED := $(RESULTS)/5_2_route.odb
 FINAL := $(RESULTS)/6_final.odb
 VIEWS := $(abspath $(BUILD))/views

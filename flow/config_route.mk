@@ -1,7 +1,7 @@
 # routing, ECO and final settings, included by config.mk
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
 
 # margins of the repairs at global route (route.tcl, hold.tcl): setup and hold in ps, slew and
 # capacitance in percent below their limits. The closure layout missed setup by 62 ps, hold by
