@@ -1,0 +1,58 @@
+closure-order: the clock nets routed before the signals
+======================================================
+
+closure-mend stopped at global route because the router sent the ``clk_link`` trunk round the congested strip east of the striping map, and its trials at global route moved the detour from one clock net to another (``closure-mend.rst``). This record gives four probes of the global router on closure-mend's tree, the change that they led to (ebbed93), and the layout run of it.
+
+Probes on closure-mend's tree
+-----------------------------
+
+Each probe is one ``openroad`` session at 8 threads, on 2026-12-25 from 00:33, on a copy of closure-mend's ``4_cts.odb`` with the settings of ``flow/route.tcl`` and the pin access of the stage. The routes are read from the guides, with the trunk check ``scripts/clock_trunks.tcl`` and a probe that lists the clock nets with the most route over their pins' box. None of them is part of the flow.
+
+- P1 routed the 1,011 clock nets alone (``grt::add_net_to_route``): 30,306 µm in 15 seconds, with M5 and M6 under 2% used and no overflow. It then marked every signal net for an incremental route by taking a pin off and putting it back, and stopped with a segmentation fault in ``GlobalRouter::addDirtyNet``: a router that has routed only some nets knows no others.
+- P2 wrote P1's clock routes as guides in one session and read them with ``read_guides`` in a second, before the same incremental route. It rerouted no net, for the same reason. In the guides of the clock-only route the ``clk_link`` trunk ran east on M6 along y 7 µm and north on M5 at x 114 µm, straight to the top of its tree.
+- P3 routed every net together, took every signal pin off its net and touched one pin of each clock net, and ran an incremental route, then put the signal pins back and ran a second. The trunk stayed at 170.4 µm: an incremental route reroutes only nets whose pins moved, so the clock nets kept the routes that they had been given among the signals.
+- P4 kept one pin of each signal net and took the others off before the first route, so that the router knew every net but only the clock nets and 945 nets of a port and one cell pin had a route to make (1,956 nets, 39,513 µm). It then put the 147,978 pins back and ran an incremental route, which rerouted 59,813 nets with no overflow on any layer, 664,575 µm in all against 681,034 µm for closure-mend's route of every net together.
+
+.. code-block:: text
+
+   PASS clock trunks: cfg_clock            route  118.6 um for  118.8 um between its pins, at most  152.6
+   PASS clock trunks: link_clock           route  130.5 um for  129.8 um between its pins, at most  165.8
+   PASS clock trunks: core_clock           route   92.3 um for   91.7 um between its pins, at most  120.0
+   PASS clock trunks: u_clocks/gate_clock  route   99.2 um for   98.5 um between its pins, at most  128.2
+
+In P4 every clock net had the route that it had in the clock-only route of P1: the largest excess over a pins' box, 35.8 µm on ``clknet_5_7__leaf_core_clock`` (15 pins), is the Steiner tree of a leaf net, and equals the clock-only route's. No branch of the clock gates' tree went round. So the clock detours of closure-mend and its trials came from the signals' use of the hot strips, and a clock net routed first gets its room.
+
+The change
+----------
+
+``flow/grt.tcl`` (ebbed93) is the hook of the global route stage in place of ``route.tcl``, which it sources. It wraps the stage's first plain ``global_route`` as P4 did: every signal pin but one of each net is taken off, the nets are routed, the pins are put back and checked to be on their nets again, and the signal nets are routed incrementally around the clock routes. The incremental routes of the stage's repairs and of the hold sessions follow as before, and reroute a clock net only where a repair moves one of its pins. The ECO stage, which sources ``route.tcl`` itself, is unchanged.
+
+The run
+-------
+
+closure-order is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of ebbed93 from 01:16 UTC on 2026-12-25, in a fresh clone at the path of closure-mend's clone, with closure-mend's build folder. The stages from synthesis to the tree have inputs of the same content at ebbed93 as at b1dfdbf, and their stamps matched, so ``make`` took them as built and started at global route. Nothing was changed in the clone during the run. CI ran beside it from 01:17.
+
+Global route took 25.7 minutes. The clock nets' route took 19 seconds, and the incremental route of the signals rerouted 59,813 nets with no overflow on any layer, 664,575 µm in all, as in P4. The hold sessions:
+
+.. code-block:: text
+
+   hold func fast global route, before: setup 152.5 ps, hold -3.3 ps, 7 hold endpoints below 0
+   hold func fast global route, after: setup 138.2 ps, hold 5.9 ps, 0 hold endpoints below 0
+   hold scan fast global route, after: setup 159.2 ps, hold 10.0 ps, 0 hold endpoints below 0
+   hold scan slow global route, after: setup 16.6 ps, hold 10.8 ps, 0 hold endpoints below 0
+   hold func slow global route, before: setup -7.0 ps, hold 16.0 ps, 0 hold endpoints below 0
+   hold func slow global route, after: setup 15.8 ps, hold 16.0 ps, 0 hold endpoints below 0
+
+Every trunk passed the trunk check with the routes of P4, and the clock measures passed in both modes at both corners with global-route parasitics. The figures nearest their limits, at SS:
+
+.. code-block:: text
+
+   PASS func slow: clk_core insertion (ps)                         333.4  limit at most 350
+   PASS func slow: clk_cfg insertion (ps)                          418.8  limit at most 420
+   PASS func slow: clk_link after clk_core at crossings (ps)        55.1  limit 20 to 60
+   PASS func slow: clk_core to clk_link skew at crossings (ps)      75.0  limit at most 80
+   PASS func slow: clk_cfg after clk_core at crossings (ps)         58.0  limit 20 to 60
+   PASS func slow: clk_core to clk_cfg skew at crossings (ps)       70.7  limit at most 80
+   PASS scan slow: clk_core insertion (ps)                         345.4  limit at most 350
+
+against closure-mend's ``clk_link`` 74.0 ps after ``clk_core`` and crossing skew of 95.7 ps at SS. Detailed routing started at 02:00.
