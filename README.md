@@ -116,7 +116,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, the scan shift simulation with its cut-chain case, and the four-state reset simulation with its withheld-reset case. From an empty `build/` and an empty `HOME` it passed in 49 minutes at commit c27ad93, on a machine that was running a detailed route beside it (21 minutes on an idle machine at f56400a). At d3def39 `make test` passed again in 38 minutes on an idle machine, with a build folder that held the stages before the floorplan. At 0377eed `.ci/run` passed in 49 minutes in a fresh clone with no build folder and an empty `HOME`, on an otherwise idle machine. At 7a392ba it passed again in 39 minutes in a fresh clone with no build folder and an empty `HOME`, beside a detailed route at 8 threads; the commits after 0377eed change records, documents and two probe scripts that no target runs. At d5da406 `.ci/run` passed in 44 minutes (03:34 to 04:18 UTC on 2026-12-24) in a fresh clone with no build folder and an empty `HOME`, beside the run closure-guard at 8 threads. At a637442 it passed in 86 minutes (21:12 to 22:38 UTC on 2026-12-24) in a fresh clone with no build folder and an empty `HOME`, on an otherwise idle machine, most of it in the bench's and the mutants' compiles; its floorplan check printed the starting utilization as the listed miss (54.92%) and failed on each fault of its case. The commits after it change documents and records only.
+It runs `signoff run signoff/fam.toml --only lock,design,bench,mutants,coverage` beside the flow through global placement, and then the placed-design checks in both modes, `signoff run --early` on the placed database, the floorplan check with its fault case, the scan shift simulation with its cut-chain case, and the four-state reset simulation with its withheld-reset case. From an empty `build/` and an empty `HOME` it passed in 49 minutes at commit c27ad93, on a machine that was running a detailed route beside it (21 minutes on an idle machine at f56400a). At d3def39 `make test` passed again in 38 minutes on an idle machine, with a build folder that held the stages before the floorplan. At 0377eed `.ci/run` passed in 49 minutes in a fresh clone with no build folder and an empty `HOME`, on an otherwise idle machine. At 7a392ba it passed again in 39 minutes in a fresh clone with no build folder and an empty `HOME`, beside a detailed route at 8 threads; the commits after 0377eed change records, documents and two probe scripts that no target runs. At d5da406 `.ci/run` passed in 44 minutes (03:34 to 04:18 UTC on 2026-12-24) in a fresh clone with no build folder and an empty `HOME`, beside the run closure-guard at 8 threads. At a637442 it passed in 86 minutes (21:12 to 22:38 UTC on 2026-12-24) in a fresh clone with no build folder and an empty `HOME`, on an otherwise idle machine, most of it in the bench's and the mutants' compiles; its floorplan check printed the starting utilization as the listed miss (54.92%) and failed on each fault of its case. At ebbed93, which changes the global route stage only, it passed in 100 minutes (01:17 to 02:56 UTC on 2026-12-25) in a fresh clone with no build folder and an empty `HOME`, beside the global and detailed route of run closure-order at 8 threads, with the same listed miss.
 
 Other targets:
 
