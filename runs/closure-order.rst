@@ -56,3 +56,13 @@ Every trunk passed the trunk check with the routes of P4, and the clock measures
    PASS scan slow: clk_core insertion (ps)                         345.4  limit at most 350
 
 against closure-mend's ``clk_link`` 74.0 ps after ``clk_core`` and crossing skew of 95.7 ps at SS. Detailed routing started at 02:00.
+
+Detailed routing ran from 02:00 to 04:17 (137 minutes, 23.8 GB peak at 8 threads), with CI beside it until 02:56, and ended with no violation and 555,808 µm of wire. The violations after each pass were 28,421, 6,942, 6,035, 333, 50, 1, 1 and 0, most of the first pass's on M2 (end-of-line keep-outs, shorts and spacing). closure-guard's route took 59.5 minutes for 523,861 µm, and earlier runs passed through 26,171 and 5,818. The first three passes here took 31, 38 and 34 minutes, each as long as a whole route of closure-guard's netlist. Whether that comes from the netlist of the mends, which no run had routed in detail before, or from the order of the global route is not known: the global route of closure-mend, with every net routed together, was never routed in detail. Its guides and closure-order's differ little by layer (M2 387,779 boxes and 184,695 µm² against 388,109 and 187,452; M3 153,478 against 159,661 µm²; M7 23,065 against 17,531 µm²).
+
+The ECO stage started at 04:17. Its first extraction read the routed layout at SS, mode func:
+
+.. code-block:: text
+
+   eco slow: routed: setup -18.3 hold 17.3 ps
+   eco slow: 10 setup and 0 hold endpoints below 0 ps, 0 hold endpoints below 6 ps, 2 slew and 0 capacitance misses
+   eco slow: after the threshold swaps and resizes: setup 10.2 hold 17.3 ps
