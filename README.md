@@ -8,7 +8,7 @@ The pictures show the final layout of closure-refpin, whose picture is byte for 
 
 ## Status
 
-The head is not laid out. Four changes came after release 1.4 and are in no layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. Since effe46c the `grt` stage also fails where a clock figure misses its limit with global-route parasitics. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps. Four trials at global route on copies of its tree (same record) did not give a route that keeps every clock figure. The nearest, with M7 kept whole and open to the clock nets, took the trunk straight but sent a branch of the clock gates' tree 46 µm round, and met every clock figure at global route but the insertion of `clk_core`, 352.0 ps at SS against 350. The layout figures below are therefore those of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps, and the bench, mutant and coverage figures are those of CI at a637442.
+The head has no finished layout. Four changes came after release 1.4 and are in no signed-off layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. Since effe46c the `grt` stage also fails where a clock figure misses its limit with global-route parasitics. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their first layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps, and four trials that gave the router more room moved the detour to other clock nets. Since ebbed93 the `grt` stage routes the clock nets first, with every signal net cut down to one pin, and then routes the signal nets incrementally around them (`flow/grt.tcl`). Its run, closure-order (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of ebbed93 from 01:16 UTC on 2026-12-25, in a fresh clone with closure-mend's build folder, whose stages up to the tree have inputs of the same content and were taken as built, `runs/closure-order.rst`), passed the trunk check with every trunk within 1 µm of the distance between its pins and the clock measures in both modes at both corners with global-route parasitics, met hold after the hold sessions (+5.9 ps func and +10.0 ps scan at FF) with setup +15.8 ps (func) and +16.6 ps (scan) at SS, and routed in detail with no violation, in 137 minutes against closure-guard's 59.5. It was in the ECO stage when this README was last changed; its final layout and sign-off are not yet known. The layout figures below are therefore those of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps, and the bench, mutant and coverage figures are those of CI at a637442.
 
 Release 1.4 is the signed-off layout, and closure-guard is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of d5da406 with an empty build folder (run closure-guard, 03:33 to 08:54 UTC on 2026-12-24, 321 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-guard.rst`. Its flow is that of release 1.3 (3b0db0d, run closure-refpin) with two steps added: the ECO repairs the slew and capacitance misses that `repair_design` leaves, one net at a time, which found none to repair in any session, and the `grt` stage checks the clock trunks' global route, which passed on all four trunks. Every figure of the sign-off and of the project's scripts, the four per-pair reports and the picture of the final layout equal closure-refpin's, so the pictures and per-pair files of closure-refpin stand for both runs. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, had also given SIGNOFF PASS with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
 
@@ -65,7 +65,7 @@ Closed:
 - Self-checking testbench with reference model, twelve runs, all passing, with a directed check for each review case and the burst of failed requests (`error_burst`), for a credit read in the cycle in which a return and a decrement meet on its counter (`credits`), and for a cfg reset in the `clk_cfg` cycle after the port sampled a request (`reset_cfg`).
 - Four-state reset simulation under Icarus (`make reset_x`), which passes and fails when the resets are withheld.
 - Constraints for modes `func` and `scan`; `scan_en` is held at 0 in `func` and the shift paths are repaired in mode `scan`.
-- The whole flow with the fixed outline, pins, power grid, scan swap and stitching, clock tree with its leaf buffers beside their registers, hold repair one corner and one mode a session before detailed routing, estimates from the layer capacitance fitted to extraction (`runs/closure-rc.rst`), routing, the ECO stage (three rounds; in each, threshold swaps chosen in a session of their own and applied before the global router is set up, so that the swapped cells keep their wires, then both corners' repairs in mode `func` and a hold repair at FF in mode `scan`, before one route of every net without wires, checked for violations and run again in a new session after a pin without an access point), fill, GDS and hand-off views, all from one `make signoff` of one commit.
+- The whole flow with the fixed outline, pins, power grid, scan swap and stitching, clock tree with its leaf buffers beside their registers, hold repair one corner and one mode a session before detailed routing, global routing with the clock nets first (since ebbed93), estimates from the layer capacitance fitted to extraction (`runs/closure-rc.rst`), routing, the ECO stage (three rounds; in each, threshold swaps chosen in a session of their own and applied before the global router is set up, so that the swapped cells keep their wires, then both corners' repairs in mode `func` and a hold repair at FF in mode `scan`, before one route of every net without wires, checked for violations and run again in a new session after a pin without an access point), fill, GDS and hand-off views, all from one `make signoff` of one commit.
 - Setup and hold at every corner in both modes, every clock pair both ways, no slew or capacitance miss, every clock figure of the project's clock measures, and no detailed-route violation, on the final layout of closure-guard (and of closure-refpin, whose figures are the same), with no endpoint below 6 ps of hold at FF, with the constraints of d5da406, which leave the macro checks at 50 ps.
 - Scan shift simulation through all sixteen chains of the placed design (`make scan_shift`) and of the final netlist (`make scan_shift_final`).
 - Hand-off views (`make views`): GDS, netlist, LEF, Liberty at the slow and fast corners timed to `clk_core`, SPEF and the constraints of both modes, with the model check against flat timing at both corners (`make model_check`) and its fault case.
@@ -73,14 +73,15 @@ Closed:
 
 Open:
 
-- The head has no layout. closure-mend stopped at global route on the `clk_link` trunk (above). Up to that point the macro checks at 55 ps were met: after the hold sessions at global route, hold at FF +8.9 ps (func) and +10.0 ps (scan), setup at SS +7.2 ps (func) and +10.4 ps (scan), with global-route parasitics. Setup and hold on a final layout with the derate are not yet known.
+- The head has no finished layout. closure-order (above) passed global route and detailed route and was in the ECO stage when this README was last changed. At global route, after the hold sessions, the macro checks at 55 ps were met: hold at FF +5.9 ps (func) and +10.0 ps (scan), setup at SS +15.8 ps (func) and +16.6 ps (scan), with global-route parasitics; the routed layout read -18.3 ps of setup at SS on 10 endpoints, and +10.2 ps after the ECO's threshold swaps, before its repairs. Setup and hold on a final layout with the derate are not yet known.
+- Detailed routing of closure-order took 137 minutes and 555,808 µm of wire, against 59.5 minutes and 523,861 µm in closure-guard, and its first three passes each took as long as a whole route of closure-guard. Whether the netlist of the mends or the order of the global route causes it is not known, since the global route of closure-mend, with every net routed together, was never routed in detail.
 - The starting utilization is 54.92% at the floorplan of b1dfdbf against 53% within one point. The fixed outline was derived from the synthesized cells, and the SDFH scan flops (542.5 µm² more than their DFFHQN) and the 5,613 taps and end caps (163.7 µm²) come after it. The outline is fixed in the limits, so the figure stands in `signoff/pending`, and the floorplan check fails on any other figure outside the tolerance.
 - After the tree, `flow/hold.tcl` still reads the constraints before the placement estimate, which needs the clocks to find the clock nets; the reference register there is chosen on unloaded clock nets, and the sessions at global route and in the ECO choose it again.
 - `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-margin, closure-head, closure-refpin, closure-repro and closure-guard the second ECO route met it on an unchanged net at a scan flop's scan-enable or scan input, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`). Two probes of closure-head's databases (`runs/drt-access.rst`) found the flop, its 42 neighbours, the pin's access point and the net's own wire the same in the route inputs of the first round and of the second; the net came into the second route with the wire that the first round's route had given it. In closure-repro and closure-guard it came back at the same pin, `u_hold/g_store[2].stored[34]$_DFF_P_/SI`, and on a copy of closure-guard's route input it came back again at 8 threads in the third iteration of the route; the router's worker dump, tried twice on that copy, did not write the worker that stops (`scripts/drt_worker_probe.tcl`, `runs/closure-guard.rst`).
 - Each repair session of the ECO drops the wires of some nets that it does not change (5 in the first slow session of closure-refpin, the root nets of `clk_core` among them, and 148 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
 - The ECO's `repair_design` stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. In closure-sync one pin at 348.6 ps of slew at SS (limit 320) stayed and failed the sign-off. Since 263a65e the ECO repairs what `repair_design` leaves one net at a time (the net's own repair, then its driver sized up); on the routed layout of closure-repro a planted miss of 16 pins on one net was repaired by the first step, while the second step and a miss on a net that the router left without a complete route were not exercised, and closure-guard, the first whole run that carried the change, found nothing for it to repair in any session (`runs/eco-rules.rst`, `runs/closure-guard.rst`).
 - The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
-- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures. Feeding the synchronizer from the root of its tree took it to 19.5 ps in closure-sync, but that run failed, and the change is reverted (`runs/closure-sync.rst`). The link tree moved there because the global router sent the trunk of `clk_link`, one 128 µm wire from the root by the `clk_core` pin to the top of its tree, 57 µm round a column of M5 that a signal net had taken, which put the tree 23 ps later at SS (`runs/trunk-detour.rst`). Three changes tried at global route did not keep the trunk's column without a new fault (clock nets on M5 to M7; the divided roots moved along the edge; M5 whole above the clock root, which the incremental router could not carry, `GRT-0228`). The trunks of the released flow are direct, but only the router's order keeps them so, and in closure-mend the changed netlist sent the `clk_link` trunk round (170.4 µm for 129.8) and the stage stopped. Giving M7 back to the router moved the detour to other clock nets, which the trunk check does not judge (`runs/closure-mend.rst`). The `grt` stage therefore also runs the clock measures in both modes at both corners and fails where a figure misses its limit (it failed so on the trials' databases, at 352.0 ps of `clk_core` insertion in mode func and 364.1 ps in mode scan at SS). What is still needed is a way to give the clock nets their room before the signals take it. Since 271c4aa the `grt` stage fails where a clock trunk's global route is more than 1.2 times the distance between its pins plus 10 µm (`scripts/clock_trunks.tcl`, with its fault case), so that such a run stops at global route; in closure-guard all four trunks passed it, the longest, that of `clk_link`, at 127.7 µm for 128.0.
+- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures, and at global route in closure-order its insertion read 418.8 ps at SS (func), with `clk_core` insertion at 345.4 ps in mode scan against 350. Feeding the synchronizer from the root of its tree took its skew to 19.5 ps in closure-sync, but that run failed, and the change is reverted (`runs/closure-sync.rst`). Up to release 1.4 only the global router's order kept the clock trunks direct: in closure-sync it sent the `clk_link` trunk 57 µm round a column of M5 that a signal net had taken (`runs/trunk-detour.rst`), in closure-mend 40 µm round the congested strip east of the striping map, and giving M7 back to the router moved the detour to other clock nets (`runs/closure-mend.rst`). Routed alone, every clock net took its direct route, so since ebbed93 the `grt` stage routes the clock nets before the signals (`flow/grt.tcl`, `runs/closure-order.rst`). A later incremental route reroutes a clock net only where a repair moves one of its pins, and such a reroute takes the room that the signals leave. The stage still fails where a trunk's global route exceeds 1.2 times the distance between its pins plus 10 µm (`scripts/clock_trunks.tcl`, with its fault case) or a clock figure misses its limit with global-route parasitics (`scripts/clock_measure.tcl`, both modes at both corners); in closure-order both passed.
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
