@@ -66,3 +66,18 @@ The ECO stage started at 04:17. Its first extraction read the routed layout at S
    eco slow: routed: setup -18.3 hold 17.3 ps
    eco slow: 10 setup and 0 hold endpoints below 0 ps, 0 hold endpoints below 6 ps, 2 slew and 0 capacitance misses
    eco slow: after the threshold swaps and resizes: setup 10.2 hold 17.3 ps
+
+Round 1 of the ECO, as ``flow/eco.tcl`` printed it (ps; the slow session reads the layout with the swaps applied):
+
+.. code-block:: text
+
+   eco slow: routed: setup -6.8 hold -45.5 ps
+   eco slow: 4 setup and 3 hold endpoints below 0 ps, 3 hold endpoints below 6 ps, 1 slew and 0 capacitance misses
+   eco slow: repaired: setup 8.3 hold 19.5 ps
+   eco fast: routed: setup 161.7 hold -21.0 ps           (mode func)
+   eco fast: repaired: setup 161.7 hold 8.0 ps
+   eco fast: routed: setup 176.7 hold 0.5 ps             (mode scan)
+   eco fast: repaired: setup 176.7 hold 8.0 ps
+   eco route: 92 changed nets and 109 unchanged nets without wires to route
+
+In each of the three sessions ``repair_design`` stopped at ``RSZ-0074``, and the net-by-net repair left no slew or capacitance miss. The route of round 1 started at 04:55, and its first pass ended at about 05:25 with 1,573 violations.
