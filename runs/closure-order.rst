@@ -67,7 +67,7 @@ The ECO stage started at 04:17. Its first extraction read the routed layout at S
    eco slow: 10 setup and 0 hold endpoints below 0 ps, 0 hold endpoints below 6 ps, 2 slew and 0 capacitance misses
    eco slow: after the threshold swaps and resizes: setup 10.2 hold 17.3 ps
 
-Round 1 of the ECO, as ``flow/eco.tcl`` printed it (ps; the slow session reads the layout with the swaps applied):
+Round 1 of the ECO, as ``flow/eco.tcl`` printed it (ps; the slow session reads the layout with the 30 swaps applied and a clock buffer for the ``clk_cfg`` synchronizer and buffers at ``scan_in[10]`` to ``scan_in[12]`` and ``scan_mode`` added):
 
 .. code-block:: text
 
