@@ -81,3 +81,12 @@ Round 1 of the ECO, as ``flow/eco.tcl`` printed it (ps; the slow session reads t
    eco route: 92 changed nets and 109 unchanged nets without wires to route
 
 In each of the three sessions ``repair_design`` stopped at ``RSZ-0074``, and the net-by-net repair left no slew or capacitance miss. The route of round 1 started at 04:55, and its first pass ended at about 05:25 with 1,573 violations.
+
+Its passes left 1,573, 370, 364 and 0 violations, and the round's layout was written at 05:51 with every net routed (round 1 took 94 minutes, against 53 in closure-guard). Round 2 started at 05:51.
+
+What stays open
+---------------
+
+When this record was last changed, at about 06:00 UTC on 2026-12-25, the run was in round 2 of the ECO stage and went on in its clone. The final layout, the sign-off and the project's scripts after it had not run, so no figure of a final layout of the mended RTL, constraints and flow is known yet. The stamps of the run's build folder record its stages up to the detailed route as built (``route.done``), so a ``make signoff`` of a commit whose route-stage inputs equal ebbed93's, in a clone at the same path with that folder, starts at the ECO stage.
+
+The detailed route took more than twice closure-guard's time, and its ECO route about as much again. The global route of closure-mend, with every net routed together, was never routed in detail, so which of the netlist and the order of the global route makes the difference is not known.
