@@ -233,7 +233,8 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 # misses, since rerouted nets can come out longer than their estimate; a round with nothing to
 # repair passes the layout on unchanged. A route that stops at a pin without an access point
 # (DRT-1231) lists that pin's net and is run again in a new session, up to four sessions a round
-# (flow/eco_route.tcl).
+# (flow/eco_route.tcl). A round that ended keeps its result while the stage's inputs stay the
+# same, so that a stopped stage resumes at the round that did not end.
 run_extract = ODB=$(RESULTS)/$(1) SPEF=$(RESULTS)/$(2) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_extract.tcl) RUN_LOG_NAME_STEM=$(3)
 run_eco = $(SCRIPT_ENV) ECO_IN=$(RESULTS)/$(1) ECO_OUT=$(RESULTS)/$(2) SPEF=$(RESULTS)/$(3) ANALYSIS_CORNER=$(4) \
@@ -243,8 +244,11 @@ run_eco = $(SCRIPT_ENV) ECO_IN=$(RESULTS)/$(1) ECO_OUT=$(RESULTS)/$(2) SPEF=$(RE
 run_swap = $(SCRIPT_ENV) ECO_STEP=swap ECO_IN=$(RESULTS)/$(1) SPEF=$(RESULTS)/$(2) ANALYSIS_CORNER=slow MODE=func \
 	TOUCHED_IN= SWAPS_OUT=$(RESULTS)/$(3) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(4)
-# round $(2) from $(1).odb to $(3).odb
-eco_round = $(call run_extract,$(1).odb,$(1).spef,5_3_extract_$(2)) && \
+# round $(2) from $(1).odb to $(3).odb, kept where its stamp holds the stage's present inputs
+eco_round = if cmp -s $(STAMPS)/eco.inputs $(STAMPS)/eco_$(2).done && test -f $(RESULTS)/$(3).odb; then \
+		echo "eco round $(2): kept, inputs unchanged"; else \
+	for r in $$(seq $(2) 3); do rm -f $(STAMPS)/eco_$$r.done; done && \
+	$(call run_extract,$(1).odb,$(1).spef,5_3_extract_$(2)) && \
 	$(call run_swap,$(1).odb,$(1).spef,5_3_eco_$(2).swaps,5_3_eco_$(2)_swap) && \
 	$(call run_eco,$(1).odb,5_3_eco_$(2)_slow.odb,$(1).spef,slow,,5_3_eco_$(2)_slow.nets,5_3_eco_$(2)_slow,$(RESULTS)/5_3_eco_$(2).swaps,func) && \
 	python3 flow/spef_without.py $(RESULTS)/$(1).spef $(RESULTS)/5_3_eco_$(2)_slow.nets $(RESULTS)/5_3_eco_$(2)_slow.spef && \
@@ -258,7 +262,7 @@ eco_round = $(call run_extract,$(1).odb,$(1).spef,5_3_extract_$(2)) && \
 			ACCESS_NETS=$(RESULTS)/5_3_eco_route_$(2).access $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) \
 			RUN_LOG_NAME_STEM=5_3_eco_route_$(2)$$(test $$attempt = 1 || echo _$$attempt) && break; \
 		test $$attempt -lt 4 && test $$(wc -l < $(RESULTS)/5_3_eco_route_$(2).access) -gt $$listed || exit 1; \
-	done
+	done && cp $(STAMPS)/eco.inputs $(STAMPS)/eco_$(2).done; fi
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(call eco_round,5_2_route,1,5_3_eco_1)
