@@ -84,9 +84,24 @@ In each of the three sessions ``repair_design`` stopped at ``RSZ-0074``, and the
 
 Its passes left 1,573, 370, 364 and 0 violations, and the round's layout was written at 05:51 with every net routed (round 1 took 94 minutes, against 53 in closure-guard). Round 2 started at 05:51.
 
+Round 2 had reached the pin access of its threshold-swap session when the machine's session ended at about 05:55 UTC, which stopped the run. Since eae1273 an ECO round that ended keeps its result while the stage's inputs are unchanged (``Makefile``, a stamp per round that holds the stage's input hash). The rule came after round 1 had ended, so round 1's stamp was written once by copying the stage's input stamp, whose hash the clone of eae1273 computed again unchanged, beside ``5_3_eco_1.odb`` of 05:51.
+
+The run went on as ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of eae1273 from 08:11 UTC, in a new clone at the same path with the same build folder. Every stage stamp from synthesis to the ECO matched the build folder's, so ``make`` kept round 1 and started at round 2:
+
+.. code-block:: text
+
+   eco slow: routed: setup 8.7 hold 19.6 ps
+   eco slow: 0 setup and 0 hold endpoints below 0 ps, 0 hold endpoints below 6 ps, 2 slew and 0 capacitance misses
+   eco slow: repaired: setup 8.7 hold 19.6 ps            (no cell changed)
+   eco fast: routed: setup 162.3 hold -22.0 ps           (mode func, 1 endpoint below 0, 3 below 6)
+   eco fast: repaired: setup 162.3 hold 8.0 ps           (9 cells changed)
+   eco fast: routed: setup 176.3 hold 1.9 ps             (mode scan)
+   eco fast: repaired: setup 176.3 hold 8.0 ps           (2 cells changed)
+   eco route: 21 changed nets and 88 unchanged nets without wires to route
+
 What stays open
 ---------------
 
-When this record was last changed, at about 06:00 UTC on 2026-12-25, the run was in round 2 of the ECO stage and went on in its clone. The final layout, the sign-off and the project's scripts after it had not run, so no figure of a final layout of the mended RTL, constraints and flow is known yet. The stamps of the run's build folder record its stages up to the detailed route as built (``route.done``), so a ``make signoff`` of a commit whose route-stage inputs equal ebbed93's, in a clone at the same path with that folder, starts at the ECO stage.
+When this record was last changed, at about 08:50 UTC on 2026-12-25, the run was in the route of round 2. The final layout, the sign-off and the project's scripts after it had not run, so no figure of a final layout of the mended RTL, constraints and flow is known yet.
 
 The detailed route took more than twice closure-guard's time, and its ECO route about as much again. The global route of closure-mend, with every net routed together, was never routed in detail, so which of the netlist and the order of the global route makes the difference is not known.
