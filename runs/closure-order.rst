@@ -99,9 +99,26 @@ The run went on as ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` of eae1273
    eco fast: repaired: setup 176.3 hold 8.0 ps           (2 cells changed)
    eco route: 21 changed nets and 88 unchanged nets without wires to route
 
+The route of round 2 started at 08:42. In its second iteration, at 09:29, it stopped with ``DRT-1231`` at ``g_egress[6].u_egress/g_entry[0].stored[54]$_DFF_P_/SE``, a scan-enable pin of a scan flop, as in every run since closure-margin; its net, ``net20434``, was listed and the route ran again in a new session with that net unrouted first, which left 899, 287, 267, 5 and 0 violations and wrote the round's layout at 10:32 (round 2 took 41 minutes to its route and 110 minutes in all).
+
+Round 3, from 10:32:
+
+.. code-block:: text
+
+   eco slow: routed: setup 8.3 hold 19.3 ps
+   eco slow: after the threshold swaps and resizes: setup 10.1 hold 19.3 ps   (1 swap)
+   eco slow: repaired: setup 10.1 hold 19.3 ps            (no cell changed)
+   eco fast: routed: setup 162.6 hold 4.8 ps             (mode func, 1 endpoint below 6)
+   eco fast: repaired: setup 162.6 hold 8.0 ps           (5 cells changed)
+   eco fast: routed: setup 176.5 hold -0.2 ps            (mode scan, 1 endpoint below 0, 10 below 6)
+   eco fast: repaired: setup 176.5 hold 8.0 ps           (no cell changed)
+   eco route: 10 changed nets and 39 unchanged nets without wires to route
+
+The scan session read -0.2 ps on the layout as extracted, with the func session's changes on estimated wires, and +8.0 ps once the func session's cells were read with their estimates, so it changed nothing. Each route so far took 20 to 30 ps of hold at FF from the repaired endpoints (+8.0 ps before the route of round 1, -22.0 ps after it; +8.0 before the route of round 2, +4.8 and -0.2 after it); the route of round 3 is the last, and only the sign-off reads the layout after it.
+
 What stays open
 ---------------
 
-When this record was last changed, at about 08:50 UTC on 2026-12-25, the run was in the route of round 2. The final layout, the sign-off and the project's scripts after it had not run, so no figure of a final layout of the mended RTL, constraints and flow is known yet.
+When this record was last changed, at about 11:10 UTC on 2026-12-25, the run was in the route of round 3. The final layout, the sign-off and the project's scripts after it had not run, so no figure of a final layout of the mended RTL, constraints and flow is known yet.
 
 The detailed route took more than twice closure-guard's time, and its ECO route about as much again. The global route of closure-mend, with every net routed together, was never routed in detail, so which of the netlist and the order of the global route makes the difference is not known.
