@@ -114,7 +114,7 @@ Round 3, from 10:32:
    eco fast: repaired: setup 176.5 hold 8.0 ps           (no cell changed)
    eco route: 10 changed nets and 39 unchanged nets without wires to route
 
-The scan session read -0.2 ps on the layout as extracted, with the func session's changes on estimated wires, and +8.0 ps once the func session's cells were read with their estimates, so it changed nothing. Each route so far took 20 to 30 ps of hold at FF from the repaired endpoints (+8.0 ps before the route of round 1, -22.0 ps after it; +8.0 before the route of round 2, +4.8 and -0.2 after it); the route of round 3 is the last, and only the sign-off reads the layout after it.
+The scan session read -0.2 ps with the nets that the func session had changed still unloaded, as ``flow/eco.tcl`` reads them before it routes globally, and +8.0 ps once their global routes were estimated, so it changed nothing. Each route so far took 20 to 30 ps of hold at FF from the repaired endpoints (+8.0 ps before the route of round 1, -22.0 ps after it; +8.0 before the route of round 2, +4.8 and -0.2 after it); the route of round 3 is the last, and only the sign-off reads the layout after it.
 
 What stays open
 ---------------
