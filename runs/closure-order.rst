@@ -116,9 +116,11 @@ Round 3, from 10:32:
 
 The scan session read -0.2 ps with the nets that the func session had changed still unloaded, as ``flow/eco.tcl`` reads them before it routes globally, and +8.0 ps once their global routes were estimated, so it changed nothing. Each route so far took 20 to 30 ps of hold at FF from the repaired endpoints (+8.0 ps before the route of round 1, -22.0 ps after it; +8.0 before the route of round 2, +4.8 and -0.2 after it); the route of round 3 is the last, and only the sign-off reads the layout after it.
 
+The route of round 3 ran from 11:07 to 12:03 and left 422, 197, 187 and 0 violations, with no pin without access. The ECO stage took 94 minutes for round 1 in the first session and 222 minutes for rounds 2 and 3 in the second (closure-guard: 150 minutes for all three).
+
 What stays open
 ---------------
 
-When this record was last changed, at about 11:10 UTC on 2026-12-25, the run was in the route of round 3. The final layout, the sign-off and the project's scripts after it had not run, so no figure of a final layout of the mended RTL, constraints and flow is known yet.
+When this record was last changed, at about 12:10 UTC on 2026-12-25, the run had ended the ECO stage and was in the final stage. The final layout, the sign-off and the project's scripts after it had not run, so no figure of a final layout of the mended RTL, constraints and flow is known yet.
 
 The detailed route took more than twice closure-guard's time, and its ECO route about as much again. The global route of closure-mend, with every net routed together, was never routed in detail, so which of the netlist and the order of the global route makes the difference is not known.
