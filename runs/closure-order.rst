@@ -118,9 +118,20 @@ The scan session read -0.2 ps with the nets that the func session had changed st
 
 The route of round 3 ran from 11:07 to 12:03 and left 422, 197, 187 and 0 violations, with no pin without access. The ECO stage took 94 minutes for round 1 in the first session and 222 minutes for rounds 2 and 3 in the second (closure-guard: 150 minutes for all three).
 
+The final stage wrote the layout with fill and its picture (``runs/closure-order.png``) at 12:10, and the views stage the views at 12:24; the sign-off started after it. Beside the sign-off, ``flow/final_timing.tcl`` ran by its command line on the final database with the views' parasitics, one mode and one corner a session, into a folder of its own (``runs/closure-order-pairs/``). Every pair is met both ways in both modes at both corners; the worst figures:
+
+.. code-block:: text
+
+   func slow: worst setup 10.2, TNS 0.0; worst hold 19.4
+   func fast: worst setup 162.1, TNS 0.0; worst hold 4.8
+   scan slow: worst setup 47.6, TNS 0.0; worst hold 19.4
+   scan fast: worst setup 176.5, TNS 0.0; worst hold 4.8
+
+Hold at FF, +4.8 ps on ``clk_core`` to ``clk_core``, is below the ECO's target of 6 ps: the last route took it from the +8.0 ps of round 3's repair, and no repair follows the last route.
+
 What stays open
 ---------------
 
-When this record was last changed, at about 12:10 UTC on 2026-12-25, the run had ended the ECO stage and was in the final stage. The final layout, the sign-off and the project's scripts after it had not run, so no figure of a final layout of the mended RTL, constraints and flow is known yet.
+When this record was last changed, at about 13:00 UTC on 2026-12-25, the sign-off of the final layout was running, and the project's scripts after it had not run.
 
 The detailed route took more than twice closure-guard's time, and its ECO route about as much again. The global route of closure-mend, with every net routed together, was never routed in detail, so which of the netlist and the order of the global route makes the difference is not known.

@@ -8,7 +8,7 @@ The pictures show the final layout of closure-refpin, whose picture is byte for 
 
 ## Status
 
-The head has no finished layout. Four changes came after release 1.4 and are in no signed-off layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. Since effe46c the `grt` stage also fails where a clock figure misses its limit with global-route parasitics. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their first layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps, and four trials that gave the router more room moved the detour to other clock nets. Since ebbed93 the `grt` stage routes the clock nets first, with every signal net cut down to one pin, and then routes the signal nets incrementally around them (`flow/grt.tcl`). Its run, closure-order (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of ebbed93 from 01:16 UTC on 2026-12-25, in a fresh clone with closure-mend's build folder, whose stages up to the tree have inputs of the same content and were taken as built, `runs/closure-order.rst`), passed the trunk check with every trunk within 1 µm of the distance between its pins and the clock measures in both modes at both corners with global-route parasitics, met hold after the hold sessions (+5.9 ps func and +10.0 ps scan at FF) with setup +15.8 ps (func) and +16.6 ps (scan) at SS, and routed in detail with no violation, in 137 minutes against closure-guard's 59.5. It was in the ECO stage when this README was last changed; its final layout and sign-off are not yet known. The layout figures below are therefore those of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps, and the bench, mutant and coverage figures are those of CI at a637442.
+The head's final layout, from run closure-order, is not yet signed off. Four changes came after release 1.4 and are in no signed-off layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. Since effe46c the `grt` stage also fails where a clock figure misses its limit with global-route parasitics. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their first layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps, and four trials that gave the router more room moved the detour to other clock nets. Since ebbed93 the `grt` stage routes the clock nets first, with every signal net cut down to one pin, and then routes the signal nets incrementally around them (`flow/grt.tcl`). Its run, closure-order (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of ebbed93 from 01:16 UTC on 2026-12-25, in a fresh clone with closure-mend's build folder, whose stages up to the tree have inputs of the same content and were taken as built, `runs/closure-order.rst`), passed the trunk check with every trunk within 1 µm of the distance between its pins and the clock measures in both modes at both corners with global-route parasitics, met hold after the hold sessions (+5.9 ps func and +10.0 ps scan at FF) with setup +15.8 ps (func) and +16.6 ps (scan) at SS, and routed in detail with no violation, in 137 minutes against closure-guard's 59.5. The run was stopped in the ECO stage's second round when the machine's session ended, and went on from that round as `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of eae1273 (from 08:11 UTC, same clone path and build folder; since eae1273 an ECO round that ended keeps its result while the stage's inputs are unchanged). Its three ECO rounds ended with no route violation at 12:03, and its final layout and views were written by 12:24. On that layout the project's per-pair timing (`flow/final_timing.tcl`, run by its command line beside the sign-off on the same database and parasitics, table below) reads every clock pair met both ways in both modes at both corners: setup +10.2 ps (func, SS), hold +19.4 ps at SS and +4.8 ps at FF in both modes, `clk_core` to `clk_core`. The +4.8 ps is below the ECO's own target of 6 ps at FF: the route of round 3 took hold there from the repaired +8.0 ps, and no repair follows the last route. The sign-off of that layout was running when this README was last changed, so its result is not yet known, and the bench, mutant and coverage figures are those of CI at a637442. The targets table below still gives the figures of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps, except where a row names closure-order.
 
 Release 1.4 is the signed-off layout, and closure-guard is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of d5da406 with an empty build folder (run closure-guard, 03:33 to 08:54 UTC on 2026-12-24, 321 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-guard.rst`. Its flow is that of release 1.3 (3b0db0d, run closure-refpin) with two steps added: the ECO repairs the slew and capacitance misses that `repair_design` leaves, one net at a time, which found none to repair in any session, and the `grt` stage checks the clock trunks' global route, which passed on all four trunks. Every figure of the sign-off and of the project's scripts, the four per-pair reports and the picture of the final layout equal closure-refpin's, so the pictures and per-pair files of closure-refpin stand for both runs. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, had also given SIGNOFF PASS with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
 
@@ -36,25 +36,25 @@ The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mo
 | Mutants caught | 26 of 30, and 14 of 20 in control | all of both sets (100%) | CI (`signoff` mutants) | a637442 |
 | RTL coverage | 90% of lines and branches | 100% of lines (494) and 100% of branches (215) | CI (`signoff` coverage) | a637442 |
 
-Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure-guard, with extracted parasitics, one mode and one corner a session (`flow/final_timing.tcl` of d5da406; its four reports are byte for byte those of closure-refpin in `runs/closure-refpin-pairs/`). In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path. The port rows count from the reference register that the constraints choose after the parasitics are read, as in the sign-off.
+Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure-order, with the extracted parasitics of its views, one mode and one corner a session (`flow/final_timing.tcl` of eae1273, run by its command line on the final database beside the sign-off; reports in `runs/closure-order-pairs/`). Release 1.4's figures are in `runs/closure-refpin-pairs/`, which closure-guard's equal byte for byte. In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path. The port rows count from the reference register that the constraints choose after the parasitics are read, as in the sign-off.
 
 | Launch | Capture | func SS setup | func SS hold | func FF setup | func FF hold | scan SS setup | scan SS hold | scan FF setup | scan FF hold |
 |---|---|---|---|---|---|---|---|---|---|
-| clk_core | clk_core | 9.4 | 25.6 | 358.2 | 7.7 | 8739.4 | 25.6 | 9088.2 | 7.7 |
-| clk_core | clk_link | 252.2 | 26.8 | 510.9 | 9.6 | 8942.4 | 84.0 | 9238.4 | 35.8 |
-| clk_core | clk_cfg | 371.9 | 62.9 | 585.4 | 14.7 | 9123.6 | 118.4 | 9373.9 | 39.9 |
-| clk_link | clk_core | 652.8 | 85.1 | 802.0 | 40.8 | 9440.0 | 15.3 | 9558.2 | 8.3 |
-| clk_link | clk_link | 1168.7 | 33.6 | 1499.4 | 9.1 | 8928.7 | 33.6 | 9259.4 | 9.1 |
-| clk_link | clk_cfg | 1640.8 | 86.8 | 1772.5 | 9.8 | 9472.3 | 95.1 | 9598.7 | 13.9 |
-| clk_cfg | clk_core | 295.1 | 104.0 | 577.7 | 47.5 | 9080.6 | 35.7 | 9332.9 | 16.0 |
+| clk_core | clk_core | 10.2 | 19.4 | 342.7 | 4.8 | 8740.2 | 19.4 | 9072.7 | 4.8 |
+| clk_core | clk_link | 179.7 | 35.1 | 471.0 | 8.1 | 8858.8 | 104.5 | 9191.0 | 42.7 |
+| clk_core | clk_cfg | 300.9 | 61.2 | 568.3 | 8.3 | 9040.0 | 130.7 | 9348.3 | 42.9 |
+| clk_link | clk_core | 667.2 | 101.1 | 801.9 | 49.2 | 9466.6 | 20.2 | 9566.5 | 9.2 |
+| clk_link | clk_link | 1191.8 | 32.2 | 1501.0 | 9.4 | 8951.8 | 32.2 | 9261.0 | 9.4 |
+| clk_link | clk_cfg | 1588.4 | 113.5 | 1761.9 | 11.0 | 9418.1 | 123.4 | 9587.1 | 16.3 |
+| clk_cfg | clk_core | 355.3 | 109.5 | 609.6 | 51.8 | 9154.8 | 28.6 | 9374.2 | 11.8 |
 | clk_cfg | clk_link | - | - | - | - | - | - | - | - |
-| clk_cfg | clk_cfg | 3262.4 | 33.9 | 3504.3 | 11.0 | 9082.4 | 33.9 | 9324.3 | 11.0 |
-| ports | clk_core | 24.5 | 49.9 | 135.3 | 11.7 | 52.5 | 46.4 | 180.0 | 10.0 |
-| clk_core | ports | 130.7 | 106.3 | 223.3 | 51.8 | 7390.8 | 107.6 | 7524.3 | 52.6 |
-| ports | clk_link | 63.5 | 43.0 | 186.7 | 14.3 | 57.5 | 50.1 | 181.9 | 11.9 |
-| clk_link | ports | 193.7 | 90.0 | 318.7 | 37.7 | 7489.2 | 71.4 | 7579.7 | 33.2 |
-| ports | clk_cfg | 58.7 | 54.0 | 184.8 | 14.3 | 52.7 | 57.9 | 180.0 | 10.4 |
-| clk_cfg | ports | 137.0 | 101.2 | 277.0 | 47.2 | 7430.7 | 85.9 | 7536.9 | 44.1 |
+| clk_cfg | clk_cfg | 3225.0 | 32.8 | 3485.2 | 10.4 | 9045.0 | 32.8 | 9305.2 | 10.4 |
+| ports | clk_core | 44.8 | 30.7 | 162.1 | 10.1 | 48.3 | 26.5 | 177.1 | 8.6 |
+| clk_core | ports | 124.6 | 106.7 | 218.9 | 48.4 | 7395.9 | 108.5 | 7525.5 | 48.9 |
+| ports | clk_link | 54.8 | 42.3 | 181.2 | 10.5 | 47.6 | 53.9 | 176.5 | 11.3 |
+| clk_link | ports | 172.1 | 92.5 | 307.0 | 39.0 | 7479.8 | 71.1 | 7575.6 | 32.1 |
+| ports | clk_cfg | 59.8 | 47.6 | 183.9 | 11.8 | 52.6 | 56.4 | 179.2 | 10.5 |
+| clk_cfg | ports | 130.9 | 97.4 | 272.9 | 45.1 | 7438.7 | 78.7 | 7541.6 | 40.4 |
 
 Run names refer to the records in `runs/`, whose table lists every flow run. The figures of closure-guard come from `signoff run signoff/fam.toml --record` on its final layout inside its `make signoff`, which wrote them to `runs/signoff.csv`, from the release run on the same layout, and from the project's scripts that `make signoff` runs after the sign-off.
 
@@ -73,7 +73,8 @@ Closed:
 
 Open:
 
-- The head has no finished layout. closure-order (above) passed global route and detailed route and was in the ECO stage when this README was last changed. At global route, after the hold sessions, the macro checks at 55 ps were met: hold at FF +5.9 ps (func) and +10.0 ps (scan), setup at SS +15.8 ps (func) and +16.6 ps (scan), with global-route parasitics; the routed layout read -18.3 ps of setup at SS on 10 endpoints, and +10.2 ps after the ECO's threshold swaps, before its repairs. Setup and hold on a final layout with the derate are not yet known.
+- The sign-off of closure-order's final layout, the first layout of the mended RTL, constraints and flow, was running when this README was last changed. At global route, after the hold sessions, the macro checks at 55 ps were met: hold at FF +5.9 ps (func) and +10.0 ps (scan), setup at SS +15.8 ps (func) and +16.6 ps (scan), with global-route parasitics; on the final layout the per-pair timing reads setup +10.2 ps at SS and hold +4.8 ps at FF (above).
+- Hold at FF on closure-order's final layout is +4.8 ps (`clk_core` to `clk_core`, both modes), below the ECO's target of 6 ps. Each ECO route took 20 to 30 ps of hold at FF from the endpoints that the round before had repaired to +8.0 ps (to -22.0 ps after round 1, to +4.8 and -0.2 ps after round 2), and the third round's route is the last, with no repair after it (`runs/closure-order.rst`). closure-guard's three routes left +7.7 ps.
 - Detailed routing of closure-order took 137 minutes and 555,808 µm of wire, against 59.5 minutes and 523,861 µm in closure-guard, and its first three passes each took as long as a whole route of closure-guard. Whether the netlist of the mends or the order of the global route causes it is not known, since the global route of closure-mend, with every net routed together, was never routed in detail.
 - The starting utilization is 54.92% at the floorplan of b1dfdbf against 53% within one point. The fixed outline was derived from the synthesized cells, and the SDFH scan flops (542.5 µm² more than their DFFHQN) and the 5,613 taps and end caps (163.7 µm²) come after it. The outline is fixed in the limits, so the figure stands in `signoff/pending`, and the floorplan check fails on any other figure outside the tolerance.
 - After the tree, `flow/hold.tcl` still reads the constraints before the placement estimate, which needs the clocks to find the clock nets; the reference register there is chosen on unloaded clock nets, and the sessions at global route and in the ECO choose it again.
