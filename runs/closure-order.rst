@@ -129,9 +129,24 @@ The final stage wrote the layout with fill and its picture (``runs/closure-order
 
 Hold at FF, +4.8 ps on ``clk_core`` to ``clk_core``, is below the ECO's target of 6 ps: the last route took it from the +8.0 ps of round 3's repair, and no repair follows the last route.
 
+The sign-off, ``signoff run signoff/fam.toml -j 8 --record`` inside ``make signoff``, ran from 12:24 to 14:35 UTC (131 minutes, against about 60 in closure-guard; its bench check alone took 74 minutes) and gave **SIGNOFF FAIL**:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 6825 s
+           fail slew/func/SS: 2 pins over; worst u_credit/count[171]$_SDFF_PP0_/SI 0.3691 ns (at most 0.32), u_credit/landed_destination[26]$_DFF_P_/SI 0.3205 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst u_credit/count[171]$_SDFF_PP0_/SI 0.3511 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst u_credit/count[171]$_SDFF_PP0_/SI 0.3421 ns (at most 0.32)
+           (the same pins in mode scan)
+   SIGNOFF FAIL fam (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them lock, design, lvs, equiv, bench (16 of 16), coverage, mutants, gatesim (24 of 24), drc, slack (36 of 36), corners, macros, clocks, sdc, power, ir and routing. Its figures (``report.json`` of the run): setup +10.2 ps (func, SS), +47.6 ps (scan, SS); hold +4.8 ps at FF and +19.4 ps at SS in both modes; 51,197 cells after synthesis and 62,915 placed; utilization 59.1%; 555,964 µm of wire; power 43.9 mW; static IR drop 1.08% (7.6 mV); clock pin slew 53.5 ps; no route or DRC violation. The record check wrote these figures to ``runs/signoff.csv`` of the clone; the committed file keeps those of closure-guard, the signed-off layout that later runs are compared with.
+
+The two pins are scan inputs of the credit unit, on the scan nets that the stitching runs between registers. The slow ECO sessions of rounds 2 and 3 each counted 2 slew misses on the layout as routed and 0 after ``repair_design``, which stopped at ``RSZ-0074`` both times, and neither session changed a cell, so the net-by-net repair found nothing to repair: the session read the misses as gone while the layout was unchanged. Round 1 counted 1 in its slow session and 0 after ``repair_design`` too. Why the count fell is not established. One reading that fits is that ``repair_design``, before it stops, gives the nets it visits the parasitics of their global routes over the extracted ones, so that the count after it reads estimates; it was not checked on this layout.
+
 What stays open
 ---------------
 
-When this record was last changed, at about 13:00 UTC on 2026-12-25, the sign-off of the final layout was running, and the project's scripts after it had not run.
+The final layout of closure-order is not signed off: two scan inputs of the credit unit are over the slew limit at SS (one of them at every corner), and hold at FF is below the ECO's target of 6 ps. When this record was last changed, at about 14:50 UTC on 2026-12-25, the project's scripts after the sign-off were running, and their results were not read. Closing the slew misses needs the ECO to count them on extracted parasitics after its repair, and a new ECO stage, route and sign-off, which did not fit in the session.
 
 The detailed route took more than twice closure-guard's time, and its ECO route about as much again. The global route of closure-mend, with every net routed together, was never routed in detail, so which of the netlist and the order of the global route makes the difference is not known.
