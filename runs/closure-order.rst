@@ -142,11 +142,25 @@ The sign-off, ``signoff run signoff/fam.toml -j 8 --record`` inside ``make signo
 
 Every other check passed, among them lock, design, lvs, equiv, bench (16 of 16), coverage, mutants, gatesim (24 of 24), drc, slack (36 of 36), corners, macros, clocks, sdc, power, ir and routing. Its figures (``report.json`` of the run): setup +10.2 ps (func, SS), +47.6 ps (scan, SS); hold +4.8 ps at FF and +19.4 ps at SS in both modes; 51,197 cells after synthesis and 62,915 placed; utilization 59.1%; 555,964 µm of wire; power 43.9 mW; static IR drop 1.08% (7.6 mV); clock pin slew 53.5 ps; no route or DRC violation. The record check wrote these figures to ``runs/signoff.csv`` of the clone; the committed file keeps those of closure-guard, the signed-off layout that later runs are compared with.
 
-The two pins are scan inputs of the credit unit, on the scan nets that the stitching runs between registers. The slow ECO sessions of rounds 2 and 3 each counted 2 slew misses on the layout as routed and 0 after ``repair_design``, which stopped at ``RSZ-0074`` both times, and neither session changed a cell, so the net-by-net repair found nothing to repair: the session read the misses as gone while the layout was unchanged. Round 1 counted 1 in its slow session and 0 after ``repair_design`` too. Why the count fell is not established. One reading that fits is that ``repair_design``, before it stops, gives the nets it visits the parasitics of their global routes over the extracted ones, so that the count after it reads estimates; it was not checked on this layout.
+The two pins are scan inputs of the credit unit, on the scan nets that the stitching runs between registers. The slow ECO sessions of rounds 2 and 3 each counted 2 slew misses on the layout as routed and 0 after ``repair_design``, which stopped at ``RSZ-0074`` both times, and neither session changed a cell, so the net-by-net repair found nothing to repair: the session read the misses as gone while the layout was unchanged. Round 1 counted 1 in its slow session and 0 after ``repair_design`` too. Why the count fell is not established. A probe on the final layout (``scripts/eco_slew_probe.tcl``, one session at SS, mode func, with the views' parasitics, 14:44 to 14:52 UTC) read the two pins through the ECO's steps:
+
+.. code-block:: text
+
+   probe extracted: u_credit/count[171]$_SDFF_PP0_/SI slew 369.071960, net port_buffer_net22531 wire cap 32.63
+   probe extracted: u_credit/landed_destination[26]$_DFF_P_/SI slew 320.548431, net u_credit/_00891_ wire cap 22.68
+   probe global route estimate: u_credit/count[171]$_SDFF_PP0_/SI slew 264.283936, net port_buffer_net22531 wire cap 30.08-30.08
+   probe global route estimate: u_credit/landed_destination[26]$_DFF_P_/SI slew 283.540802, net u_credit/_00891_ wire cap 19.76
+   probe extraction over the estimate: (both pins as extracted, 2 slew misses)
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_credit/place13721/Y' and net 'u_credit/net13720' ...
+   probe after repair_design: u_credit/count[171]$_SDFF_PP0_/SI slew 320.000000, net port_buffer_net22531 wire cap 32.63
+   probe after repair_design: u_credit/landed_destination[26]$_DFF_P_/SI slew 320.000000, net u_credit/_00891_ wire cap 22.68
+   probe after repair_design: 0 slew misses
+
+The parasitics that the ECO reads are the extracted ones (the estimate alone would read 264.3 and 283.5 ps), and after ``repair_design`` stops at ``RSZ-0074`` the timer reads both pins at exactly the limit, 320.000 ps, with their wire capacitance unchanged and no cell changed. So the count after ``repair_design`` is not a reading of the layout: a repair that stops leaves the timer with slews clamped at the limit on the pins it had still to repair. The ECO has to take the pins to repair from its count before ``repair_design`` (or count again in a timer that ``repair_design`` has not touched); which internal state of the resizer holds the 320.0 ps was not looked into.
 
 What stays open
 ---------------
 
-The final layout of closure-order is not signed off: two scan inputs of the credit unit are over the slew limit at SS (one of them at every corner), and hold at FF is below the ECO's target of 6 ps. When this record was last changed, at about 14:50 UTC on 2026-12-25, the project's scripts after the sign-off were running, and their results were not read. Closing the slew misses needs the ECO to count them on extracted parasitics after its repair, and a new ECO stage, route and sign-off, which did not fit in the session.
+The final layout of closure-order is not signed off: two scan inputs of the credit unit are over the slew limit at SS (one of them at every corner), and hold at FF is below the ECO's target of 6 ps. When this record was last changed, at about 14:50 UTC on 2026-12-25, the project's scripts after the sign-off were running, and their results were not read. Closing the slew misses needs the ECO to take the pins to repair from its count before ``repair_design``, whose stop leaves them read at the limit (probe above), and a new ECO stage, route and sign-off, which did not fit in the session.
 
 The detailed route took more than twice closure-guard's time, and its ECO route about as much again. The global route of closure-mend, with every net routed together, was never routed in detail, so which of the netlist and the order of the global route makes the difference is not known.
