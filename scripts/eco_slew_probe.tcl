@@ -1,5 +1,7 @@
 # Probe (no target runs it): the slew at the two scan inputs that failed the sign-off of closure-order,
 # read on the extracted layout, after the ECO's global route and estimate, with the extraction read
+# over the estimate, and after repair_design. ODB and SPEF name the final database and its slow SPEF;
+# run through the flow's 'run' target with RUN_SCRIPT set to this file (runs/closure-order.rst).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 define_corners slow
