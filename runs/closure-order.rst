@@ -158,9 +158,21 @@ The two pins are scan inputs of the credit unit, on the scan nets that the stitc
 
 The parasitics that the ECO reads are the extracted ones (the estimate alone would read 264.3 and 283.5 ps), and after ``repair_design`` stops at ``RSZ-0074`` the timer reads both pins at exactly the limit, 320.000 ps, with their wire capacitance unchanged and no cell changed. So the count after ``repair_design`` is not a reading of the layout: a repair that stops leaves the timer with slews clamped at the limit on the pins it had still to repair. The ECO has to take the pins to repair from its count before ``repair_design`` (or count again in a timer that ``repair_design`` has not touched); which internal state of the resizer holds the 320.0 ps was not looked into.
 
+The project's scripts after the sign-off: the four-state reset simulation passed, and the scan shift through all sixteen chains of the final netlist passed (7,450 flops, a 64-bit pattern through each). The clock measures after the tree and at global route passed again in both modes at both corners. On the final layout (``scripts/clock_measure.tcl`` with the views' parasitics) every measure passed but two of ``clk_cfg``, in both modes:
+
+.. code-block:: text
+
+   FAIL func slow: clk_cfg insertion (ps)                          445.1  limit at most 420  u_clocks/u_cfg_sync/synced$_DFF_P_
+   FAIL func slow: clk_cfg skew over 88 sinks (ps)                 108.1  limit at most 80   u_regs/data_pin[10]$_DFFE_PP_ to u_clocks/u_cfg_sync/synced$_DFF_P_
+   FAIL func fast: clk_cfg skew over 88 sinks (ps)                  93.5  limit at most 80   (same pair)
+   FAIL scan slow: clk_cfg skew over 88 sinks (ps)                 108.1  limit at most 80   (same pair)
+   FAIL scan fast: clk_cfg skew over 88 sinks (ps)                  93.5  limit at most 80   (same pair)
+
+The late register is the second flop of the ``clk_cfg`` reset synchronizer, which the ECO's slow session of each round feeds through a clock buffer of its own (``u_clocks/u_cfg_sync lies 0.4 um from its clock leaf's buffer``). At global route the same measure read ``clk_cfg`` insertion 418.8 ps. The sign-off's own clock check passed (16 of 16) on the same layout. How the ECO's buffer comes to put that flop 25 ps past the insertion limit, where closure-guard's ECO left the tree at 79.8 ps of skew, was not looked into. The per-pair timing and the checks after it had not ended when this record was last changed.
+
 What stays open
 ---------------
 
-The final layout of closure-order is not signed off: two scan inputs of the credit unit are over the slew limit at SS (one of them at every corner), and hold at FF is below the ECO's target of 6 ps. When this record was last changed, at about 14:50 UTC on 2026-12-25, the project's scripts after the sign-off were running, and their results were not read. Closing the slew misses needs the ECO to take the pins to repair from its count before ``repair_design``, whose stop leaves them read at the limit (probe above), and a new ECO stage, route and sign-off, which did not fit in the session.
+The final layout of closure-order is not signed off: two scan inputs of the credit unit are over the slew limit at SS (one of them at every corner), and hold at FF is below the ECO's target of 6 ps. On the final layout the project's clock measure also fails the ``clk_cfg`` insertion at SS and its skew at both corners, at the second flop of the reset synchronizer (above). When this record was last changed, at about 15:00 UTC on 2026-12-25, the scripts after the clock measures were running. Closing the slew misses needs the ECO to take the pins to repair from its count before ``repair_design``, whose stop leaves them read at the limit (probe above), and a new ECO stage, route and sign-off, which did not fit in the session.
 
 The detailed route took more than twice closure-guard's time, and its ECO route about as much again. The global route of closure-mend, with every net routed together, was never routed in detail, so which of the netlist and the order of the global route makes the difference is not known.

@@ -8,7 +8,7 @@ The pictures show the final layout of closure-refpin, whose picture is byte for 
 
 ## Status
 
-The head's final layout, from run closure-order, failed its sign-off on the slew of two scan inputs. Four changes came after release 1.4 and are in no signed-off layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. Since effe46c the `grt` stage also fails where a clock figure misses its limit with global-route parasitics. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their first layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps, and four trials that gave the router more room moved the detour to other clock nets. Since ebbed93 the `grt` stage routes the clock nets first, with every signal net cut down to one pin, and then routes the signal nets incrementally around them (`flow/grt.tcl`). Its run, closure-order (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of ebbed93 from 01:16 UTC on 2026-12-25, in a fresh clone with closure-mend's build folder, whose stages up to the tree have inputs of the same content and were taken as built, `runs/closure-order.rst`), passed the trunk check with every trunk within 1 µm of the distance between its pins and the clock measures in both modes at both corners with global-route parasitics, met hold after the hold sessions (+5.9 ps func and +10.0 ps scan at FF) with setup +15.8 ps (func) and +16.6 ps (scan) at SS, and routed in detail with no violation, in 137 minutes against closure-guard's 59.5. The run was stopped in the ECO stage's second round when the machine's session ended, and went on from that round as `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of eae1273 (from 08:11 UTC, same clone path and build folder; since eae1273 an ECO round that ended keeps its result while the stage's inputs are unchanged). Its three ECO rounds ended with no route violation at 12:03, and its final layout and views were written by 12:24. On that layout the project's per-pair timing (`flow/final_timing.tcl`, run by its command line beside the sign-off on the same database and parasitics, table below) reads every clock pair met both ways in both modes at both corners: setup +10.2 ps (func, SS), hold +19.4 ps at SS and +4.8 ps at FF in both modes, `clk_core` to `clk_core`. The +4.8 ps is below the ECO's own target of 6 ps at FF: the route of round 3 took hold there from the repaired +8.0 ps, and no repair follows the last route. Its sign-off (`signoff run signoff/fam.toml -j 8 --record` inside that `make signoff`, 12:24 to 14:35 UTC) gave **SIGNOFF FAIL** with 27 checks passed and one failed, electrical: `u_credit/count[171]$_SDFF_PP0_/SI` at 369.1 ps of slew at SS (351.1 at TT, 342.1 at FF) and `u_credit/landed_destination[26]$_DFF_P_/SI` at 320.5 ps at SS, against 320. Every other check passed, LVS, equivalence, bench, coverage, mutants, gate-level simulation, DRC, slack at every corner in both modes, clocks, power (43.9 mW) and IR drop (1.08%) among them, and its setup and hold equal the per-pair figures. The ECO had counted these misses on the routed layout and read none after its `repair_design`, which changed no cell; a probe finds the stopped `repair_design` leaves the timer reading those pins at exactly the limit (`runs/closure-order.rst`). The project's scripts after the sign-off were running when this README was last changed, and their results were not read. The bench, mutant and coverage figures below are those of CI at a637442, and the targets table still gives the figures of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps, except where a row names closure-order.
+The head's final layout, from run closure-order, failed its sign-off on the slew of two scan inputs. Four changes came after release 1.4 and are in no signed-off layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. Since effe46c the `grt` stage also fails where a clock figure misses its limit with global-route parasitics. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their first layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps, and four trials that gave the router more room moved the detour to other clock nets. Since ebbed93 the `grt` stage routes the clock nets first, with every signal net cut down to one pin, and then routes the signal nets incrementally around them (`flow/grt.tcl`). Its run, closure-order (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of ebbed93 from 01:16 UTC on 2026-12-25, in a fresh clone with closure-mend's build folder, whose stages up to the tree have inputs of the same content and were taken as built, `runs/closure-order.rst`), passed the trunk check with every trunk within 1 µm of the distance between its pins and the clock measures in both modes at both corners with global-route parasitics, met hold after the hold sessions (+5.9 ps func and +10.0 ps scan at FF) with setup +15.8 ps (func) and +16.6 ps (scan) at SS, and routed in detail with no violation, in 137 minutes against closure-guard's 59.5. The run was stopped in the ECO stage's second round when the machine's session ended, and went on from that round as `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of eae1273 (from 08:11 UTC, same clone path and build folder; since eae1273 an ECO round that ended keeps its result while the stage's inputs are unchanged). Its three ECO rounds ended with no route violation at 12:03, and its final layout and views were written by 12:24. On that layout the project's per-pair timing (`flow/final_timing.tcl`, run by its command line beside the sign-off on the same database and parasitics, table below) reads every clock pair met both ways in both modes at both corners: setup +10.2 ps (func, SS), hold +19.4 ps at SS and +4.8 ps at FF in both modes, `clk_core` to `clk_core`. The +4.8 ps is below the ECO's own target of 6 ps at FF: the route of round 3 took hold there from the repaired +8.0 ps, and no repair follows the last route. Its sign-off (`signoff run signoff/fam.toml -j 8 --record` inside that `make signoff`, 12:24 to 14:35 UTC) gave **SIGNOFF FAIL** with 27 checks passed and one failed, electrical: `u_credit/count[171]$_SDFF_PP0_/SI` at 369.1 ps of slew at SS (351.1 at TT, 342.1 at FF) and `u_credit/landed_destination[26]$_DFF_P_/SI` at 320.5 ps at SS, against 320. Every other check passed, LVS, equivalence, bench, coverage, mutants, gate-level simulation, DRC, slack at every corner in both modes, clocks, power (43.9 mW) and IR drop (1.08%) among them, and its setup and hold equal the per-pair figures. The ECO had counted these misses on the routed layout and read none after its `repair_design`, which changed no cell; a probe finds the stopped `repair_design` leaves the timer reading those pins at exactly the limit (`runs/closure-order.rst`). Of the project's scripts after it, the reset and scan shift simulations passed, and the clock measure on the final layout failed `clk_cfg`: insertion 445.1 ps at SS against 420 and skew 108.1 ps at SS (93.5 at FF) against 80, both at the second flop of the reset synchronizer, which the ECO feeds through a clock buffer of its own; the scripts after the clock measure were still running when this README was last changed. The bench, mutant and coverage figures below are those of CI at a637442, and the targets table still gives the figures of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps, except where a row names closure-order.
 
 Release 1.4 is the signed-off layout, and closure-guard is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of d5da406 with an empty build folder (run closure-guard, 03:33 to 08:54 UTC on 2026-12-24, 321 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-guard.rst`. Its flow is that of release 1.3 (3b0db0d, run closure-refpin) with two steps added: the ECO repairs the slew and capacitance misses that `repair_design` leaves, one net at a time, which found none to repair in any session, and the `grt` stage checks the clock trunks' global route, which passed on all four trunks. Every figure of the sign-off and of the project's scripts, the four per-pair reports and the picture of the final layout equal closure-refpin's, so the pictures and per-pair files of closure-refpin stand for both runs. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, had also given SIGNOFF PASS with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
 
@@ -74,6 +74,7 @@ Closed:
 Open:
 
 - closure-order's final layout, the first of the mended RTL, constraints and flow, is not signed off: two scan inputs of the credit unit are over the slew limit of 320 ps at SS, one of them at every corner (369.1 ps at SS). The ECO's slow sessions counted 2 slew misses on the layout as routed in rounds 2 and 3 and none after `repair_design`, which stopped at `RSZ-0074` and changed no cell, so its net-by-net repair had nothing to repair. A probe on the final layout (`scripts/eco_slew_probe.tcl`) read both pins at their extracted slew before `repair_design` and at exactly 320.000 ps after it stopped at `RSZ-0074`, with their wire capacitance unchanged: the stopped repair leaves the timer reading those pins at the limit. The ECO has to take the pins to repair from its count before `repair_design`, and a new ECO stage, route and sign-off are needed. At global route, after the hold sessions, the macro checks at 55 ps were met: hold at FF +5.9 ps (func) and +10.0 ps (scan), setup at SS +15.8 ps (func) and +16.6 ps (scan), with global-route parasitics; on the final layout the sign-off reads setup +10.2 ps at SS and hold +4.8 ps at FF.
+- On closure-order's final layout the project's clock measure fails `clk_cfg` in both modes: insertion 445.1 ps at SS (limit 420) and skew 108.1 ps at SS and 93.5 ps at FF (limit 80), at `u_clocks/u_cfg_sync/synced`, the second flop of the reset synchronizer, which each slow ECO session feeds through a clock buffer of its own. At global route the same measure read 418.8 ps, and the sign-off's own clock check passed. The cause in the ECO's buffer was not looked into (`runs/closure-order.rst`).
 - Hold at FF on closure-order's final layout is +4.8 ps (`clk_core` to `clk_core`, both modes), below the ECO's target of 6 ps. Each ECO route took 20 to 30 ps of hold at FF from the endpoints that the round before had repaired to +8.0 ps (to -22.0 ps after round 1, to +4.8 and -0.2 ps after round 2), and the third round's route is the last, with no repair after it (`runs/closure-order.rst`). closure-guard's three routes left +7.7 ps.
 - Detailed routing of closure-order took 137 minutes and 555,808 µm of wire, against 59.5 minutes and 523,861 µm in closure-guard, and its first three passes each took as long as a whole route of closure-guard. Whether the netlist of the mends or the order of the global route causes it is not known, since the global route of closure-mend, with every net routed together, was never routed in detail.
 - The starting utilization is 54.92% at the floorplan of b1dfdbf against 53% within one point. The fixed outline was derived from the synthesized cells, and the SDFH scan flops (542.5 µm² more than their DFFHQN) and the 5,613 taps and end caps (163.7 µm²) come after it. The outline is fixed in the limits, so the figure stands in `signoff/pending`, and the floorplan check fails on any other figure outside the tolerance.
