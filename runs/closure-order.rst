@@ -168,11 +168,11 @@ The project's scripts after the sign-off: the four-state reset simulation passed
    FAIL scan slow: clk_cfg skew over 88 sinks (ps)                 108.1  limit at most 80   (same pair)
    FAIL scan fast: clk_cfg skew over 88 sinks (ps)                  93.5  limit at most 80   (same pair)
 
-The late register is the second flop of the ``clk_cfg`` reset synchronizer, which the ECO's slow session of each round feeds through a clock buffer of its own (``u_clocks/u_cfg_sync lies 0.4 um from its clock leaf's buffer``). At global route the same measure read ``clk_cfg`` insertion 418.8 ps. The sign-off's own clock check passed (16 of 16) on the same layout. How the ECO's buffer comes to put that flop 25 ps past the insertion limit, where closure-guard's ECO left the tree at 79.8 ps of skew, was not looked into. The per-pair timing and the checks after it had not ended when this record was last changed.
+The late register is the second flop of the ``clk_cfg`` reset synchronizer, which the ECO's slow session of each round feeds through a clock buffer of its own (``u_clocks/u_cfg_sync lies 0.4 um from its clock leaf's buffer``). At global route the same measure read ``clk_cfg`` insertion 418.8 ps. The sign-off's own clock check passed (16 of 16) on the same layout. How the ECO's buffer comes to put that flop 25 ps past the insertion limit, where closure-guard's ECO left the tree at 79.8 ps of skew, was not looked into. The per-pair timing of ``make signoff`` wrote four reports byte for byte equal to those run beside the sign-off (``runs/closure-order-pairs/``), and ``make divider_paths`` found no data path out of either divider in both modes at both corners and failed on both of its fault cases. The model check had not ended when this record was last changed.
 
 What stays open
 ---------------
 
-The final layout of closure-order is not signed off: two scan inputs of the credit unit are over the slew limit at SS (one of them at every corner), and hold at FF is below the ECO's target of 6 ps. On the final layout the project's clock measure also fails the ``clk_cfg`` insertion at SS and its skew at both corners, at the second flop of the reset synchronizer (above). When this record was last changed, at about 15:00 UTC on 2026-12-25, the scripts after the clock measures were running. Closing the slew misses needs the ECO to take the pins to repair from its count before ``repair_design``, whose stop leaves them read at the limit (probe above), and a new ECO stage, route and sign-off, which did not fit in the session.
+The final layout of closure-order is not signed off: two scan inputs of the credit unit are over the slew limit at SS (one of them at every corner), and hold at FF is below the ECO's target of 6 ps. On the final layout the project's clock measure also fails the ``clk_cfg`` insertion at SS and its skew at both corners, at the second flop of the reset synchronizer (above). When this record was last changed, at about 15:10 UTC on 2026-12-25, the model check, the last of the scripts, was running, and its result was not read; ``make signoff`` fails in any case on the sign-off and the clock measure. Closing the slew misses needs the ECO to take the pins to repair from its count before ``repair_design``, whose stop leaves them read at the limit (probe above), and a new ECO stage, route and sign-off, which did not fit in the session.
 
 The detailed route took more than twice closure-guard's time, and its ECO route about as much again. The global route of closure-mend, with every net routed together, was never routed in detail, so which of the netlist and the order of the global route makes the difference is not known.

@@ -8,7 +8,7 @@ The pictures show the final layout of closure-refpin, whose picture is byte for 
 
 ## Status
 
-The head's final layout, from run closure-order, failed its sign-off on the slew of two scan inputs. Four changes came after release 1.4 and are in no signed-off layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. Since effe46c the `grt` stage also fails where a clock figure misses its limit with global-route parasitics. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their first layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps, and four trials that gave the router more room moved the detour to other clock nets. Since ebbed93 the `grt` stage routes the clock nets first, with every signal net cut down to one pin, and then routes the signal nets incrementally around them (`flow/grt.tcl`). Its run, closure-order (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of ebbed93 from 01:16 UTC on 2026-12-25, in a fresh clone with closure-mend's build folder, whose stages up to the tree have inputs of the same content and were taken as built, `runs/closure-order.rst`), passed the trunk check with every trunk within 1 µm of the distance between its pins and the clock measures in both modes at both corners with global-route parasitics, met hold after the hold sessions (+5.9 ps func and +10.0 ps scan at FF) with setup +15.8 ps (func) and +16.6 ps (scan) at SS, and routed in detail with no violation, in 137 minutes against closure-guard's 59.5. The run was stopped in the ECO stage's second round when the machine's session ended, and went on from that round as `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of eae1273 (from 08:11 UTC, same clone path and build folder; since eae1273 an ECO round that ended keeps its result while the stage's inputs are unchanged). Its three ECO rounds ended with no route violation at 12:03, and its final layout and views were written by 12:24. On that layout the project's per-pair timing (`flow/final_timing.tcl`, run by its command line beside the sign-off on the same database and parasitics, table below) reads every clock pair met both ways in both modes at both corners: setup +10.2 ps (func, SS), hold +19.4 ps at SS and +4.8 ps at FF in both modes, `clk_core` to `clk_core`. The +4.8 ps is below the ECO's own target of 6 ps at FF: the route of round 3 took hold there from the repaired +8.0 ps, and no repair follows the last route. Its sign-off (`signoff run signoff/fam.toml -j 8 --record` inside that `make signoff`, 12:24 to 14:35 UTC) gave **SIGNOFF FAIL** with 27 checks passed and one failed, electrical: `u_credit/count[171]$_SDFF_PP0_/SI` at 369.1 ps of slew at SS (351.1 at TT, 342.1 at FF) and `u_credit/landed_destination[26]$_DFF_P_/SI` at 320.5 ps at SS, against 320. Every other check passed, LVS, equivalence, bench, coverage, mutants, gate-level simulation, DRC, slack at every corner in both modes, clocks, power (43.9 mW) and IR drop (1.08%) among them, and its setup and hold equal the per-pair figures. The ECO had counted these misses on the routed layout and read none after its `repair_design`, which changed no cell; a probe finds the stopped `repair_design` leaves the timer reading those pins at exactly the limit (`runs/closure-order.rst`). Of the project's scripts after it, the reset and scan shift simulations passed, and the clock measure on the final layout failed `clk_cfg`: insertion 445.1 ps at SS against 420 and skew 108.1 ps at SS (93.5 at FF) against 80, both at the second flop of the reset synchronizer, which the ECO feeds through a clock buffer of its own; the scripts after the clock measure were still running when this README was last changed. The bench, mutant and coverage figures below are those of CI at a637442, and the targets table still gives the figures of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps, except where a row names closure-order.
+The head's final layout, from run closure-order, failed its sign-off on the slew of two scan inputs. Four changes came after release 1.4 and are in no signed-off layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. Since effe46c the `grt` stage also fails where a clock figure misses its limit with global-route parasitics. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their first layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps, and four trials that gave the router more room moved the detour to other clock nets. Since ebbed93 the `grt` stage routes the clock nets first, with every signal net cut down to one pin, and then routes the signal nets incrementally around them (`flow/grt.tcl`). Its run, closure-order (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of ebbed93 from 01:16 UTC on 2026-12-25, in a fresh clone with closure-mend's build folder, whose stages up to the tree have inputs of the same content and were taken as built, `runs/closure-order.rst`), passed the trunk check with every trunk within 1 µm of the distance between its pins and the clock measures in both modes at both corners with global-route parasitics, met hold after the hold sessions (+5.9 ps func and +10.0 ps scan at FF) with setup +15.8 ps (func) and +16.6 ps (scan) at SS, and routed in detail with no violation, in 137 minutes against closure-guard's 59.5. The run was stopped in the ECO stage's second round when the machine's session ended, and went on from that round as `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of eae1273 (from 08:11 UTC, same clone path and build folder; since eae1273 an ECO round that ended keeps its result while the stage's inputs are unchanged). Its three ECO rounds ended with no route violation at 12:03, and its final layout and views were written by 12:24. On that layout the project's per-pair timing (`flow/final_timing.tcl`, run by its command line beside the sign-off on the same database and parasitics, table below) reads every clock pair met both ways in both modes at both corners: setup +10.2 ps (func, SS), hold +19.4 ps at SS and +4.8 ps at FF in both modes, `clk_core` to `clk_core`. The +4.8 ps is below the ECO's own target of 6 ps at FF: the route of round 3 took hold there from the repaired +8.0 ps, and no repair follows the last route. Its sign-off (`signoff run signoff/fam.toml -j 8 --record` inside that `make signoff`, 12:24 to 14:35 UTC) gave **SIGNOFF FAIL** with 27 checks passed and one failed, electrical: `u_credit/count[171]$_SDFF_PP0_/SI` at 369.1 ps of slew at SS (351.1 at TT, 342.1 at FF) and `u_credit/landed_destination[26]$_DFF_P_/SI` at 320.5 ps at SS, against 320. Every other check passed, LVS, equivalence, bench, coverage, mutants, gate-level simulation, DRC, slack at every corner in both modes, clocks, power (43.9 mW) and IR drop (1.08%) among them, and its setup and hold equal the per-pair figures. The ECO had counted these misses on the routed layout and read none after its `repair_design`, which changed no cell; a probe finds the stopped `repair_design` leaves the timer reading those pins at exactly the limit (`runs/closure-order.rst`). Of the project's scripts after it, the reset and scan shift simulations passed, and the clock measure on the final layout failed `clk_cfg`: insertion 445.1 ps at SS against 420 and skew 108.1 ps at SS (93.5 at FF) against 80, both at the second flop of the reset synchronizer, which the ECO feeds through a clock buffer of its own; the per-pair timing repeated the figures below byte for byte, and the divider path check passed with its fault cases; the model check was still running when this README was last changed, and its result was not read. The bench, mutant and coverage figures below are those of CI at a637442, and the targets table still gives the figures of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps, except where a row names closure-order.
 
 Release 1.4 is the signed-off layout, and closure-guard is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of d5da406 with an empty build folder (run closure-guard, 03:33 to 08:54 UTC on 2026-12-24, 321 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-guard.rst`. Its flow is that of release 1.3 (3b0db0d, run closure-refpin) with two steps added: the ECO repairs the slew and capacitance misses that `repair_design` leaves, one net at a time, which found none to repair in any session, and the `grt` stage checks the clock trunks' global route, which passed on all four trunks. Every figure of the sign-off and of the project's scripts, the four per-pair reports and the picture of the final layout equal closure-refpin's, so the pictures and per-pair files of closure-refpin stand for both runs. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, had also given SIGNOFF PASS with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
 
@@ -36,7 +36,7 @@ The ECO stage repairs hold at FF to 6 ps wherever an endpoint is below it, in mo
 | Mutants caught | 26 of 30, and 14 of 20 in control | all of both sets (100%) | CI (`signoff` mutants) | a637442 |
 | RTL coverage | 90% of lines and branches | 100% of lines (494) and 100% of branches (215) | CI (`signoff` coverage) | a637442 |
 
-Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure-order, with the extracted parasitics of its views, one mode and one corner a session (`flow/final_timing.tcl` of eae1273, run by its command line on the final database beside the sign-off; reports in `runs/closure-order-pairs/`). Release 1.4's figures are in `runs/closure-refpin-pairs/`, which closure-guard's equal byte for byte. In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path. The port rows count from the reference register that the constraints choose after the parasitics are read, as in the sign-off.
+Worst slack in ps of every clock pair, both ways, and of the ports, on the final layout of closure-order, with the extracted parasitics of its views, one mode and one corner a session (`flow/final_timing.tcl` of eae1273, run by its command line on the final database beside the sign-off and again by `make signoff` after it, with the same reports byte for byte; `runs/closure-order-pairs/`). Release 1.4's figures are in `runs/closure-refpin-pairs/`, which closure-guard's equal byte for byte. In mode `scan` all three trees run from `scan_clk`, and the rows name the tree of each register. A dash marks a pair with no path. The port rows count from the reference register that the constraints choose after the parasitics are read, as in the sign-off.
 
 | Launch | Capture | func SS setup | func SS hold | func FF setup | func FF hold | scan SS setup | scan SS hold | scan FF setup | scan FF hold |
 |---|---|---|---|---|---|---|---|---|---|
