@@ -185,7 +185,7 @@ Resets
 Order and length
 ~~~~~~~~~~~~~~~~
 
-Each copy has three asynchronous active-low reset inputs, ``rst_core_n``, ``rst_link_n`` and ``rst_cfg_n``. Each is synchronized by two flops in its own domain, and the logic behind it resets synchronously from there. At power-up all three must be low together, and every reset input must be held low for at least 24 core cycles with ``clk_core`` running. The length covers a realignment that stretches a ``clk_cfg`` period and a first sample lost to metastability.
+Each copy has three asynchronous active-low reset inputs, ``rst_core_n``, ``rst_link_n`` and ``rst_cfg_n``. Each is synchronized by two flops in its own domain, and the logic behind it resets synchronously from there. At power-up all three must be low together, and every reset input must be held low for at least 24 core cycles with ``clk_core`` running. A restart follows whenever all three inputs are low together for at least two core cycles. After a shorter overlap it may or may not. The length covers a realignment that stretches a ``clk_cfg`` period and a first sample lost to metastability.
 
 The first release after all three were low loads the divider and holds every domain in reset for a fixed count, whatever the order in which the other inputs are released. A domain whose own input is still low stays in reset until it is released.
 
@@ -201,11 +201,13 @@ The first release after all three were low loads the divider and holds every dom
    * - m + 15
      - last edge of the restart hold in all three domains
    * - m + 16
-     - core and link registers leave reset, and the clear of the ten tables begins
+     - core and link registers leave reset, and the clear writes the first row of the ten tables
    * - m + 18
      - cfg registers leave reset, on the first ``clk_cfg`` rising edge after m + 16
-   * - about 256 core cycles later
-     - the clear ends, ``STATUS.clear_done`` is set and ``noc_req_ready`` can rise
+   * - m + 271
+     - the clear writes the last row, one row on each edge from m + 16, and ``STATUS.clear_done`` is set
+   * - m + 272
+     - ``noc_req_ready`` rises, and a waiting request is taken on m + 273
 
 A later reset of one or two domains leaves the divider running, because the link layers and the management ring keep their copies in step with it.
 
@@ -228,19 +230,19 @@ The NoC ports are behind ``rst_core_n``, the link ports behind ``rst_link_n`` an
      - responses only for requests accepted after the clear
    * - link headers, under ``rst_link_n``
      - ``lnk{i}_valid`` low, the queued headers kept
-     - a header presented and not taken before the reset is presented again
+     - a header presented and not taken before the reset is presented again, unless a core reset left it there, and then it is dropped
    * - link headers, under ``rst_core_n``
      - queues emptied, a header already presented stays until the link takes it
-     - that handshake takes nothing from the emptied queue
+     - that handshake takes nothing from the emptied queue, whose first header can be presented from that edge
    * - credit returns
      - ignored under ``rst_core_n``, captured and applied under ``rst_link_n``
      - applied again once the core domain is out of reset
    * - register port, under ``rst_cfg_n``
-     - ``cfg_ack`` low, an operation already handed to the core completes without an acknowledge
-     - no new request is taken until that operation is done
+     - ``cfg_ack`` low, an operation in progress may or may not be performed and is not acknowledged
+     - no new request is taken until any part of it that was performed is done, and a request still held then is taken as a new request
    * - register port, under ``rst_core_n``
-     - a pending operation is answered with ``cfg_err`` and a table or credit write may or may not have taken effect, a new request is not acknowledged
-     - table operations written to ``CMD`` wait for the clear, other accesses are answered at once
+     - a pending operation is acknowledged with ``cfg_err``, and nothing that it wrote remains after the reset and the clear, a new request is not acknowledged
+     - table operations written to ``CMD`` wait for the clear, other accesses are answered as outside the clear
 
 After a core reset the credit counters are zero and ``LINK_DISABLE`` is clear. Requests are accepted once the clear ends, but a request waits at the credit stage until the credits of its destination are loaded through ``CMD`` (table 10), and every request behind it waits too. The full list is in Cowra-FAM interface, Resets.
 

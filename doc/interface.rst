@@ -65,7 +65,7 @@ Phase outputs
 Resets
 ------
 
-Each domain has an asynchronous active-low reset input. Each one is synchronized by two flops in its own domain and acts synchronously from then on. Each reset input must be held low for at least 24 core cycles. At power-up all three must be low together.
+Each domain has an asynchronous active-low reset input. Each one is synchronized by two flops in its own domain and acts synchronously from then on. Each reset input must be held low for at least 24 core cycles. At power-up all three must be low together. A restart follows whenever all three inputs are low together for at least two core cycles. After a shorter overlap it may or may not.
 
 .. list-table::
    :header-rows: 1
@@ -73,11 +73,11 @@ Each domain has an asynchronous active-low reset input. Each one is synchronized
    * - Reset
      - While low, and after release
    * - ``rst_core_n``
-     - The pipeline, the hold queue, the error queue, the 128 credit counters, ``LINK_DISABLE``, ``STATUS``, ``ERR_COUNT``, the staging registers and the storage and pointers of every egress queue are cleared. Queued headers are dropped. A link output register that is presenting a header keeps it until the link accepts it, and that handshake takes nothing from the new queue. The credit-return registers ignore returns. ``noc_req_ready`` is low. ``noc_rsp_valid`` is low. After release, the clear engine writes zero to every row of the ten tables (256 core cycles), and ``noc_req_ready`` stays low until it ends. Credit counters are zero after the reset, so requests wait at the credit stage until credits are loaded.
+     - The pipeline, the hold queue, the error queue, the 128 credit counters, ``LINK_DISABLE``, ``STATUS``, ``ERR_COUNT``, the staging registers and the storage and pointers of every egress queue are cleared. Queued headers are dropped. A link output register that is presenting a header keeps it until the link accepts it, and that handshake takes nothing from the new queue, whose first header can be presented from that edge. The credit-return registers ignore returns. ``noc_req_ready`` is low. ``noc_rsp_valid`` is low. After release, the clear engine writes zero to every row of the ten tables, and ``noc_req_ready`` stays low until it ends. The core registers leave reset on the second core edge after the first one at which ``rst_core_n`` is high (m + 16 after a restart), one edge later if the first sample is lost to metastability. The clear writes one row on that edge and on each of the next 255, ``noc_req_ready`` rises on the 256th edge after it, and a waiting request is taken on the 257th. Credit counters are zero after the reset, so requests wait at the credit stage until credits are loaded.
    * - ``rst_link_n``
-     - Only the eight link output registers are cleared, so every ``lnk{i}_valid`` is low. Queued headers stay in their queues. A header leaves its queue only on a handshake at a ``clk_link`` edge, so a header that was presented but not accepted is presented again after the reset, and none is lost or sent twice. Credit returns are still captured and applied, because the credit-return registers are reset only with the core domain. The queues keep filling while the link is in reset, and once one is full the hold queue stalls at a request for it.
+     - Only the eight link output registers are cleared, so every ``lnk{i}_valid`` is low. Queued headers stay in their queues. A header leaves its queue only on a handshake at a ``clk_link`` edge, so a header that was presented but not accepted is presented again after the reset, and none is lost or sent twice. A header that a core reset left in a link output register is dropped by a link reset that comes before the link takes it. Credit returns are still captured and applied, because the credit-return registers are reset only with the core domain. The queues keep filling while the link is in reset, and once one is full the hold queue stalls at a request for it.
    * - ``rst_cfg_n``
-     - The register port's handshake state is cleared and ``cfg_ack`` is low. Configuration, tables and staging registers are in the core domain and are kept. A register operation that has already been handed to the core domain completes, and its acknowledge is discarded. After release the port takes no new request until the core domain has no operation pending.
+     - The register port's handshake state is cleared and ``cfg_ack`` is low. Configuration, tables and staging registers are in the core domain and are kept. An operation in progress when ``rst_cfg_n`` falls may or may not be performed, and is not acknowledged. After release the port takes no new request until any part of it that was performed is done. A request that is still held when the port leaves reset is taken as a new request.
 
 No port accepts a transfer while the logic behind it is in reset. The register port is behind the core domain too, so it does not acknowledge a new request while ``rst_core_n`` is low.
 
@@ -521,15 +521,15 @@ Outcomes where requests meet
    * - table operation written to ``CMD`` while the tables are being cleared
      - waits until the clear ends, then is performed and acknowledged
    * - other register access while the tables are being cleared
-     - answered at once
+     - answered as outside the clear
    * - register operation pending in the core domain when ``rst_core_n`` falls
-     - acknowledged with ``cfg_err``; a table or credit write may or may not have taken effect
+     - acknowledged with ``cfg_err``, and nothing that it wrote remains after the reset and the clear
    * - request on the register port while ``rst_core_n`` is low
      - not acknowledged until the core domain is out of reset
    * - ``rst_cfg_n`` during an operation
-     - the operation completes, no acknowledge is given, and the next request waits until it is done
+     - may or may not be performed, and is not acknowledged; after release the port takes no new request until any part of it that was performed is done, and a request still held then is taken as a new request
    * - ``rst_link_n`` while a header is presented and not taken
-     - the header is presented again after the reset
+     - the header is presented again after the reset, unless a core reset left it there
    * - ``rst_link_n`` while credits are returned
      - the returns are applied
    * - ``rst_core_n`` while a link output register holds a header

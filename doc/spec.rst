@@ -147,7 +147,7 @@ The minimum reset length of 24 core cycles is six ``clk_cfg`` periods. A reset i
 
 The egress queue pointers, including the read side that advances on link handshakes, and the credit-return registers at the east pins belong to the core reset domain although they act on ``clk_link`` edges. A link reset alone therefore moves no pointer and loses no credit return. They take the core reset, and the link output registers take the restart hold, from copies loaded at the end of each link strobe cycle. A change of the core reset input reaches them one or two core cycles after the core registers, while the restart hold ends for both on the same edge.
 
-A core reset empties the egress queues but leaves the link output registers, which are in the link domain. Each link output has a flag that the core reset sets while its register holds a header. The handshake of that header clears the flag and the register without popping the queue and leaves the pointers of the emptied queue undisturbed.
+A core reset empties the egress queues but leaves the link output registers, which are in the link domain. Each link output has a flag that the core reset sets while its register holds a header. The handshake of that header clears the flag without popping the queue, and the register takes the head of the new queue on the same edge if it has one.
 
 Pipeline
 --------
