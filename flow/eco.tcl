@@ -127,58 +127,13 @@ proc net_names_of {insts} {
   return $names
 }
 
-# The clk_cfg reset synchronizer stays by the reset pins: the budget of 400 ps from a reset pin
-# counts from the tree's arrival and leaves no room for a wire across the core, and moved beside the
-# buffer of its clock leaf (at c2f02e8), its first stage missed it by 55 ps (runs/closure-clean.rst).
-# The tree hangs it on a leaf whose other registers lie at the north end of the compare channel,
-# which left its clock pins at 143 ps of slew at TT in closure, against 60. When the synchronizer
-# lies more than 60 um from that leaf's buffer, its two flops get a clock buffer of their own beside
-# them, at the end of the leaf's long wire.
+# The clk_cfg reset synchronizer's flops leave their far clock leaf for a chain of their own fed
+# from the trunk beside them (flow/sync_clock.tcl).
+source $::env(FLOW_DIR)/sync_clock.tcl
 if {$corner eq "slow" && $step eq "repair"} {
-  set sync_flops {}
-  foreach inst [$block getInsts] {
-    if {[string match u_clocks/u_cfg_sync/* [$inst getName]] && [[$inst getMaster] isSequential]} {
-      lappend sync_flops $inst
-    }
-  }
-  if {[llength $sync_flops] != 2} {
-    error "eco $corner: u_clocks/u_cfg_sync has [llength $sync_flops] flops, not 2"
-  }
-  set leaf [[[lindex $sync_flops 0] findITerm CLK] getNet]
-  set driver {}
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach inst $sync_flops {
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / 2}]
-  set y [expr {$sum_y / 2}]
-  lassign [$driver getLocation] driver_x driver_y
-  set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-  if {$distance > 60} {
-    set clock_pins [get_pins -of_objects [get_cells u_clocks/u_cfg_sync/*] -filter "name==CLK"]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $clock_pins \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name cfg_sync_clock -net_name cfg_sync_clock_net
-    set buffer [[sta::sta_to_db_pin [lindex $clock_pins 0]] getNet]
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend placed_early [$iterm getInst]
-      }
-    }
-    lappend edited_nets [$leaf getName] [$buffer getName]
-    puts [format "eco %s: u_clocks/u_cfg_sync lies %.1f um from %s, a clock buffer of its own drives its flops" \
-      $corner $distance [$driver getName]]
-  } else {
-    puts [format "eco %s: u_clocks/u_cfg_sync lies %.1f um from its clock leaf's buffer" $corner $distance]
-  }
+  lassign [hang_cfg_sync $block "eco $corner"] sync_buffers sync_nets
+  lappend placed_early {*}$sync_buffers
+  lappend edited_nets {*}$sync_nets
 
   # An input port that meets logic with no buffer between gets one at its pin: the repairs before
   # routing took the buffer of scan_in[11] out in the run at c2f02e8. Clock inputs are left alone.
@@ -253,6 +208,16 @@ proc report_slack {stage} {
 set hold_target 6
 set hold_margin 8
 set setup_margin 5
+
+# a case under tests/cases can plant a miss in the layout as read here (::case_stage routed) and
+# hide what the layout misses from the timer after repair_design (::case_stage repaired)
+proc run_case {stage} {
+  if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+    set ::case_stage $stage
+    uplevel #0 [list source $::env(CASE)]
+  }
+}
+run_case routed
 report_slack "routed"
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max $hold_target]]
@@ -267,108 +232,8 @@ set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 puts "eco $corner: $setup_misses setup and $hold_below_zero hold endpoints below 0 ps, $hold_misses hold endpoints below $hold_target ps, $slew_misses slew and $capacitance_misses capacitance misses"
 
-# The swap session: threshold swaps for the setup misses, to a margin of their own, listed for the
-# slow repair session. Swaps keep wires, so this margin costs no routing; it covers the drift of the
-# rerouted nets, which took the second round of closure-clean from +5.2 ps estimated to -4.0 ps
-# routed.
-if {$step eq "swap"} {
-  if {$corner ne "slow"} {
-    error "eco: the swap session runs at the slow corner, not $corner"
-  }
-  set swap_margin 10
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set near [llength [find_timing_paths -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $swap_margin]]
-  if {$near} {
-    repair_timing -setup -sequence vt_swap -setup_margin $swap_margin -max_iterations 600 -verbose
-  }
-  set stream [open $::env(SWAPS_OUT) w]
-  set count 0
-  set resized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq $master} continue
-    # The swap sequence also sizes a few cells up (3 of 27 changes on the routed layout of
-    # closure-clean); those, and any cell it adds, are not listed, and the repair session chooses
-    # its own changes for what the swaps leave.
-    if {![dict exists $masters $name] || [footprint [dict get $masters $name]] ne [footprint $master]} {
-      incr resized
-      continue
-    }
-    puts $stream "$name\t$master"
-    incr count
-  }
-  close $stream
-  report_slack "after the threshold swaps and resizes"
-  puts "eco swap: $near endpoints below $swap_margin ps, $count threshold swaps listed, $resized sized or added cells not listed"
-  exit
-}
-
-# The constraints written with the database are those of mode func, which the final stage takes
-# over; a scan session leaves the file of the func session before it.
-proc write_touched {names} {
-  if {$::mode eq "func"} {
-    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
-  }
-  set stream [open $::env(TOUCHED_OUT) w]
-  foreach name [lsort -unique $names] {
-    puts $stream $name
-  }
-  close $stream
-}
-if {$setup_misses + $hold_misses + $slew_misses + $capacitance_misses + [llength $relocated] == 0} {
-  puts "eco $corner: nothing to repair, [llength $touched_before] nets of earlier sessions to route"
-  write_db $::env(ECO_OUT)
-  write_touched $touched_before
-  exit
-}
-
-# connections and places before the repair
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-  }]]
-}
-set net_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set net_before [$net getName] [net_pins $net]
-}
-set inst_before {}
-foreach inst [$block getInsts] {
-  dict set inst_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# repair
-# The setup misses of the routed layout sit on few paths, so the repair may take more moves than
-# the cap of the earlier stages: closing -62 ps over 254 endpoints took some 380.
-# Threshold swaps come from the swap session (above). A swap inside the incremental global route
-# loses the wires of its nets, which are then routed again (below). Rerouted nets can come out
-# longer: one that crosses the striping macro took 7.8 fF more after a resize of one of its loads in
-# the run at c2f02e8 (runs/closure-clean.rst).
-global_route -start_incremental
-if {$setup_misses} {
-  repair_timing -setup -setup_margin $setup_margin -max_iterations 600 -verbose
-}
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-# repair_design can still meet a net without a complete route and stop with RSZ-0074. Its
-# repairs up to that net stand, and the design rules are counted again below.
-if {[catch {repair_design -verbose} message]} {
-  puts "eco $corner: repair_design stopped: $message"
-}
-puts "eco $corner: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
-
-# What repair_design leaves, since it stops at the first net whose route misses a pin, is repaired
-# one net at a time: the resizer's repair of that net alone, and where the miss stays, the net's
-# driver sized up within its function, a step at a time. In closure-sync one pin stayed 28.6 ps
-# over the slew limit at SS through the second and third rounds and failed the sign-off.
-# The pins come from report_check_types; a line that names a miss and cannot be read, or a count
-# that differs from the timer's own, stops the session.
+# Pins over the slew or capacitance limit, from report_check_types; a line that names a miss and
+# cannot be read, or a count that differs from the timer's own, stops the session.
 proc rule_misses {} {
   set pins {}
   foreach {flag count} [list -max_slew [sta::max_slew_violation_count] \
@@ -433,11 +298,179 @@ proc stronger {master} {
   }
   return [lindex $best 0]
 }
-# a case under tests/cases plants a miss here, after repair_design, to show that this repair takes it
-if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
-  source $::env(CASE)
+
+# The pins over a limit on the layout as read, before any repair. Each one is repaired below
+# whatever the timer reads after repair_design: in closure-order, repair_design stopped at
+# RSZ-0074 in every slow session and left the timer reading two pins at exactly the 320 ps limit,
+# 369.1 and 320.5 ps as extracted, with no cell or wire changed, so a count taken after it read no
+# miss and the layout failed the sign-off (runs/closure-order.rst).
+set rule_before [rule_misses]
+puts "eco $corner: [llength $rule_before] pins over a slew or capacitance limit before the repair: [lrange $rule_before 0 9]"
+
+# The swap session: threshold swaps for the setup misses, to a margin of their own, listed for the
+# slow repair session. Swaps keep wires, so this margin costs no routing; it covers the drift of the
+# rerouted nets, which took the second round of closure-clean from +5.2 ps estimated to -4.0 ps
+# routed.
+if {$step eq "swap"} {
+  if {$corner ne "slow"} {
+    error "eco: the swap session runs at the slow corner, not $corner"
+  }
+  set swap_margin 10
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set near [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $swap_margin]]
+  if {$near} {
+    repair_timing -setup -sequence vt_swap -setup_margin $swap_margin -max_iterations 600 -verbose
+  }
+  set stream [open $::env(SWAPS_OUT) w]
+  set count 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq $master} continue
+    # The swap sequence also sizes a few cells up (3 of 27 changes on the routed layout of
+    # closure-clean); those, and any cell it adds, are not listed, and the repair session chooses
+    # its own changes for what the swaps leave.
+    if {![dict exists $masters $name] || [footprint [dict get $masters $name]] ne [footprint $master]} {
+      incr resized
+      continue
+    }
+    puts $stream "$name\t$master"
+    incr count
+  }
+  close $stream
+  report_slack "after the threshold swaps and resizes"
+  puts "eco swap: $near endpoints below $swap_margin ps, $count threshold swaps listed, $resized sized or added cells not listed"
+  exit
 }
-set rule_pins [rule_misses]
+
+# The constraints written with the database are those of mode func, which the final stage takes
+# over; a scan session leaves the file of the func session before it.
+proc write_touched {names} {
+  if {$::mode eq "func"} {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_3_eco.sdc
+  }
+  set stream [open $::env(TOUCHED_OUT) w]
+  foreach name [lsort -unique $names] {
+    puts $stream $name
+  }
+  close $stream
+}
+if {$setup_misses + $hold_misses + $slew_misses + $capacitance_misses + [llength $rule_before] + [llength $relocated] == 0} {
+  puts "eco $corner: nothing to repair, [llength $touched_before] nets of earlier sessions to route"
+  write_db $::env(ECO_OUT)
+  write_touched $touched_before
+  exit
+}
+
+# connections and places before the repair
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+set net_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set net_before [$net getName] [net_pins $net]
+}
+set inst_before {}
+foreach inst [$block getInsts] {
+  dict set inst_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair
+# The setup misses of the routed layout sit on few paths, so the repair may take more moves than
+# the cap of the earlier stages: closing -62 ps over 254 endpoints took some 380.
+# Threshold swaps come from the swap session (above). A swap inside the incremental global route
+# loses the wires of its nets, which are then routed again (below). Rerouted nets can come out
+# longer: one that crosses the striping macro took 7.8 fF more after a resize of one of its loads in
+# the run at c2f02e8 (runs/closure-clean.rst).
+global_route -start_incremental
+if {$setup_misses} {
+  repair_timing -setup -setup_margin $setup_margin -max_iterations 600 -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# repair_design can still meet a net without a complete route and stop with RSZ-0074. Its
+# repairs up to that net stand, and the design rules are counted again below.
+if {[catch {repair_design -verbose} message]} {
+  puts "eco $corner: repair_design stopped: $message"
+}
+puts "eco $corner: after repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses as the timer reads them"
+run_case repaired
+# The flow annotates no delay or slew, so any annotation in the timer now is one that a stopped
+# repair_design left behind; it is removed before the pins are read again.
+sta::remove_delay_slew_annotations
+puts "eco $corner: with the timer's annotations removed, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+
+# What repair_design leaves, since it stops at the first net whose route misses a pin, and every
+# pin that missed before the repair, are repaired one net at a time: the resizer's repair of that
+# net alone; where the resizer left a net that missed before the repair whole, a buffer half way
+# between its driver and the pins that missed; and where the timer still reads a miss, the net's
+# driver sized up within its function, a step at a time. In closure-sync one pin stayed 28.6 ps
+# over the slew limit at SS through the second and third rounds and failed the sign-off. The
+# resizer repairs by global-route estimates, and the pins that extraction reads over the limit can
+# read well under it there (in closure-order 264.3 ps against 369.1 extracted, with the same wire
+# capacitance), so it can see nothing to repair on them; a buffer half way splits the wire whose
+# resistance the estimate misses.
+
+# a buffer half way between the net's driver and the centre of the load pins given, driving them
+proc split_wire {net pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      lassign [$driver getLocation] driver_x driver_y
+    }
+  }
+  if {$driver eq {}} {
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set driver [$bterm getName]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {$driver eq {}} {
+    puts "eco $::corner: net [$net getName] has no driver, its wire is not split"
+    return
+  }
+  set sum_x 0
+  set sum_y 0
+  set far 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  set x [expr {($driver_x + $sum_x / double([llength $pins])) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / double([llength $pins])) / 2.0 / $dbu}]
+  if {$far < 20 * $dbu} {
+    puts [format "eco %s: net %s reaches its pins over a limit within %.1f um, its wire is not split" \
+      $::corner [$net getName] [expr {$far / double($dbu)}]]
+    return
+  }
+  # the driver's threshold voltage, R where a port drives the net
+  set vt R
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      regexp {_ASAP7_75t_(L|R|SL)$} [[[$iterm getInst] getMaster] getName] -> vt
+    }
+  }
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$vt -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name rule_split -net_name rule_split_net
+  puts [format "eco %s: net %s split by a BUFx6f_ASAP7_75t_%s at (%.1f, %.1f) um, half way to %d pins up to %.1f um from its driver" \
+    $::corner [$net getName] $vt $x $y [llength $pins] [expr {$far / double($dbu)}]]
+}
+set rule_pins [lsort -unique [concat $rule_before [rule_misses]]]
 if {[llength $rule_pins]} {
   array set no_keys {}
   set max_length [rsz::check_max_wire_length [rsz::parse_max_wire_length no_keys] false]
@@ -451,8 +484,20 @@ if {[llength $rule_pins]} {
   }
   foreach name [lsort -unique $nets] {
     set net [get_nets $name]
+    set pins_before [net_pins [$block findNet $name]]
     if {[catch {rsz::repair_net_cmd $net $max_length 0 0} message]} {
       puts "eco $corner: the repair of net $name stopped: $message"
+    }
+    set missed_before {}
+    foreach pin $rule_before {
+      set object [get_pins -quiet $pin]
+      if {$object ne "" && [get_full_name [get_nets -of_objects $object]] eq $name && \
+          [get_property $object direction] eq "input"} {
+        lappend missed_before $pin
+      }
+    }
+    if {[llength $missed_before] && [net_pins [$block findNet $name]] eq $pins_before} {
+      split_wire [$block findNet $name] $missed_before
     }
     for {set step 0} {$step < 4} {incr step} {
       set missed 0

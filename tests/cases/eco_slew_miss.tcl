@@ -2,6 +2,7 @@
 # the buffer whose output net spans the widest box of pins among the placement's repair buffers is
 # sized down to BUFx2 of its threshold voltage, which must leave at least one pin over the slew limit
 # at SS that the repair then takes away
+if {$::case_stage ne "repaired"} return
 set block [ord::get_db_block]
 set longest {}
 set longest_length 0
