@@ -3,7 +3,7 @@ Cowra-FAM integration notes
 
 The fabric address mapper (``fam``) is a hard block on ASAP7, and the GPU carries two copies of it, each serving eight of the sixteen links. A copy takes request headers from the memory NoC on its west edge, sends link headers out of its east edge and is configured through a register port on its north edge. It has one functional clock input, ``clk_core`` at 1.00 GHz, from which it divides the clocks of its link and register ports. It is supplied through VDD and VSS pins on M7 and tested through sixteen scan chains. The two copies are the same block with the same views.
 
-The ports and their protocols are specified in Cowra-FAM interface, and the design inside the block in Cowra-FAM specification. Figures of the final layout are those of run closure-refpin, one ``make signoff`` of commit 3b0db0d, whose RTL is that of 39c343b (runs/closure-refpin.rst), and the views are those of release 1.4, whose layout equals it. That RTL has two faults that the current RTL mends, and no layout of the current RTL is signed off yet: the first, run closure-order (runs/closure-order.rst), met setup and hold on every clock pair in both modes at all three corners, but failed its sign-off on the slew of two scan inputs of the credit unit. A credit read there returns the counter without the decrement of the cycle in which it acts, so a read of a counter that a request and a return meet on in that cycle reads one high. A ``rst_cfg_n`` fall in the ``clk_cfg`` cycle after the register port sampled a request performs that request with the direction, address and data that the pins show after ``cfg_req`` was dropped. Its constraints also leave the setup and hold checks at the macro inputs at the library's 50 ps, where the current constraints derate them to 55 ps.
+The ports and their protocols are specified in Cowra-FAM interface, and the design inside the block in Cowra-FAM specification. Figures of the final layout are those of run closure-refpin, one ``make signoff`` of commit 3b0db0d, whose RTL is that of 39c343b (runs/closure-refpin.rst), and the views are those of release 1.4, whose layout equals it. That RTL has two faults that the current RTL mends, and no layout of the current RTL is signed off yet: the last that finished, run closure-order (runs/closure-order.rst), met setup and hold on every clock pair in both modes at all three corners, but failed its sign-off on the slew of two scan inputs of the credit unit, and the clock figures of ``clk_cfg`` on it miss their limits at its reset synchronizer. A credit read there returns the counter without the decrement of the cycle in which it acts, so a read of a counter that a request and a return meet on in that cycle reads one high. A ``rst_cfg_n`` fall in the ``clk_cfg`` cycle after the register port sampled a request performs that request with the direction, address and data that the pins show after ``cfg_req`` was dropped. Its constraints also leave the setup and hold checks at the macro inputs at the library's 50 ps, where the current constraints derate them to 55 ps.
 
 Outline and pins
 ----------------

@@ -8,7 +8,11 @@ The pictures show the final layout of closure-refpin, whose picture is byte for 
 
 ## Status
 
-The head's final layout, from run closure-order, failed its sign-off on the slew of two scan inputs. Four changes came after release 1.4 and are in no signed-off layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out), the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped), the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 50 ps, and read 55 ps now), and the floorplan check counts the starting utilization after the scan swap and the taps and judges it against 53% again. Since effe46c the `grt` stage also fails where a clock figure misses its limit with global-route parasitics. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Their first layout run, closure-mend (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of b1dfdbf in a fresh clone, 18:07 to 19:08 UTC on 2026-12-24, `runs/closure-mend.rst`), stopped at global route on the trunk check: the router sent the `clk_link` trunk round the congested strip east of the striping map (170.4 µm of route for 129.8 µm between its pins), which put the link tree 74.0 ps after the core tree at SS against the window of 20 to 60 ps, and four trials that gave the router more room moved the detour to other clock nets. Since ebbed93 the `grt` stage routes the clock nets first, with every signal net cut down to one pin, and then routes the signal nets incrementally around them (`flow/grt.tcl`). Its run, closure-order (one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of ebbed93 from 01:16 UTC on 2026-12-25, in a fresh clone with closure-mend's build folder, whose stages up to the tree have inputs of the same content and were taken as built, `runs/closure-order.rst`), passed the trunk check with every trunk within 1 µm of the distance between its pins and the clock measures in both modes at both corners with global-route parasitics, met hold after the hold sessions (+5.9 ps func and +10.0 ps scan at FF) with setup +15.8 ps (func) and +16.6 ps (scan) at SS, and routed in detail with no violation, in 137 minutes against closure-guard's 59.5. The run was stopped in the ECO stage's second round when the machine's session ended, and went on from that round as `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of eae1273 (from 08:11 UTC, same clone path and build folder; since eae1273 an ECO round that ended keeps its result while the stage's inputs are unchanged). Its three ECO rounds ended with no route violation at 12:03, and its final layout and views were written by 12:24. On that layout the project's per-pair timing (`flow/final_timing.tcl`, run by its command line beside the sign-off on the same database and parasitics, table below) reads every clock pair met both ways in both modes at both corners: setup +10.2 ps (func, SS), hold +19.4 ps at SS and +4.8 ps at FF in both modes, `clk_core` to `clk_core`. The +4.8 ps is below the ECO's own target of 6 ps at FF: the route of round 3 took hold there from the repaired +8.0 ps, and no repair follows the last route. Its sign-off (`signoff run signoff/fam.toml -j 8 --record` inside that `make signoff`, 12:24 to 14:35 UTC) gave **SIGNOFF FAIL** with 27 checks passed and one failed, electrical: `u_credit/count[171]$_SDFF_PP0_/SI` at 369.1 ps of slew at SS (351.1 at TT, 342.1 at FF) and `u_credit/landed_destination[26]$_DFF_P_/SI` at 320.5 ps at SS, against 320. Every other check passed, LVS, equivalence, bench, coverage, mutants, gate-level simulation, DRC, slack at every corner in both modes, clocks, power (43.9 mW) and IR drop (1.08%) among them, and its setup and hold equal the per-pair figures. The ECO had counted these misses on the routed layout and read none after its `repair_design`, which changed no cell; a probe finds the stopped `repair_design` leaves the timer reading those pins at exactly the limit (`runs/closure-order.rst`). Of the project's scripts after it, the reset and scan shift simulations passed, and the clock measure on the final layout failed `clk_cfg`: insertion 445.1 ps at SS against 420 and skew 108.1 ps at SS (93.5 at FF) against 80, both at the second flop of the reset synchronizer, which the ECO feeds through a clock buffer of its own; the per-pair timing repeated the figures below byte for byte, and the divider path check passed with its fault cases; the model check was still running when this README was last changed, and its result was not read. The bench, mutant and coverage figures below are those of CI at a637442, and the targets table still gives the figures of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps, except where a row names closure-order.
+Release 1.4 (d5da406) is the signed-off layout, and its views are the ones handed off. Four changes came after it and are in no signed-off layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out); the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped); the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 55 ps, where release 1.4 read 50); and the floorplan check counts the starting utilization after the scan swap and the taps. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Since ebbed93 the `grt` stage routes the clock nets before the signals (`flow/grt.tcl`) and fails where a clock figure misses its limit with global-route parasitics.
+
+The last layout that finished is closure-order's, of eae1273 with its stages up to the route from ebbed93 (`runs/closure-order.rst`): every clock pair met both ways in both modes at both corners by the per-pair timing (setup +10.2 ps at SS, hold +4.8 ps at FF; table below), but its sign-off gave **SIGNOFF FAIL** on two scan inputs of the credit unit over the slew limit of 320 ps at SS (369.1 and 320.5 ps), with 27 checks passed, and the project's clock measure failed `clk_cfg` at the second flop of its reset synchronizer (insertion 445.1 ps at SS against 420, skew 108.1 ps against 80). Its model check's result was not read. Since e18218a the ECO stage mends both causes (`runs/closure-chain.rst`): it repairs every pin that the layout as read has over a limit, after removing the slew annotations that a `repair_design` stopped at `RSZ-0074` leaves in the timer (closure-order's count after it read those annotations, not the layout), and it hangs the synchronizer's flops on a chain of buffers fed from the root of their tree beside them, grown until their arrival is in the middle of the tree's other registers (`flow/sync_clock.tcl`), in place of a buffer at the end of their leaf's 130 µm wire.
+
+The layout run of e18218a, closure-chain, had not finished when this README was last changed. Its stages up to the detailed route reproduced closure-order's figures exactly (one `make route NUM_CORES=8` of 062d6cb in a fresh clone on a new machine, 23:48 to 01:31 UTC on 2026-12-26), and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of e18218a in a new clone at the same path, with the same build folder, went on from the ECO stage at 01:41. In its first round the slow session counted one slew miss on the routed layout, `u_credit/landed_destination[26]$_DFF_P_/SI`, which closure-order's sign-off had failed; `repair_design` stopped at `RSZ-0074` and left the timer counting none, the timer counted it again with the annotations removed, and the resizer's repair of its net took it away. Where the run stood at the last change of this README is in `runs/closure-chain.rst`. The bench, mutant and coverage figures below are those of CI at a637442, and the targets table gives the figures of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps.
 
 Release 1.4 is the signed-off layout, and closure-guard is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of d5da406 with an empty build folder (run closure-guard, 03:33 to 08:54 UTC on 2026-12-24, 321 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-guard.rst`. Its flow is that of release 1.3 (3b0db0d, run closure-refpin) with two steps added: the ECO repairs the slew and capacitance misses that `repair_design` leaves, one net at a time, which found none to repair in any session, and the `grt` stage checks the clock trunks' global route, which passed on all four trunks. Every figure of the sign-off and of the project's scripts, the four per-pair reports and the picture of the final layout equal closure-refpin's, so the pictures and per-pair files of closure-refpin stand for both runs. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, had also given SIGNOFF PASS with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
 
@@ -73,17 +77,17 @@ Closed:
 
 Open:
 
-- closure-order's final layout, the first of the mended RTL, constraints and flow, is not signed off: two scan inputs of the credit unit are over the slew limit of 320 ps at SS, one of them at every corner (369.1 ps at SS). The ECO's slow sessions counted 2 slew misses on the layout as routed in rounds 2 and 3 and none after `repair_design`, which stopped at `RSZ-0074` and changed no cell, so its net-by-net repair had nothing to repair. A probe on the final layout (`scripts/eco_slew_probe.tcl`) read both pins at their extracted slew before `repair_design` and at exactly 320.000 ps after it stopped at `RSZ-0074`, with their wire capacitance unchanged: the stopped repair leaves the timer reading those pins at the limit. The ECO has to take the pins to repair from its count before `repair_design`, and a new ECO stage, route and sign-off are needed. At global route, after the hold sessions, the macro checks at 55 ps were met: hold at FF +5.9 ps (func) and +10.0 ps (scan), setup at SS +15.8 ps (func) and +16.6 ps (scan), with global-route parasitics; on the final layout the sign-off reads setup +10.2 ps at SS and hold +4.8 ps at FF.
-- On closure-order's final layout the project's clock measure fails `clk_cfg` in both modes: insertion 445.1 ps at SS (limit 420) and skew 108.1 ps at SS and 93.5 ps at FF (limit 80), at `u_clocks/u_cfg_sync/synced`, the second flop of the reset synchronizer, which each slow ECO session feeds through a clock buffer of its own. At global route the same measure read 418.8 ps, and the sign-off's own clock check passed. The cause in the ECO's buffer was not looked into (`runs/closure-order.rst`).
+- No layout of the mended RTL and constraints is signed off, so the credit read and register port faults stay open in the signed-off layout, and the macro checks at 55 ps are met only by per-pair timing on closure-order's final layout (setup +10.2 ps at SS, hold +4.8 ps at FF), which failed its sign-off on the slew of two scan inputs of the credit unit (369.1 and 320.5 ps at SS against 320). The ECO of e18218a repairs every pin that the layout as read has over a limit, whatever a stopped `repair_design` leaves in the timer, and splits a wire that extraction reads over the limit and the estimate does not (`runs/closure-chain.rst`); the half-way split and the driver sizing were seen only on a planted case on a stand-in database, and no sign-off of a layout that carries the change has run. `scripts/eco_slew_probe.tcl`, the probe that found the cause, runs on closure-order's final layout at eae1273 and is in no target.
+- On closure-order's final layout the project's clock measure fails `clk_cfg` in both modes: insertion 445.1 ps at SS (limit 420) and skew 108.1 ps at SS and 93.5 ps at FF (limit 80), at `u_clocks/u_cfg_sync/synced`, the second flop of the reset synchronizer, which the ECO had fed through a buffer at the end of its leaf's 130 µm wire. Since e18218a the ECO hangs the synchronizer on a chain of its own fed from the root of its tree (`flow/sync_clock.tcl`); at the tree stage of closure-chain, with placement estimates, that put its flops at 360.8 ps among the other registers' 358.1 to 367.6 ps, but the clock measure has not run on a final layout with it.
 - Hold at FF on closure-order's final layout is +4.8 ps (`clk_core` to `clk_core`, both modes), below the ECO's target of 6 ps. Each ECO route took 20 to 30 ps of hold at FF from the endpoints that the round before had repaired to +8.0 ps (to -22.0 ps after round 1, to +4.8 and -0.2 ps after round 2), and the third round's route is the last, with no repair after it (`runs/closure-order.rst`). closure-guard's three routes left +7.7 ps.
-- Detailed routing of closure-order took 137 minutes and 555,808 µm of wire, against 59.5 minutes and 523,861 µm in closure-guard, and its first three passes each took as long as a whole route of closure-guard. Whether the netlist of the mends or the order of the global route causes it is not known, since the global route of closure-mend, with every net routed together, was never routed in detail.
+- Detailed routing of closure-order took 137 minutes, with CI beside it for its first 56 minutes, and 555,808 µm of wire, against 59.5 minutes and 523,861 µm in closure-guard. The same route in closure-chain, with the same violations after each pass, took 70 minutes with four-thread probe sessions beside it and left 555,806 µm. So the time came mostly from the machine's load, but the route of the mended netlist is still some 30,000 µm longer than closure-guard's, and whether the netlist or the order of the global route makes that is not known.
 - The starting utilization is 54.92% at the floorplan of b1dfdbf against 53% within one point. The fixed outline was derived from the synthesized cells, and the SDFH scan flops (542.5 µm² more than their DFFHQN) and the 5,613 taps and end caps (163.7 µm²) come after it. The outline is fixed in the limits, so the figure stands in `signoff/pending`, and the floorplan check fails on any other figure outside the tolerance.
 - After the tree, `flow/hold.tcl` still reads the constraints before the placement estimate, which needs the clocks to find the clock nets; the reference register there is chosen on unloaded clock nets, and the sessions at global route and in the ECO choose it again.
 - `detailed_route` stops with `DRT-1231` (a pin without an access point) on the final routed database with nothing changed, and in closure-margin, closure-head, closure-refpin, closure-repro and closure-guard the second ECO route met it on an unchanged net at a scan flop's scan-enable or scan input, where the route in a new session, with that net unrouted first, ended with no violation; its cause was not found. The pin access of the router reports an access point for every pin (`stdCellPinNoAp = 0`), so the error arises in a routing worker, not in pin access (`runs/closure-swap.rst`, `runs/closure-margin.rst`). Two probes of closure-head's databases (`runs/drt-access.rst`) found the flop, its 42 neighbours, the pin's access point and the net's own wire the same in the route inputs of the first round and of the second; the net came into the second route with the wire that the first round's route had given it. In closure-repro and closure-guard it came back at the same pin, `u_hold/g_store[2].stored[34]$_DFF_P_/SI`, and on a copy of closure-guard's route input it came back again at 8 threads in the third iteration of the route; the router's worker dump, tried twice on that copy, did not write the worker that stops (`scripts/drt_worker_probe.tcl`, `runs/closure-guard.rst`).
 - Each repair session of the ECO drops the wires of some nets that it does not change (5 in the first slow session of closure-refpin, the root nets of `clk_core` among them, and 148 in its first fast session), and the ECO route routes them again with the changed ones. They keep their extracted parasitics until then. Putting their old wires back needs a copy of wires from the round's input database, which the database's Tcl interface does not offer (appending a wire of another database stops with a segmentation fault), so it was not done.
-- The ECO's `repair_design` stops at `RSZ-0074` (a global route that misses a pin); set to skip each such net, it stopped at ten different nets in turn. In closure-sync one pin at 348.6 ps of slew at SS (limit 320) stayed and failed the sign-off. Since 263a65e the ECO repairs what `repair_design` leaves one net at a time (the net's own repair, then its driver sized up); on the routed layout of closure-repro a planted miss of 16 pins on one net was repaired by the first step, while the second step and a miss on a net that the router left without a complete route were not exercised, and closure-guard, the first whole run that carried the change, found nothing for it to repair in any session (`runs/eco-rules.rst`, `runs/closure-guard.rst`).
-- The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment says so. The synchronizer sits by the reset pins, where it belongs, and the ECO gives its flops a clock buffer of their own.
-- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures, and at global route in closure-order its insertion read 418.8 ps at SS (func), with `clk_core` insertion at 345.4 ps in mode scan against 350. Feeding the synchronizer from the root of its tree took its skew to 19.5 ps in closure-sync, but that run failed, and the change is reverted (`runs/closure-sync.rst`). Up to release 1.4 only the global router's order kept the clock trunks direct: in closure-sync it sent the `clk_link` trunk 57 µm round a column of M5 that a signal net had taken (`runs/trunk-detour.rst`), in closure-mend 40 µm round the congested strip east of the striping map, and giving M7 back to the router moved the detour to other clock nets (`runs/closure-mend.rst`). Routed alone, every clock net took its direct route, so since ebbed93 the `grt` stage routes the clock nets before the signals (`flow/grt.tcl`, `runs/closure-order.rst`). A later incremental route reroutes a clock net only where a repair moves one of its pins, and such a reroute takes the room that the signals leave. The stage still fails where a trunk's global route exceeds 1.2 times the distance between its pins plus 10 µm (`scripts/clock_trunks.tcl`, with its fault case) or a clock figure misses its limit with global-route parasitics (`scripts/clock_measure.tcl`, both modes at both corners); in closure-order both passed.
+- The ECO's `repair_design` stops at `RSZ-0074` (a global route that misses a pin) in nearly every session; set to skip each such net, it stopped at ten different nets in turn. The stop leaves slew annotations in the timer, at the limit on the pins that it had still to repair, which the ECO removes since e18218a before it reads the pins again (`runs/closure-chain.rst`); why the global routes miss pins was not found.
+- The floorplan's region for the `clk_cfg` reset synchronizer (`flow/floorplan.tcl`) holds no group, so the placers take no notice of it; it is kept so that the placement stays as it was, and its comment says so. The synchronizer sits by the reset pins, where it belongs, and since e18218a the ECO hangs its flops on a clock chain of their own.
+- `clk_cfg` skew is 79.8 ps at SS against the limit of 80 ps, and its insertion 400.8 ps against 420 ps (closure-refpin): the register tree of `clk_cfg` has the least margin of the clock figures, and at global route in closure-order and closure-chain its insertion read 418.8 ps at SS (func), at the synchronizer before the ECO moves it, with `clk_core` insertion at 345.4 ps in mode scan against 350. Feeding the synchronizer from the root of its tree in the tree stage took its skew to 19.5 ps in closure-sync, but that run failed, and the change is reverted (`runs/closure-sync.rst`); the ECO's chain of e18218a does the like after the route. Up to release 1.4 only the global router's order kept the clock trunks direct: in closure-sync it sent the `clk_link` trunk 57 µm round a column of M5 that a signal net had taken (`runs/trunk-detour.rst`), in closure-mend 40 µm round the congested strip east of the striping map, and giving M7 back to the router moved the detour to other clock nets (`runs/closure-mend.rst`). Routed alone, every clock net took its direct route, so since ebbed93 the `grt` stage routes the clock nets before the signals (`flow/grt.tcl`, `runs/closure-order.rst`). A later incremental route reroutes a clock net only where a repair moves one of its pins, and such a reroute takes the room that the signals leave. The stage still fails where a trunk's global route exceeds 1.2 times the distance between its pins plus 10 µm (`scripts/clock_trunks.tcl`, with its fault case) or a clock figure misses its limit with global-route parasitics (`scripts/clock_measure.tcl`, both modes at both corners); in closure-order both passed.
 - The placed count is above the estimate of 50,000 cells at the smallest depth that holds the throughput limit, because the 128 credit counters take most of the cells. Nothing was cut or padded.
 
 ## Releases
@@ -152,4 +156,5 @@ Probes and a planted case that no target runs stay in the tree, outside the buil
 | `tests/cases/eco_slew_miss.tcl` | a slew miss planted after `repair_design` in a slow ECO session | routed layout of closure-repro | 3a3501b |
 | `scripts/drt_worker_probe.tcl` | the route worker at the pin that `DRT-1231` names | second ECO route input of closure-guard | d5da406 |
 | `scripts/eco_slew_probe.tcl` | slew and wire capacitance at the two scan inputs over the slew limit, extracted, estimated and after `repair_design` | final layout of closure-order | eae1273 |
+| `tests/cases/eco_slew_hidden.tcl` | slew misses planted on the layout as read and hidden from the timer after `repair_design`, in a slow ECO session | a stand-in of closure-chain's global-routed layout, its global-route estimate written as its parasitics | e18218a |
 | `scripts/macro_checks.tcl` | the library setup and hold values at one input of each macro kind, with the derates | floorplan of closure-mend | b1dfdbf |
