@@ -46,7 +46,7 @@ The run
 
 ``make route NUM_CORES=8`` of 062d6cb in a fresh clone with an empty build folder, on a new machine, from 23:48 UTC on 2026-12-25: synthesis gave 51,207 cells (as in closure-mend and closure-order), and the tree and its hold sessions ended at 00:06, global route and its hold sessions at 00:21, and detailed routing at 01:31 (70 minutes, 23.1 GB peak, with the probes and case sessions above beside it). Every printed figure up to the route equals closure-order's: the hold sessions at global route (+5.9 ps func and +10.0 ps scan at FF, setup +15.8 ps func and +16.6 ps scan at SS), the trunk check, the clock measures (``clk_cfg`` insertion 418.8 ps at SS, at ``u_clocks/u_cfg_sync/first``), the route's violations after each pass (28,421, 6,942, 6,035, 333, 50, 1, 1 and 0) and its 555,806 µm of wire.
 
-In a new clone of e18218a at the same path with the same build folder, whose stage inputs up to the route hashed the same, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` started at 01:41 at the ECO stage. ``.ci/run`` ran beside it from 01:46 in another clone of e18218a, with an empty ``HOME``.
+In a new clone of e18218a at the same path with the same build folder, whose stage inputs up to the route hashed the same, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` started at 01:41 at the ECO stage. ``.ci/run`` ran beside it from 01:46 to 02:52 in another clone of e18218a, with an empty ``HOME``, and printed ``CI PASS``.
 
 Round 1's slow session applied the swap session's 30 threshold swaps and hung the synchronizer on eight buffers (360.8 ps, the others 357.7 to 368.4 ps, with placement estimates of the extracted layout's nets). On the layout as routed it counted one slew miss, ``u_credit/landed_destination[26]$_DFF_P_/SI``, the pin that closure-order's sign-off failed at 320.5 ps. ``repair_design`` stopped at ``RSZ-0074`` and left the timer counting none; with the annotations removed the timer counted it again, and the resizer's repair of its net inserted one buffer:
 
@@ -63,3 +63,35 @@ Round 1's slow session applied the swap session's 30 threshold swaps and hung th
 So the count that closure-order's ECO took after ``repair_design`` read annotations that the stopped repair had left in the timer, and the repair of the net works once they are gone.
 
 The round's fast session in mode func repaired 3 hold endpoints below 0 ps and 15 below 6 ps at FF (routed -21.0 ps, repaired +8.0 ps), and the one in mode scan 10 below 6 ps (+0.5 to +8.0 ps); neither counted a pin over a limit, and both met ``RSZ-0074`` in ``repair_design``. The route of 106 changed nets and 119 unchanged nets without wires left 1,553, 402, 379, 1 and 0 violations and 555,808 µm of wire, and the round ended at 02:37 (56 minutes, against 94 in closure-order with CI beside it).
+
+Round 2 extracted round 1's layout and its swap session listed 6 threshold swaps (setup +2.0 ps as routed, +10.5 ps after them). Its slow session counted one slew miss, ``u_credit/count[171]$_SDFF_PP0_/SI``, the other pin that closure-order's sign-off failed (369.1 ps there), on the net that the round-1 buffer at the ``scan_in`` pin drives. ``repair_design`` stopped at ``RSZ-0074`` and left the timer counting none; with the annotations removed the timer counted it again, and the resizer's repair of its net inserted one buffer. The fast sessions repaired 2 hold endpoints below 6 ps at FF in each mode (+4.2 ps func and +1.8 ps scan as routed, +8.0 ps after). The route stopped at 03:27 in its second pass with ``DRT-1231`` at ``g_egress[6].u_egress/g_entry[0].stored[54]$_DFF_P_/SE``, the pin of closure-order's second round; its net, ``net20434``, was listed and the route ran again in a new session, which left 909, 280, 270, 5 and 0 violations and 555,828 µm of wire at 04:06 (round 2: 89 minutes).
+
+Round 3's slow session read the layout of round 2 as extracted with no pin over a slew or capacitance limit at SS, so the buffer of round 2 took ``count[171]/SI`` under the limit; setup was +10.2 ps after one threshold swap, and the session had nothing else to repair. Its fast session in mode func repaired one hold endpoint below 6 ps at FF (+4.2 ps as routed, +8.0 ps after).
+The one in mode scan read one endpoint below 0 ps and 10 below 6 ps at FF (-0.3 ps as routed) and repaired them to +8.0 ps with one cell. The route of round 3, 14 changed nets and 39 unchanged nets without wires, started at 04:27.
+It left 447, 204, 196 and 0 violations and 555,841 µm of wire at 05:02 (round 3: 56 minutes; the stage: 201 minutes), and fill, GDS and the views were written by 05:16. ``make`` then started the sign-off, ``signoff run signoff/fam.toml -j 8 --record``, at 05:16.
+
+The final layout, by the project's scripts beside the sign-off
+-------------------------------------------------------------
+
+The project's clock measure and per-pair timing ran on the final database with the views' parasitics, one mode and one corner a session, by the command lines that ``make signoff`` runs after the sign-off, at 4 threads, with outputs in a scratch folder (05:16 to 05:23). Every clock figure passed in both modes at both corners; ``clk_cfg`` now has the most room of the three trees:
+
+.. code-block:: text
+
+   PASS func slow: clk_core insertion (ps)                         309.6  limit at most 350
+   PASS func slow: clk_cfg insertion (ps)                          354.1  limit at most 420  u_clocks/u_cfg_sync/synced$_DFF_P_
+   PASS func slow: clk_cfg skew over 88 sinks (ps)                  16.6  limit at most 80   u_regs/data_pin[10]$_DFFE_PP_ to u_clocks/u_cfg_sync/synced$_DFF_P_
+   PASS func fast: clk_cfg skew over 88 sinks (ps)                   9.3  limit at most 80
+   PASS func slow: clk_link after clk_core at crossings (ps)        52.6  limit 20 to 60
+   PASS func slow: clk_core to clk_link skew at crossings (ps)      70.1  limit at most 80
+   PASS func slow: clk_cfg after clk_core at crossings (ps)         52.0  limit 20 to 60
+   PASS func slow: clk_core to clk_cfg skew at crossings (ps)       65.9  limit at most 80
+   PASS scan slow: clk_core insertion (ps)                         320.9  limit at most 350
+   PASS func slow: utilization of the core (%)                      59.1  limit at most 65
+   PASS func slow: SLVT share of 62924 cells (%)                    29.4  limit at most 32
+
+against closure-order's final layout, where ``clk_cfg`` read 445.1 ps of insertion and 108.1 ps of skew at SS at the same flop. The per-pair timing (``closure-chain-pairs/``) met every clock pair both ways in both modes at both corners, with the macro checks at 55 ps: setup +10.2 ps (func) and +45.1 ps (scan) at SS, hold +19.5 ps at SS and +4.8 ps at FF in both modes, no failing endpoint. The hold at FF is below the ECO's own target of 6 ps, as in closure-order: round 3's route took the endpoints that its fast sessions had repaired to +8.0 ps back down, and no repair follows the last route. ``closure-chain.png`` is the final layout as the final stage draws it.
+
+What stays open
+---------------
+
+When this record was last changed, at about 05:30 UTC on 2026-12-26, the sign-off had been running for a quarter of an hour and its result was not known; nor were those of the scripts that ``make signoff`` runs after it, the model check among them. The final layout is therefore not signed off. Its slew at SS is read only by the ECO's round-3 slow session (no pin over the limit on the extracted layout of round 2, before the last route of 14 changed nets); the sign-off's electrical check on the final layout has not been read.

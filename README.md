@@ -10,9 +10,9 @@ The pictures show the final layout of closure-refpin, whose picture is byte for 
 
 Release 1.4 (d5da406) is the signed-off layout, and its views are the ones handed off. Four changes came after it and are in no signed-off layout yet: a credit read returns the counter at the end of the cycle in which it acts, with that cycle's decrement (it left the decrement out); the register port takes `cfg_we`, `cfg_addr` and `cfg_wdata` only with `cfg_req` high (a cfg reset just after the port sampled a request performed what the pins showed after the request was dropped); the constraints derate the setup and hold checks at every macro input by 1.10 in both modes (they read 55 ps, where release 1.4 read 50); and the floorplan check counts the starting utilization after the scan swap and the taps. The testbench has a check for each of the two design faults, which failed before the change and passes after it. Since ebbed93 the `grt` stage routes the clock nets before the signals (`flow/grt.tcl`) and fails where a clock figure misses its limit with global-route parasitics.
 
-The last layout that finished is closure-order's, of eae1273 with its stages up to the route from ebbed93 (`runs/closure-order.rst`): every clock pair met both ways in both modes at both corners by the per-pair timing (setup +10.2 ps at SS, hold +4.8 ps at FF; table below), but its sign-off gave **SIGNOFF FAIL** on two scan inputs of the credit unit over the slew limit of 320 ps at SS (369.1 and 320.5 ps), with 27 checks passed, and the project's clock measure failed `clk_cfg` at the second flop of its reset synchronizer (insertion 445.1 ps at SS against 420, skew 108.1 ps against 80). Its model check's result was not read. Since e18218a the ECO stage mends both causes (`runs/closure-chain.rst`): it repairs every pin that the layout as read has over a limit, after removing the slew annotations that a `repair_design` stopped at `RSZ-0074` leaves in the timer (closure-order's count after it read those annotations, not the layout), and it hangs the synchronizer's flops on a chain of buffers fed from the root of their tree beside them, grown until their arrival is in the middle of the tree's other registers (`flow/sync_clock.tcl`), in place of a buffer at the end of their leaf's 130 µm wire.
+The last layout run that finished, its sign-off included, is closure-order's, of eae1273 with its stages up to the route from ebbed93 (`runs/closure-order.rst`): every clock pair met both ways in both modes at both corners by the per-pair timing (setup +10.2 ps at SS, hold +4.8 ps at FF; table below), but its sign-off gave **SIGNOFF FAIL** on two scan inputs of the credit unit over the slew limit of 320 ps at SS (369.1 and 320.5 ps), with 27 checks passed, and the project's clock measure failed `clk_cfg` at the second flop of its reset synchronizer (insertion 445.1 ps at SS against 420, skew 108.1 ps against 80). Its model check's result was not read. Since e18218a the ECO stage mends both causes (`runs/closure-chain.rst`): it repairs every pin that the layout as read has over a limit, after removing the slew annotations that a `repair_design` stopped at `RSZ-0074` leaves in the timer (closure-order's count after it read those annotations, not the layout), and it hangs the synchronizer's flops on a chain of buffers fed from the root of their tree beside them, grown until their arrival is in the middle of the tree's other registers (`flow/sync_clock.tcl`), in place of a buffer at the end of their leaf's 130 µm wire.
 
-The layout run of e18218a, closure-chain, had not finished when this README was last changed. Its stages up to the detailed route reproduced closure-order's figures exactly (one `make route NUM_CORES=8` of 062d6cb in a fresh clone on a new machine, 23:48 to 01:31 UTC on 2026-12-26), and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of e18218a in a new clone at the same path, with the same build folder, went on from the ECO stage at 01:41. In its first round the slow session counted one slew miss on the routed layout, `u_credit/landed_destination[26]$_DFF_P_/SI`, which closure-order's sign-off had failed; `repair_design` stopped at `RSZ-0074` and left the timer counting none, the timer counted it again with the annotations removed, and the resizer's repair of its net took it away. Where the run stood at the last change of this README is in `runs/closure-chain.rst`. The bench, mutant and coverage figures below are those of CI at a637442, and the targets table gives the figures of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps.
+The layout run of e18218a, closure-chain (`runs/closure-chain.rst`), had written its final layout and views but not finished its sign-off when this README was last changed. Its stages up to the detailed route reproduced closure-order's figures exactly (one `make route NUM_CORES=8` of 062d6cb in a fresh clone on a new machine, 23:48 to 01:31 UTC on 2026-12-26), and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of e18218a in a new clone at the same path, with the same build folder, went on from the ECO stage at 01:41. The ECO's slow sessions met both of closure-order's slew pins: each was counted on the layout as routed, read as met after `repair_design` stopped at `RSZ-0074`, counted again once the annotations were removed, and repaired by a buffer on its net (round 1, `u_credit/landed_destination[26]$_DFF_P_/SI`; round 2, `u_credit/count[171]$_SDFF_PP0_/SI`); round 3 read no pin over a limit on the extracted layout. The three rounds ended with no route violation at 05:02, the second round's route again in a new session after `DRT-1231`, and the views were written by 05:16, when the sign-off started. Beside it, the project's clock measure on the final layout passed every figure in both modes at both corners (`clk_cfg` insertion 354.1 ps and skew 16.6 ps at SS, at the synchronizer's chain), and the per-pair timing met every clock pair both ways in both modes at both corners with the macro checks at 55 ps (setup +10.2 ps at SS, hold +4.8 ps at FF; `runs/closure-chain-pairs/`). Neither the sign-off nor the model check on this layout had been read, so it is not signed off. The bench, mutant and coverage figures below are those of CI at a637442, and the targets table gives the figures of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps.
 
 Release 1.4 is the signed-off layout, and closure-guard is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of d5da406 with an empty build folder (run closure-guard, 03:33 to 08:54 UTC on 2026-12-24, 321 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-guard.rst`. Its flow is that of release 1.3 (3b0db0d, run closure-refpin) with two steps added: the ECO repairs the slew and capacitance misses that `repair_design` leaves, one net at a time, which found none to repair in any session, and the `grt` stage checks the clock trunks' global route, which passed on all four trunks. Every figure of the sign-off and of the project's scripts, the four per-pair reports and the picture of the final layout equal closure-refpin's, so the pictures and per-pair files of closure-refpin stand for both runs. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, had also given SIGNOFF PASS with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
 
@@ -77,8 +77,8 @@ Closed:
 
 Open:
 
-- No layout of the mended RTL and constraints is signed off, so the credit read and register port faults stay open in the signed-off layout, and the macro checks at 55 ps are met only by per-pair timing on closure-order's final layout (setup +10.2 ps at SS, hold +4.8 ps at FF), which failed its sign-off on the slew of two scan inputs of the credit unit (369.1 and 320.5 ps at SS against 320). The ECO of e18218a repairs every pin that the layout as read has over a limit, whatever a stopped `repair_design` leaves in the timer, and splits a wire that extraction reads over the limit and the estimate does not (`runs/closure-chain.rst`); the half-way split and the driver sizing were seen only on a planted case on a stand-in database, and no sign-off of a layout that carries the change has run. `scripts/eco_slew_probe.tcl`, the probe that found the cause, runs on closure-order's final layout at eae1273 and is in no target.
-- On closure-order's final layout the project's clock measure fails `clk_cfg` in both modes: insertion 445.1 ps at SS (limit 420) and skew 108.1 ps at SS and 93.5 ps at FF (limit 80), at `u_clocks/u_cfg_sync/synced`, the second flop of the reset synchronizer, which the ECO had fed through a buffer at the end of its leaf's 130 µm wire. Since e18218a the ECO hangs the synchronizer on a chain of its own fed from the root of its tree (`flow/sync_clock.tcl`); at the tree stage of closure-chain, with placement estimates, that put its flops at 360.8 ps among the other registers' 358.1 to 367.6 ps, but the clock measure has not run on a final layout with it.
+- No layout of the mended RTL and constraints is signed off, so the credit read and register port faults stay open in the signed-off layout, and the macro checks at 55 ps are met only by per-pair timing on closure-order's final layout (setup +10.2 ps at SS, hold +4.8 ps at FF), which failed its sign-off on the slew of two scan inputs of the credit unit (369.1 and 320.5 ps at SS against 320). The ECO of e18218a repairs every pin that the layout as read has over a limit, whatever a stopped `repair_design` leaves in the timer, and splits a wire that extraction reads over the limit and the estimate does not (`runs/closure-chain.rst`); in closure-chain the resizer's own repair of each net, once the annotations were gone, took both of closure-order's slew pins, while the half-way split was seen only on a planted case on a stand-in database and the driver sizing not at all; no sign-off of a layout that carries the change had been read. `scripts/eco_slew_probe.tcl`, the probe that found the cause, runs on closure-order's final layout at eae1273 and is in no target.
+- On closure-order's final layout the project's clock measure failed `clk_cfg` in both modes: insertion 445.1 ps at SS (limit 420) and skew 108.1 ps at SS and 93.5 ps at FF (limit 80), at `u_clocks/u_cfg_sync/synced`, the second flop of the reset synchronizer, which the ECO had fed through a buffer at the end of its leaf's 130 µm wire. Since e18218a the ECO hangs the synchronizer on a chain of its own fed from the root of its tree (`flow/sync_clock.tcl`), and on closure-chain's final layout the measure passes every figure (`clk_cfg` 354.1 ps of insertion and 16.6 ps of skew at SS); that layout's sign-off had not been read.
 - Hold at FF on closure-order's final layout is +4.8 ps (`clk_core` to `clk_core`, both modes), below the ECO's target of 6 ps. Each ECO route took 20 to 30 ps of hold at FF from the endpoints that the round before had repaired to +8.0 ps (to -22.0 ps after round 1, to +4.8 and -0.2 ps after round 2), and the third round's route is the last, with no repair after it (`runs/closure-order.rst`). closure-guard's three routes left +7.7 ps.
 - Detailed routing of closure-order took 137 minutes, with CI beside it for its first 56 minutes, and 555,808 µm of wire, against 59.5 minutes and 523,861 µm in closure-guard. The same route in closure-chain, with the same violations after each pass, took 70 minutes with four-thread probe sessions beside it and left 555,806 µm. So the time came mostly from the machine's load, but the route of the mended netlist is still some 30,000 µm longer than closure-guard's, and whether the netlist or the order of the global route makes that is not known.
 - The starting utilization is 54.92% at the floorplan of b1dfdbf against 53% within one point. The fixed outline was derived from the synthesized cells, and the SDFH scan flops (542.5 µm² more than their DFFHQN) and the 5,613 taps and end caps (163.7 µm²) come after it. The outline is fixed in the limits, so the figure stands in `signoff/pending`, and the floorplan check fails on any other figure outside the tolerance.
