@@ -91,7 +91,9 @@ The project's clock measure and per-pair timing ran on the final database with t
 
 against closure-order's final layout, where ``clk_cfg`` read 445.1 ps of insertion and 108.1 ps of skew at SS at the same flop. The per-pair timing (``closure-chain-pairs/``) met every clock pair both ways in both modes at both corners, with the macro checks at 55 ps: setup +10.2 ps (func) and +45.1 ps (scan) at SS, hold +19.5 ps at SS and +4.8 ps at FF in both modes, no failing endpoint. The hold at FF is below the ECO's own target of 6 ps, as in closure-order: round 3's route took the endpoints that its fast sessions had repaired to +8.0 ps back down, and no repair follows the last route. ``closure-chain.png`` is the final layout as the final stage draws it.
 
+A probe of the final layout's slew (``scripts/final_slew_probe.tcl``, mode func, the views' parasitics, one session at SS and one at FF, 05:24 to 05:25) read no pin over the slew or capacitance limit at either corner; the worst slew at SS was 308.1 ps at ``u_credit/place11109/A``, against 320, and the two scan inputs that failed closure-order's sign-off read 222.0 and 47.6 ps at SS (165.5 and 36.8 ps at FF). The typical corner, which the sign-off also checks, was not read.
+
 What stays open
 ---------------
 
-When this record was last changed, at about 05:30 UTC on 2026-12-26, the sign-off had been running for a quarter of an hour and its result was not known; nor were those of the scripts that ``make signoff`` runs after it, the model check among them. The final layout is therefore not signed off. Its slew at SS is read only by the ECO's round-3 slow session (no pin over the limit on the extracted layout of round 2, before the last route of 14 changed nets); the sign-off's electrical check on the final layout has not been read.
+When this record was last changed, at about 05:30 UTC on 2026-12-26, the sign-off had been running for a quarter of an hour and its result was not known; nor were those of the scripts that ``make signoff`` runs after it, the model check among them. The final layout is therefore not signed off. Its slew was read by the probe above at SS and FF only; the sign-off's electrical check on the final layout, which reads the typical corner too, has not been read.

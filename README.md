@@ -12,7 +12,7 @@ Release 1.4 (d5da406) is the signed-off layout, and its views are the ones hande
 
 The last layout run that finished, its sign-off included, is closure-order's, of eae1273 with its stages up to the route from ebbed93 (`runs/closure-order.rst`): every clock pair met both ways in both modes at both corners by the per-pair timing (setup +10.2 ps at SS, hold +4.8 ps at FF; table below), but its sign-off gave **SIGNOFF FAIL** on two scan inputs of the credit unit over the slew limit of 320 ps at SS (369.1 and 320.5 ps), with 27 checks passed, and the project's clock measure failed `clk_cfg` at the second flop of its reset synchronizer (insertion 445.1 ps at SS against 420, skew 108.1 ps against 80). Its model check's result was not read. Since e18218a the ECO stage mends both causes (`runs/closure-chain.rst`): it repairs every pin that the layout as read has over a limit, after removing the slew annotations that a `repair_design` stopped at `RSZ-0074` leaves in the timer (closure-order's count after it read those annotations, not the layout), and it hangs the synchronizer's flops on a chain of buffers fed from the root of their tree beside them, grown until their arrival is in the middle of the tree's other registers (`flow/sync_clock.tcl`), in place of a buffer at the end of their leaf's 130 µm wire.
 
-The layout run of e18218a, closure-chain (`runs/closure-chain.rst`), had written its final layout and views but not finished its sign-off when this README was last changed. Its stages up to the detailed route reproduced closure-order's figures exactly (one `make route NUM_CORES=8` of 062d6cb in a fresh clone on a new machine, 23:48 to 01:31 UTC on 2026-12-26), and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of e18218a in a new clone at the same path, with the same build folder, went on from the ECO stage at 01:41. The ECO's slow sessions met both of closure-order's slew pins: each was counted on the layout as routed, read as met after `repair_design` stopped at `RSZ-0074`, counted again once the annotations were removed, and repaired by a buffer on its net (round 1, `u_credit/landed_destination[26]$_DFF_P_/SI`; round 2, `u_credit/count[171]$_SDFF_PP0_/SI`); round 3 read no pin over a limit on the extracted layout. The three rounds ended with no route violation at 05:02, the second round's route again in a new session after `DRT-1231`, and the views were written by 05:16, when the sign-off started. Beside it, the project's clock measure on the final layout passed every figure in both modes at both corners (`clk_cfg` insertion 354.1 ps and skew 16.6 ps at SS, at the synchronizer's chain), and the per-pair timing met every clock pair both ways in both modes at both corners with the macro checks at 55 ps (setup +10.2 ps at SS, hold +4.8 ps at FF; `runs/closure-chain-pairs/`). Neither the sign-off nor the model check on this layout had been read, so it is not signed off. The bench, mutant and coverage figures below are those of CI at a637442, and the targets table gives the figures of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps.
+The layout run of e18218a, closure-chain (`runs/closure-chain.rst`), had written its final layout and views but not finished its sign-off when this README was last changed. Its stages up to the detailed route reproduced closure-order's figures exactly (one `make route NUM_CORES=8` of 062d6cb in a fresh clone on a new machine, 23:48 to 01:31 UTC on 2026-12-26), and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of e18218a in a new clone at the same path, with the same build folder, went on from the ECO stage at 01:41. The ECO's slow sessions met both of closure-order's slew pins: each was counted on the layout as routed, read as met after `repair_design` stopped at `RSZ-0074`, counted again once the annotations were removed, and repaired by a buffer on its net (round 1, `u_credit/landed_destination[26]$_DFF_P_/SI`; round 2, `u_credit/count[171]$_SDFF_PP0_/SI`); round 3 read no pin over a limit on the extracted layout. The three rounds ended with no route violation at 05:02, the second round's route again in a new session after `DRT-1231`, and the views were written by 05:16, when the sign-off started. Beside it, the project's clock measure on the final layout passed every figure in both modes at both corners (`clk_cfg` insertion 354.1 ps and skew 16.6 ps at SS, at the synchronizer's chain), and the per-pair timing met every clock pair both ways in both modes at both corners with the macro checks at 55 ps (setup +10.2 ps at SS, hold +4.8 ps at FF; `runs/closure-chain-pairs/`). A probe of its slew with the views' parasitics (`scripts/final_slew_probe.tcl`) read no pin over the slew or capacitance limit at SS or FF (worst 308.1 ps at SS against 320; the two scan inputs of closure-order's failure at 222.0 and 47.6 ps). Neither the sign-off nor the model check on this layout had been read, so it is not signed off. The bench, mutant and coverage figures below are those of CI at a637442, and the targets table gives the figures of release 1.4, whose RTL has both faults and whose constraints leave the macro checks at 50 ps.
 
 Release 1.4 is the signed-off layout, and closure-guard is its closing run. One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone of d5da406 with an empty build folder (run closure-guard, 03:33 to 08:54 UTC on 2026-12-24, 321 minutes), with nothing changed in the clone during the run, built every stage from the RTL to the GDS and the views, ran the ECO stage's three rounds from end to end under `make`, the second round's route again in a new session after it met a pin without an access point (`DRT-1231`), and gave **SIGNOFF PASS** (28 passed; with `--record` the record check writes the figures to `runs/signoff.csv` instead of comparing them): setup +9.4 ps (func, SS), hold +7.7 ps at FF in both modes, power 43.9 mW. The project's scripts that follow the sign-off all passed, and `make signoff` exited with status 0. `signoff run signoff/fam.toml --release` on the same layout gave SIGNOFF PASS too (release section below). The run record is `runs/closure-guard.rst`. Its flow is that of release 1.3 (3b0db0d, run closure-refpin) with two steps added: the ECO repairs the slew and capacitance misses that `repair_design` leaves, one net at a time, which found none to repair in any session, and the `grt` stage checks the clock trunks' global route, which passed on all four trunks. Every figure of the sign-off and of the project's scripts, the four per-pair reports and the picture of the final layout equal closure-refpin's, so the pictures and per-pair files of closure-refpin stand for both runs. On a new machine, one `make signoff` of 3a3501b, whose flow is that of 3b0db0d, had also given SIGNOFF PASS with every sign-off figure equal (run closure-repro, 22:16 on 2026-12-23 to about 03:19 on 2026-12-24, `runs/closure-repro.rst`); the machine was shut down while the project's scripts ran after it, so their results were not read.
 
@@ -157,4 +157,5 @@ Probes and a planted case that no target runs stay in the tree, outside the buil
 | `scripts/drt_worker_probe.tcl` | the route worker at the pin that `DRT-1231` names | second ECO route input of closure-guard | d5da406 |
 | `scripts/eco_slew_probe.tcl` | slew and wire capacitance at the two scan inputs over the slew limit, extracted, estimated and after `repair_design` | final layout of closure-order | eae1273 |
 | `tests/cases/eco_slew_hidden.tcl` | slew misses planted on the layout as read and hidden from the timer after `repair_design`, in a slow ECO session | a stand-in of closure-chain's global-routed layout, its global-route estimate written as its parasitics | e18218a |
+| `scripts/final_slew_probe.tcl` | pins over the slew or capacitance limit, and the slew at closure-order's two failing scan inputs, with the views' parasitics of one corner | final layout of closure-chain | e18218a |
 | `scripts/macro_checks.tcl` | the library setup and hold values at one input of each macro kind, with the derates | floorplan of closure-mend | b1dfdbf |
